@@ -1,0 +1,466 @@
+.. ============================================================================
+.. specification.rst : function, pipeline and implementation plan of gcdec
+.. ============================================================================
+
+======================================
+Ashgabat-GCD decoder: specification
+======================================
+
+1 Design
+========
+
+``gcdec`` is the soft-decision decoder of a generalized concatenated code for
+two NAND channels of an enterprise SSD controller. The controller carries
+eight copies. The block runs at 900 MHz, the 3,600 MT/s NAND rate divided by
+four, in ASAP7 at the SS corner, and is implemented flat.
+
+A codeword is 64 rows of 576 bits. Each row is a shortened two-error BCH code
+over GF(2^10). The third odd syndrome of a row, S5, is one symbol of an outer
+non-binary LDPC code with 64 symbols, column weight 2 and check degree 8. When
+S5 of a row is known from the outer code, the row can be decoded for three
+errors.
+
+A codeword enters at 64 hard bits and 64 reliability flags a cycle. The ingest
+unit computes each row's syndromes and first three weak positions. The row
+decoder runs a Chase search with eight test patterns on each row and keeps up
+to eight candidate S5 symbols with a 6-bit cost. When the first candidates of
+all rows satisfy the 16 outer checks, the codeword leaves without outer
+decoding, 576 cycles after the previous one. Otherwise the check-node units
+(CNU) and the variable-node unit (VNU) run extended min-sum (EMS) iterations
+over the candidate lists. Rows whose chosen symbol differs from their first
+candidate are decoded again for three errors, and the corrected codeword
+streams out at 64 bits a cycle.
+
+The ports, transfers and registers are given in the interface datasheet. This
+document defines the arithmetic exactly, so that the reference model and the
+RTL agree bit for bit, and gives the pipeline, memories, clocking, floorplan
+and timing plan.
+
+2 Code
+======
+
+2.1 Field
+---------
+
+GF(2^10) is built on the primitive polynomial x^10 + x^3 + 1. An element is a
+10-bit vector whose bit i is the coefficient of alpha^i, where alpha is a root
+of the polynomial. Addition is XOR. log(x) is the exponent e in 0 to 1022 with
+alpha^e = x.
+
+2.2 Rows
+--------
+
+Row position j (0 to 575) is bit j mod 64 of beat j div 64 of the row. The
+received hard bits are r_j and the reliability flags f_j; a flag of 1 marks a
+weak bit, 0 a strong bit. The syndromes of a row are
+
+    S1 = sum of alpha^j,  S3 = sum of alpha^(3j),  S5 = sum of alpha^(5j)
+
+over the positions j with r_j = 1. A valid row has S1 = S3 = 0. Its S5 is its
+outer symbol. Flipping position j adds alpha^j, alpha^(3j) and alpha^(5j) to
+the three syndromes.
+
+2.3 Outer code
+--------------
+
+Row v (0 to 63) is written v = 8a + b with a = v div 8 and b = v mod 8. It
+belongs to two checks: the row check a and the column check 8 + b. Check c
+has eight edges k = 0 to 7, numbered e = 8c + k:
+
+- check c < 8 has rows 8c + k, so row v is edge k = b of check a;
+- check c >= 8 has rows 8k + (c - 8), so row v is edge k = a of check 8 + b.
+
+Each edge has a nonzero coefficient h(c, v):
+
+    h(c, v) = alpha^((7v + 1) mod 1023)     for c < 8
+    h(c, v) = alpha^((13v + 5) mod 1023)    for c >= 8
+
+A codeword satisfies every check c: the sum of h(c, v) S5_v over the eight
+rows of the check is 0. Symbols on the check side of an edge are in the
+check domain, u = h(c, v) s, where s is the row's S5 symbol.
+
+3 Row decoding
+==============
+
+3.1 Test patterns
+-----------------
+
+The test positions p0 < p1 < p2 are the first three weak positions of the row,
+and w (0 to 3) is how many exist. Pattern t (0 to 7) flips p_i for each bit i
+set in t. A pattern is used only when every bit set in t is below w, so a row
+with w weak bits has 2^w patterns. Patterns are taken in the order t = 0 to 7.
+
+3.2 Two-error decoding
+----------------------
+
+For pattern t the set T holds its flipped positions, and S1', S3' and S5' are
+the syndromes after flipping T. The decoding outcome E is the set of at most
+two positions in 0 to 575 whose flips make S1' and S3' zero. Such a set is
+unique when it exists. When none exists, the pattern fails. An implementation
+can use the standard solution:
+
+- S1' = S3' = 0: E is empty.
+- S1' != 0 and S3' = S1'^3: E = {log S1'}.
+- S1' != 0 otherwise: with c = 1 + S3' / S1'^3, the pattern fails when the
+  trace of c is 1. Otherwise z^2 + z = c has two roots z and z + 1, and
+  E = {log(S1' z), log(S1' (z + 1))}.
+- S1' = 0 and S3' != 0: the pattern fails.
+
+The pattern also fails when a position of E is 576 or more.
+
+3.3 Candidates and cost
+-----------------------
+
+The net flip set of a pattern is F = T xor E (the symmetric difference). Its
+cost is
+
+    cost = min(62, sum over j in F of (f_j = 1 ? 1 : strong_cost))
+
+where strong_cost is the configuration field of that name. The candidate
+symbol is s = S5 + sum over j in F of alpha^(5j). Each pattern that does not
+fail gives one candidate.
+
+The candidate list holds at most eight entries, sorted by ascending cost with
+ties in pattern order. When two candidates carry the same symbol, only the
+first in that order is kept. Entries past the last candidate are invalid:
+symbol 0 and cost 63. Cost 63 marks an invalid entry in every list of this
+document. Entry 0 is the row's first candidate. A row whose entry 0 is
+invalid has no first candidate.
+
+3.4 Correction record
+---------------------
+
+A record describes a net flip set F of one row. Bit i of its mask is set when
+p_i is in F. The positions of F that are not test positions, at most three,
+are stored in ascending order, and unused position fields hold 1023. The row
+decoder writes the record of entry 0. A row with no first candidate gets an
+empty record (mask 0, no positions, cost 63).
+
+4 Outer decoding
+================
+
+4.1 First-candidate check
+-------------------------
+
+A codeword is clean when every row has a first candidate and the first
+candidates satisfy all 16 checks. A clean codeword leaves with the row
+decoder's records and no outer decoding. A codeword with a framing error is
+never decoded (section 6.3).
+
+4.2 Messages
+------------
+
+An iteration is one sweep over the 16 checks. Every edge then carries a
+variable-to-check (V2C) list and a check-to-variable (C2V) message.
+
+A V2C list holds eight entries of a check-domain symbol and a 6-bit cost,
+sorted by ascending cost, with invalid entries (cost 63) at the end.
+
+A C2V message is one 64-bit word:
+
+=======  ==========  =========================================================
+Bits     Field       Meaning
+=======  ==========  =========================================================
+9:0      t0          symbol of entry 0, check domain
+19:10    t1          symbol of entry 1
+29:20    t2          symbol of entry 2
+39:30    t3          symbol of entry 3
+45:40    r1          cost of entry 1 relative to entry 0, 63 when invalid
+51:46    r2          cost of entry 2 relative to entry 0, 63 when invalid
+57:52    r3          cost of entry 3 relative to entry 0, 63 when invalid
+63:58    kappa       compensation cost of absent symbols, 63 for no message
+=======  ==========  =========================================================
+
+A message with kappa = 63 is empty and carries no information. Otherwise entry
+0 is valid, and entry m (1 to 3) is valid when r_m is not 63. The message's
+cost of a variable-domain symbol s on edge (c, v) is found from
+x = h(c, v) s: 0 when x = t0, r_m when x = t_m for a valid entry m, and kappa
+for any other x. An empty message gives cost 0 to every symbol.
+
+4.3 Variable node
+-----------------
+
+The V2C list of edge (c, v), where c' is the other check of row v, is formed
+from the row's candidate list L and the message M from c' to v of the
+previous iteration. In the first iteration every message is empty.
+
+1. The sequence Q lists the valid entries of L in order, then the valid
+   entries of M in order, converted to the variable domain by
+   s = h(c', v)^-1 t_m, leaving out any symbol already in Q.
+2. Each symbol s of Q gets the sum I(s) + C(s). I(s) is the cost in L when s
+   is in L, 0 when L has no valid entry, and absent_cost otherwise. C(s) is
+   the cost from M.
+3. The eight least sums are taken in ascending order, ties in the order of Q.
+   Each cost is its sum less the least sum, limited to 62.
+4. Each symbol is mapped to the check domain, u = h(c, v) s. Entries past the
+   end of Q are invalid.
+
+4.4 Elementary check step
+-------------------------
+
+An elementary check step (ECS) combines two sorted lists U and V into a list O
+of at most n entries, in exactly six steps. It uses entries 0 to 3 of U and 0
+to 7 of V. Bubble i (0 to 3) stands at column j_i, starting at 0. It is valid
+when U[i] and V[j_i] are valid and j_i < 8. Its symbol is
+U[i].symbol xor V[j_i].symbol and its sum U[i].cost + V[j_i].cost (7 bits).
+
+In each step the valid bubble with the least sum is chosen, ties to the
+lowest i. When no bubble is valid, the step does nothing. Otherwise the chosen
+symbol is appended to O with cost min(62, sum), unless O already holds that
+symbol or already holds n entries, and the chosen bubble moves to
+j_i + 1. O is sorted by construction.
+
+Note that the choice in one step sets the candidates of the next, so the step
+is a loop of one cycle in the RTL (section 11.2).
+
+4.5 Check node
+--------------
+
+A check node takes the V2C lists V0 to V7 of its edges and computes the C2V
+messages by forward, backward and merge steps. Intermediate lists keep n = 5
+entries, and lists that become messages keep n = 4.
+
+    F1 = V0,  Fk = ECS(F(k-1), V(k-1))  for k = 2 to 7
+    B7 = V7,  Bk = ECS(B(k+1), Vk)      for k = 6 down to 1
+    O0 = B1,  O7 = F7,  Ok = ECS(Fk, B(k+1))  for k = 1 to 6
+
+The first operand is U. F7, B1 and O1 to O6 are computed with n = 4, the
+others with n = 5. The message of edge k is formed from Ok with p valid
+entries:
+
+- t_m = O[m].symbol and r_m = O[m].cost - O[0].cost for m < p;
+- t_m = 0 and r_m = 63 for m >= p;
+- kappa = min(62, O[p-1].cost - O[0].cost + kappa_offset) when p > 0, else 63.
+
+kappa_offset is the configuration field of that name.
+
+4.6 Decisions and stopping
+--------------------------
+
+With each message the check node decides the symbol of the edge's row in the
+check domain. For every valid entry j of Vk the sum Vk[j].cost + C(x) is
+formed, where C is the new message's cost of the check-domain symbol
+x = Vk[j].symbol. The decision is the symbol of the least sum, ties to the
+lowest j. When Vk has no valid entry, the decision is t0 of the message, or
+none when the message is empty.
+
+After iteration i the decoder has converged when every edge has a decision,
+the decisions of each check add to zero, and for every row the decisions of
+its two checks, converted to the variable domain, are equal. The chosen
+symbol of a row is then its converted decision. Iterations run until the
+decoder converges or max_iter iterations have run. A codeword that does not
+converge leaves with the row decoder's records and the uncorrectable status.
+max_iter is the configuration field; 0 acts as 1.
+
+5 Re-decoding
+=============
+
+After convergence every row whose first candidate is missing, or whose chosen
+symbol differs from it, is decoded again, in row order. The re-decode uses the
+row's S1, S3 and S5 and its test positions from the summary word, the same
+patterns as in section 3.1, and the chosen symbol as the target of S5. For
+pattern t the outcome E is the set of at most three positions in 0 to 575
+whose flips make S1' and S3' zero and S5' equal to the chosen symbol. Such a
+set is unique when it exists; when none exists, the pattern fails. The cost
+of F = T xor E follows section 3.3, with the flags read from the reliability
+plane. The result is the cheapest F, ties to the lower pattern, and replaces
+the row's record.
+
+When every pattern of a row fails, re-decoding stops. The codeword leaves with
+the uncorrectable status. Rows before the failing row keep their new records,
+and the failing row and the rows after it keep the row decoder's records.
+
+6 Output
+========
+
+6.1 Corrections
+---------------
+
+The output unit streams every row's 9 hard words with the row's record
+applied. Mask bit i flips the (i + 1)-th weak position of the row, which the
+unit finds in the reliability words as it streams them. Each stored position
+is flipped. A flip at a weak position counts as a weak correction, one at a
+strong position as a strong correction; the counts feed the registers.
+
+6.2 Status
+----------
+
+The status is uncorrectable when the codeword had a framing error, did not
+converge, or failed a re-decode. outer_used is set when outer decoding ran,
+and iterations gives the count run.
+
+6.3 Framing
+-----------
+
+A beat with ``in_first`` always starts a codeword. A codeword ends after its
+576th beat, or earlier when a beat with ``in_first`` arrives, which cuts it
+short. A beat that arrives after a codeword has ended and lacks ``in_first``
+also starts a codeword, which then lacks its first-beat mark. Codewords that
+are cut short or lack the mark have a framing error. They skip all decoding
+and leave as 576 beats: the received hard words, uncorrected, and zero for
+beats that were not received, with status uncorrectable and framing_error.
+The framing-error counter and the sticky framing_error bit record them.
+
+7 Pipeline and cycle budget
+===========================
+
+7.1 Buffer slots
+----------------
+
+Each codeword owns one of two buffer slots from its first beat until its last
+output beat; slots are taken alternately, slot 0 first after reset. Ingest
+and the row decoder work in lockstep: the row decoder decodes row r within
+the nine cycles in which row r + 1 arrives. The first-candidate check ends a
+few cycles after the last row. Outer decoding, re-decoding and output follow
+in that order. Output of codeword n overlaps ingest of codeword n + 1 into the
+other slot, and ingest of codeword n + 2 writes row r of its slot once the
+output of codeword n has read row r. Only one codeword is in outer decoding or
+re-decoding at a time, and codewords leave in arrival order.
+
+The table gives the cycle budget.
+
+===========================================  =================================
+Case                                         Cycles per codeword
+===========================================  =================================
+clean stream, no stalls                      576 (goal, measured by the bench)
+I outer iterations, NUM_CNU = 2              576 + about 420 I
+I outer iterations, NUM_CNU = 1 or 3         576 + about 810 I, or 576 + 310 I
+===========================================  =================================
+
+7.2 Check-node schedule
+-----------------------
+
+An iteration is divided into slots of 50 cycles. In slot n, CNU u processes
+check n NUM_CNU + u when that is below 16, and its lists arrive in cycles
+16u to 16u + 7 of the slot. The VNU delivers one V2C list a cycle.
+
+Within a CNU, cycle 0 is the cycle of the first list, and list k arrives in
+cycle k. The six rounds of elementary steps run in cycles 8 to 43, six cycles
+each, on four ECS units E0 to E3:
+
+=====  =======  =======  =======  =======  =======================
+Round  E0       E1       E2       E3       Cycles
+=====  =======  =======  =======  =======  =======================
+1      F2       B6       idle     idle     8 to 13
+2      F3       B5       idle     idle     14 to 19
+3      F4       B4       idle     idle     20 to 25
+4      F5       B3       O3       O4       26 to 31
+5      F6       B2       O2       O5       32 to 37
+6      F7       B1       O1       O6       38 to 43
+=====  =======  =======  =======  =======  =======================
+
+The messages of a round are formatted in the cycle after it and written one a
+cycle from the next cycle, in edge order. The table gives each edge's write
+cycle; its decision follows one cycle later.
+
+=====  ==========  ==============
+Edge   Write       Decision out
+=====  ==========  ==============
+3      33          34
+4      34          35
+2      39          40
+5      40          41
+0      45          46
+1      46          47
+6      47          48
+7      48          49
+=====  ==========  ==============
+
+The next check's first list can arrive in cycle 50. The writes of CNUs
+started 16 cycles apart never meet, for one to three CNUs.
+
+An iteration ends after the last decision of check 15, and the next starts a
+fixed number of cycles later. With NUM_CNU = 2 it takes about 420 cycles.
+
+8 Memories
+==========
+
+8.1 Macros
+----------
+
+The 18 SRAMs are the platform's ASAP7 fake RAM views. They have a typical
+timing view only, so every figure that depends on them is an estimate. Each
+is single-port, with all pins on one vertical edge (M4), and returns read data
+in the cycle after the address is sampled. The table lists their use.
+
+==============  ================  =====  ========================================
+Group           Macro             Count  Contents
+==============  ================  =====  ========================================
+codeword        fakeram_256x64    10     5 banks of a hard and a reliability
+buffer                                   SRAM at equal addresses
+candidate       fakeram7_128x64   2      entries 0 to 3 of each list in one,
+lists                                    entries 4 to 7 in the other
+C2V messages    fakeram7_128x64   2      one message per edge; one holds the
+                                         previous iteration's, the other takes
+                                         the new ones, swapped each iteration
+records         fakeram_32x46     4      one record per row, two per slot
+==============  ================  =====  ========================================
+
+8.2 Codeword buffer
+-------------------
+
+Plane word a (0 to 1279) lies in bank a mod 5 at address a div 5 of that
+bank's hard and reliability SRAMs. Beat b of row r of slot s is word
+576 s + 9 r + b. Words 1152 + 64 s + r of the hard plane hold the summary
+word of row r of slot s:
+
+=======  =======  ===========================================
+Bits     Field    Meaning
+=======  =======  ===========================================
+9:0      s1       S1
+19:10    s3       S3
+29:20    s5       S5
+39:30    p0       first weak position, 1023 when absent
+49:40    p1       second weak position, 1023 when absent
+59:50    p2       third weak position, 1023 when absent
+63:60    zero
+=======  =======  ===========================================
+
+Four requesters share the banks. Each request names one bank for one cycle,
+and the bank serves the first in this order:
+
+1. ingest's write of a hard and a reliability word;
+2. the output's read of a hard and a reliability word;
+3. ingest's summary write, which waits in a register of its own for a cycle
+   in which its bank is free;
+4. the re-decode's read of a summary or reliability word.
+
+A refused requester repeats its request in the next cycle. Because the ingest
+and output addresses both advance by one bank a cycle, one refusal moves the
+two streams apart for the rest of the codeword, and a summary word finds a
+free cycle within five. Read data reaches the requester in the third cycle
+after the granted request.
+
+8.3 Candidate and message SRAMs
+-------------------------------
+
+A candidate list is stored at address 64 s + r: entries 0 to 3 in the low
+SRAM and 4 to 7 in the high SRAM, entry m in bits 16m + 15 to 16m of its word
+(symbol in the low 10 bits, cost in the upper 6). Both are written together,
+so a list is read in one cycle. The VNU's reads follow the fixed schedule and
+always win. The row decoder's write waits for a free cycle, which comes
+within nine cycles. The re-decode's read of entry 0 comes last.
+
+Message e of an iteration is at address e of the message SRAM that the
+iteration writes. Iteration i (from 1) writes SRAM i mod 2 and reads the
+other one. The CNUs' writes never meet (section 7.2).
+
+8.4 Record SRAMs
+----------------
+
+Records of slot s are in SRAMs 2s and 2s + 1, row r at address r div 2 of SRAM
+2s + (r mod 2):
+
+=======  =======  ===========================================
+Bits     Field    Meaning
+=======  =======  ===========================================
+2:0      mask     flips of the test positions p0 to p2
+12:3     pos0     first stored position, 1023 when unused
+22:13    pos1     second stored position, 1023 when unused
+32:23    pos2     third stored position, 1023 when unused
+38:33    cost     cost of the flip set
+45:39    zero
+=======  =======  ===========================================
+
+The output's reads win over the row decoder's writes, which win over the
+re-decode's writes. Writers wait in a holding register.

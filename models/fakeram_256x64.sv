@@ -1,0 +1,24 @@
+// ============================================================================
+// fakeram_256x64.sv : simulation model of the 256 x 64 fake SRAM macro
+// ============================================================================
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:255];
+
+  // A write replaces the word, and the read port shows the old word.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

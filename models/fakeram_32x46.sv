@@ -1,0 +1,24 @@
+// ============================================================================
+// fakeram_32x46.sv : simulation model of the 32 x 46 fake SRAM macro
+// ============================================================================
+
+module fakeram_32x46 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [4:0]  addr_in,
+  input  logic [45:0] wd_in,
+  output logic [45:0] rd_out
+);
+
+  logic [45:0] memory [0:31];
+
+  // A write replaces the word, and the read port shows the old word.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
