@@ -464,3 +464,156 @@ Bits     Field    Meaning
 
 The output's reads win over the row decoder's writes, which win over the
 re-decode's writes. Writers wait in a holding register.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The table lists the clocks. Their names are used by the constraints and the
+sign-off limits.
+
+=========  ===============  =========  =====================================
+Clock      Source           Period     Function
+=========  ===============  =========  =====================================
+clk        port ``clk``     1.111 ns   every core unit, through its own
+                                       clock gate
+clk_axi    clock gate on    2.222 ns   AXI4-Lite slave and CTRL
+           ``clk``
+=========  ===============  =========  =====================================
+
+``clk_axi`` is ``clk`` passed by a clock gate whose enable is the registered
+``axi_phase`` input. The phase register is never reset, so ``clk_axi`` runs
+through every reset and keeps the fabric's phase; a divider started by a
+reset would lock to either of two ``clk`` edges at random. The two clocks are
+synchronous, and paths between them are timed as single-cycle paths of
+``clk``.
+
+Every functional unit has its own clock gate, enabled in each cycle in which
+the unit has work or a request arrives. In shift mode ``scan_en`` opens every
+gate through its test enable.
+
+9.2 Resets
+----------
+
+``rst_n`` resets the core and ``axi_rst_n`` the register block. Each passes a
+synchronizer of two plain flops in its own domain, so assertion and release
+both reach the domain at its clock edges. An asynchronous assertion would
+reach the D inputs of running flops and the ready and valid ports in
+mid-cycle. The synchronized resets are synchronous resets of the control
+flops (the ASAP7 scan flops have no reset pin), and they gate the ready and
+valid outputs after their flops. The minimum lengths (interface datasheet,
+section 3.3) cover the two synchronizer stages, the metastable cycle and one
+clock edge of reset.
+
+9.3 Modes
+---------
+
+The block has two modes. In ``func`` both clocks run at speed and
+``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and every flop, including
+those on ``clk_axi``, is clocked by ``clk`` at 100 MHz through the gates' test
+enables. Scan is full and mux-D, in eight chains balanced within one flop,
+stitched by placement after global placement, with a buffered ``scan_en``
+tree. A chain that crosses between the ``clk`` and ``clk_axi`` trees gets a
+lockup latch, and no chain ends on a synchronizer's first stage.
+
+10 Timing plan
+==============
+
+10.1 Budget
+-----------
+
+At SS (0.63 V, 100 C) a ``clk`` cycle of 1,111 ps leaves about 920 ps for
+logic after 35 ps of setup uncertainty, 5% derates on cells and nets, the
+flop's clock to output and setup, and the scan multiplexer. The fake SRAMs
+have a typical view only and carry a 10% derate, so their clock to output is
+taken as about 240 ps. SRAM read data goes straight into a register.
+
+10.2 Port budgets
+-----------------
+
+External delays count from the mean clock arrival at the block's registers.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF. The table
+gives the budgets of the functional mode.
+
+=============================  ==========  =========  =========  ===========
+Ports                          Clock       Input      Output     Source
+=============================  ==========  =========  =========  ===========
+``in_*``                       clk         450 ps     450 ps     requirement
+``out_*``                      clk         550 ps     550 ps     requirement
+``s_axi_*``                    clk_axi     1,200 ps   1,200 ps   requirement
+``axi_phase``                  clk         450 ps                chosen
+``rst_n``, ``axi_rst_n``       none        asynchronous, bounded to one
+                                           ``clk`` period into the first
+                                           synchronizer stage
+=============================  ==========  =========  =========  ===========
+
+In shift mode every clock runs at 10 ns. ``scan_in`` and ``scan_en`` have an
+input delay and ``scan_out`` an output delay of 2 ns (20% of the period),
+and the functional ports keep their own budgets scaled to the shift period.
+
+10.3 Loops and SRAM paths
+-------------------------
+
+The elementary check step is the hard loop. Each cycle it takes the least of
+four bubble sums, drops a symbol already emitted and advances the chosen
+bubble, and that choice sets the next cycle's candidates. It stays a loop of
+one cycle and is closed by cycle-exact restructuring (successor sums computed
+one cycle ahead, one-hot selection, parallel duplicate compare) and by
+placement, not by extra latency. The restructuring is recorded in the loop
+restructuring record. SLVT cells go first to the ECS loops and the SRAM read
+paths, and at most 25% of the cells are SLVT.
+
+The fake SRAM inputs need 50 ps of hold at every corner, 58 ps with the
+uncertainty, against about 40 ps of flop clock to output at FF. Each SRAM is
+therefore clocked 40 to 60 ps before its I/O registers, inside the skew limit,
+which also gives the read path that time. Room for about two hold buffers on
+each remaining SRAM input is kept in the cell estimate and the channels.
+
+10.4 Clock tree
+---------------
+
+The tree has at most 350 ps of insertion delay (420 ps for ``clk_axi``) and
+80 ps of skew over all sinks of a clock, SRAM clock pins included. The
+registers on ``in_``, ``out_`` and ``s_axi_`` paths are balanced to within
+30 ps of their clock's mean arrival at both corners, which the sign-off port
+check needs. The trunk runs from the southwest corner on M6 and M7. The SRAM
+clock pins hang on the register tree.
+
+10.5 Revision B reserve
+-----------------------
+
+Revision A keeps the C2V write as a pipeline stage of its own. The paths from
+the ECS output register to the C2V write register must keep at least 350 ps
+of slack at SS on the routed layout, hold buffers counted, because the
+revision B threshold compare and forcing take 210 to 340 ps there. White
+space is left beside the CNUs' write stages.
+
+11 Verification
+===============
+
+The reference model (Python) implements this specification. It encodes test
+codewords, decodes them bit for bit, and models every C2V write and decision
+of a check-node unit to the cycle. It writes the test cases, which the
+testbench reads. The top-level testbench is written from this specification
+and the interface datasheet. Its runs are listed below.
+
+=================  ============================================================
+Run                Content
+=================  ============================================================
+workload           sustained mixed workload at full rate, the activity for
+                   power
+stream             clean stream, prints ``stream_cycles_per_codeword``
+outer              outer decoding cases (rows R1, R2, R5, S1, S2, S4), prints
+                   ``outer_iteration_cycles``
+backpressure       random gaps on ``in_valid`` and ``out_ready``
+uncorrectable      codewords that do not converge
+framing            dropped and extra beats, a missing ``in_first``
+registers          register access, CTRL change in mid-codeword
+resets             each reset alone, together, in mid-traffic and at its
+                   minimum length, with an access in the first cycle after
+=================  ============================================================
+
+A CNU unit testbench compares every C2V write (address, data, cycle) and
+every decision with the model.

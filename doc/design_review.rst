@@ -1,0 +1,85 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+==========================================
+Ashgabat-GCD decoder: design review record
+==========================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements for faults in ordinary
+operation, at limits, on errors and mode changes, and against its budgets.
+Each row below was shown with a failing case, and the specification carries
+its fix. The last column names the test or run that shows the fix holds.
+Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
+second reading of the plan and the requirements.
+
+2 Findings
+==========
+
+The table lists every finding with its severity and the test that covers it.
+
+====  ========  ==========================================  ==========================================  ===========================
+ID    Severity  Failing case                                Fix                                         Test or run
+====  ========  ==========================================  ==========================================  ===========================
+R1    high      A row with three strong errors and none on  Ingest writes a summary word per row (S1,    bench ``outer``: row with
+                its test positions has an empty list; its   S3, S5, first three weak positions) into    three strong errors
+                syndromes were computed 600 cycles earlier  spare hard-plane words 1,152 to 1,279
+                and stored nowhere, so it cannot be
+                re-decoded.
+R2    high      Two test-position and two strong errors     The re-decode runs the same eight patterns  bench ``outer``: four-flip
+                give a four-flip true candidate ranked      for three errors with the chosen S5 and     true candidate ranked second
+                second; a plain three-error decoder then    keeps the cheapest result
+                sees a weight-4 syndrome.
+R3    high      Four 16-bit entries fill the 64-bit C2V     Costs of entries 1 to 3 are relative to     CNU unit bench, every
+                word and leave no room for a compensation   entry 0, with a 6-bit compensation value;   message word, short lists
+                value or an invalid mark.                   relative cost 63 marks an invalid entry     included
+R4    medium    A V2C list takes two reads of one           Entries 0 to 3 and 4 to 7 are striped over  ``outer_iteration_cycles``
+                single-port SRAM, so an iteration needs     two SRAMs, so a list is one read            figure; sizing record
+                256 cycles at least.
+R5    medium    A row with more than eight weak bits costs  The row decoder keeps the row's 576 flags   bench ``outer``: twelve
+                corrected weak positions as strong, so the  and costs every position exactly            weak bits
+                true candidate ranks low.
+R6    high      A divider started by reset runs on even or  ``clk_axi`` is ``clk`` gated by the         bench ``resets``: AXI
+                odd edges at random, so AXI transfers miss  registered ``axi_phase``, never reset       transfers aligned with
+                the edge the constraints time.                                                          ``axi_phase`` after each
+                                                                                                        reset
+R7    high      With the divider held in a joint reset the  ``clk_axi`` runs through every reset; the   bench ``resets``: each
+                AXI synchronizer never releases and the     AXI reset's minimum length is in            reset alone and together at
+                AXI valid outputs keep power-up values.     ``clk_axi`` cycles                          minimum length
+R8    high      One dropped beat shifts every later         Framing restarts on ``in_first``; short or  bench ``framing`` and
+                codeword against ``in_first``; a beat       unframed codewords leave with a framing     ``resets``
+                offered in reset can be accepted and lost.  error; ready and valid are gated by the
+                                                            synchronized reset (see S3)
+R9    medium    Configuration sampled at a first beat is    One CTRL copy per buffer slot, carried      bench ``registers``: CTRL
+                overwritten by the next codeword's first    with the codeword                           change in mid-codeword
+                beat before the earlier one is decoded.
+R10   high      SRAM inputs need 58 ps of hold at FF        SRAMs clocked 40 to 60 ps before their I/O  post-tree hold at FF and
+                against about 40 ps of clock to output.     registers, room for two hold buffers an     hold-buffer count
+                                                            input
+R11   high      The revision B compare and forcing takes    At least 350 ps of slack at SS from the     routed revision A report of
+                210 to 340 ps, more than a 150 ps reserve   ECS output register to the C2V write        those paths
+                on the C2V write stage.                     register
+R12   high      Channels of 10 um between SRAM pairs get    The floorplan places a tap in every         ``signoff run --early`` tap
+                no taps from the stock tap step.            channel row                                 rule in CI
+R13   medium    An 80 ps skew target lets port registers    Port registers balanced to within 30 ps of  sign-off clocks check; own
+                near the clock entry sit 60 ps early,       their clock's mean arrival at both corners  skew script
+                which fails the port-register check.
+S1    high      A converged codeword whose re-decode finds  A failed re-decode makes the codeword       bench ``outer``: converged,
+                no solution leaves with a good status.      uncorrectable; all re-decodes end before    re-decode fails
+                                                            the output starts
+S2    high      An empty list stored as symbol 0 can match  Cost 63 marks an invalid candidate; a row   bench ``outer``: all-zero
+                the true S5 of an all-zero codeword, which  without a first candidate always fails the  codeword with an empty row
+                then passes as clean.                       first-candidate check and is re-decoded
+S3    high      An asynchronously asserted reset reaches    Both reset edges pass two plain flops; flop bench ``resets``: reset
+                running flops and the neighbours'           resets and port gates come only from their  asserted alone in
+                handshakes in mid-cycle.                    output                                      mid-traffic
+S4    medium    A five-flip true word is discarded by the   Records hold a 3-bit mask of the test       bench ``outer``: five and
+                four-flip rule although both decoders       positions and three other positions; the    six flips
+                found it.                                   four-flip rule is removed
+S5    medium    Summary writes keep stalling the output,    The summary word waits in a register for a  bench ``stream``:
+                so a clean stream needs about 608 cycles    cycle in which its bank is free             ``stream_cycles_per_codeword``
+                a codeword.
+====  ========  ==========================================  ==========================================  ===========================
