@@ -88,7 +88,7 @@ Bit    Name                Meaning
 0      uncorrectable       the data is not a corrected codeword
 1      framing_error       the codeword was cut short or lacked ``in_first``
 2      outer_used          the outer code was decoded
-3      corrected           at least one bit differs from ``in_hard``
+3      reserved            0
 7:4    iterations          outer iterations run, 0 when none, saturating at 15
 =====  ==================  ====================================================
 

@@ -72,9 +72,13 @@ has eight edges k = 0 to 7, numbered e = 8c + k:
 
 Each edge has a nonzero coefficient h(c, v):
 
-    h(c, v) = alpha^((7v + 1) mod 1023)     for c < 8
-    h(c, v) = alpha^((13v + 5) mod 1023)    for c >= 8
+    h(c, v) = alpha^((7v + 1) mod 1023)       for c < 8
+    h(c, v) = alpha^((13v^2 + 5) mod 1023)    for c >= 8
 
+The square in the column checks' exponent keeps the ratio of a row's two
+coefficients from splitting into a factor of a and a factor of b. With a
+linear exponent it would split, the checks would have rank 15, and every
+rectangle of four rows would carry a weight-4 outer codeword.
 A codeword satisfies every check c: the sum of h(c, v) S5_v over the eight
 rows of the check is 0. Symbols on the check side of an edge are in the
 check domain, u = h(c, v) s, where s is the row's S5 symbol.
@@ -294,8 +298,9 @@ and iterations gives the count run.
 
 A beat with ``in_first`` always starts a codeword. A codeword ends after its
 576th beat, or earlier when a beat with ``in_first`` arrives, which cuts it
-short. A beat that arrives after a codeword has ended and lacks ``in_first``
-also starts a codeword, which then lacks its first-beat mark. Codewords that
+short. A beat that arrives after a codeword has ended, or as the first beat after
+a core reset, and lacks ``in_first`` also starts a codeword, which then lacks
+its first-beat mark. Codewords that
 are cut short or lack the mark have a framing error. They skip all decoding
 and leave as 576 beats: the received hard words, uncorrected, and zero for
 beats that were not received, with status uncorrectable and framing_error.

@@ -76,69 +76,69 @@ module gcdec_h_rom (
       7'd62 : begin coefficient = 10'h20b; coefficient_inverse = 10'h31e; end
       7'd63 : begin coefficient = 10'h3c9; coefficient_inverse = 10'h370; end
       7'd64 : begin coefficient = 10'h020; coefficient_inverse = 10'h122; end
-      7'd65 : begin coefficient = 10'h35a; coefficient_inverse = 10'h3da; end
-      7'd66 : begin coefficient = 10'h051; coefficient_inverse = 10'h0fd; end
-      7'd67 : begin coefficient = 10'h248; coefficient_inverse = 10'h15e; end
-      7'd68 : begin coefficient = 10'h1aa; coefficient_inverse = 10'h1f7; end
-      7'd69 : begin coefficient = 10'h0ad; coefficient_inverse = 10'h2fe; end
-      7'd70 : begin coefficient = 10'h0ca; coefficient_inverse = 10'h2d1; end
-      7'd71 : begin coefficient = 10'h3ac; coefficient_inverse = 10'h0f3; end
+      7'd65 : begin coefficient = 10'h2b1; coefficient_inverse = 10'h1e7; end
+      7'd66 : begin coefficient = 10'h05b; coefficient_inverse = 10'h134; end
+      7'd67 : begin coefficient = 10'h189; coefficient_inverse = 10'h3c6; end
+      7'd68 : begin coefficient = 10'h112; coefficient_inverse = 10'h195; end
+      7'd69 : begin coefficient = 10'h2cb; coefficient_inverse = 10'h308; end
+      7'd70 : begin coefficient = 10'h0f3; coefficient_inverse = 10'h3ac; end
+      7'd71 : begin coefficient = 10'h17d; coefficient_inverse = 10'h36e; end
       7'd72 : begin coefficient = 10'h112; coefficient_inverse = 10'h195; end
-      7'd73 : begin coefficient = 10'h1fb; coefficient_inverse = 10'h2f4; end
-      7'd74 : begin coefficient = 10'h2e5; coefficient_inverse = 10'h0cb; end
-      7'd75 : begin coefficient = 10'h160; coefficient_inverse = 10'h303; end
-      7'd76 : begin coefficient = 10'h301; coefficient_inverse = 10'h235; end
-      7'd77 : begin coefficient = 10'h27b; coefficient_inverse = 10'h1d2; end
-      7'd78 : begin coefficient = 10'h0b5; coefficient_inverse = 10'h2c6; end
-      7'd79 : begin coefficient = 10'h3b5; coefficient_inverse = 10'h035; end
-      7'd80 : begin coefficient = 10'h09b; coefficient_inverse = 10'h0ce; end
-      7'd81 : begin coefficient = 10'h1e4; coefficient_inverse = 10'h20e; end
-      7'd82 : begin coefficient = 10'h31b; coefficient_inverse = 10'h3cd; end
-      7'd83 : begin coefficient = 10'h3b4; coefficient_inverse = 10'h03b; end
-      7'd84 : begin coefficient = 10'h1ce; coefficient_inverse = 10'h21f; end
-      7'd85 : begin coefficient = 10'h023; coefficient_inverse = 10'h2fd; end
-      7'd86 : begin coefficient = 10'h0b2; coefficient_inverse = 10'h22a; end
-      7'd87 : begin coefficient = 10'h134; coefficient_inverse = 10'h05b; end
-      7'd88 : begin coefficient = 10'h250; coefficient_inverse = 10'h223; end
-      7'd89 : begin coefficient = 10'h2d5; coefficient_inverse = 10'h2ba; end
-      7'd90 : begin coefficient = 10'h397; coefficient_inverse = 10'h218; end
-      7'd91 : begin coefficient = 10'h17c; coefficient_inverse = 10'h0a5; end
-      7'd92 : begin coefficient = 10'h117; coefficient_inverse = 10'h0e5; end
-      7'd93 : begin coefficient = 10'h1ca; coefficient_inverse = 10'h28f; end
-      7'd94 : begin coefficient = 10'h14a; coefficient_inverse = 10'h0be; end
-      7'd95 : begin coefficient = 10'h039; coefficient_inverse = 10'h3cf; end
-      7'd96 : begin coefficient = 10'h3a9; coefficient_inverse = 10'h03f; end
-      7'd97 : begin coefficient = 10'h280; coefficient_inverse = 10'h0bc; end
-      7'd98 : begin coefficient = 10'h0b6; coefficient_inverse = 10'h09a; end
-      7'd99 : begin coefficient = 10'h05d; coefficient_inverse = 10'h059; end
-      7'd100: begin coefficient = 10'h1f3; coefficient_inverse = 10'h215; end
-      7'd101: begin coefficient = 10'h037; coefficient_inverse = 10'h0e7; end
-      7'd102: begin coefficient = 10'h076; coefficient_inverse = 10'h1da; end
-      7'd103: begin coefficient = 10'h393; coefficient_inverse = 10'h389; end
-      7'd104: begin coefficient = 10'h2dd; coefficient_inverse = 10'h387; end
-      7'd105: begin coefficient = 10'h145; coefficient_inverse = 10'h04b; end
-      7'd106: begin coefficient = 10'h06a; coefficient_inverse = 10'h3de; end
-      7'd107: begin coefficient = 10'h185; coefficient_inverse = 10'h25e; end
-      7'd108: begin coefficient = 10'h3a4; coefficient_inverse = 10'h339; end
-      7'd109: begin coefficient = 10'h063; coefficient_inverse = 10'h384; end
-      7'd110: begin coefficient = 10'h20f; coefficient_inverse = 10'h0b0; end
-      7'd111: begin coefficient = 10'h196; coefficient_inverse = 10'h376; end
-      7'd112: begin coefficient = 10'h0c0; coefficient_inverse = 10'h388; end
-      7'd113: begin coefficient = 10'h3ce; coefficient_inverse = 10'h35c; end
-      7'd114: begin coefficient = 10'h1e6; coefficient_inverse = 10'h1d6; end
-      7'd115: begin coefficient = 10'h1ab; coefficient_inverse = 10'h065; end
-      7'd116: begin coefficient = 10'h1f5; coefficient_inverse = 10'h252; end
-      7'd117: begin coefficient = 10'h3ee; coefficient_inverse = 10'h0d5; end
-      7'd118: begin coefficient = 10'h2bc; coefficient_inverse = 10'h124; end
-      7'd119: begin coefficient = 10'h1fa; coefficient_inverse = 10'h22c; end
-      7'd120: begin coefficient = 10'h265; coefficient_inverse = 10'h1ba; end
-      7'd121: begin coefficient = 10'h013; coefficient_inverse = 10'h0d6; end
-      7'd122: begin coefficient = 10'h245; coefficient_inverse = 10'h1df; end
-      7'd123: begin coefficient = 10'h349; coefficient_inverse = 10'h284; end
-      7'd124: begin coefficient = 10'h214; coefficient_inverse = 10'h10a; end
-      7'd125: begin coefficient = 10'h101; coefficient_inverse = 10'h3a0; end
-      7'd126: begin coefficient = 10'h3be; coefficient_inverse = 10'h326; end
-      7'd127: begin coefficient = 10'h1ac; coefficient_inverse = 10'h20d; end
+      7'd73 : begin coefficient = 10'h1a2; coefficient_inverse = 10'h38b; end
+      7'd74 : begin coefficient = 10'h303; coefficient_inverse = 10'h160; end
+      7'd75 : begin coefficient = 10'h1f8; coefficient_inverse = 10'h0f4; end
+      7'd76 : begin coefficient = 10'h178; coefficient_inverse = 10'h140; end
+      7'd77 : begin coefficient = 10'h36d; coefficient_inverse = 10'h113; end
+      7'd78 : begin coefficient = 10'h161; coefficient_inverse = 10'h359; end
+      7'd79 : begin coefficient = 10'h1b1; coefficient_inverse = 10'h39e; end
+      7'd80 : begin coefficient = 10'h3a9; coefficient_inverse = 10'h03f; end
+      7'd81 : begin coefficient = 10'h2a9; coefficient_inverse = 10'h3ba; end
+      7'd82 : begin coefficient = 10'h3c3; coefficient_inverse = 10'h25a; end
+      7'd83 : begin coefficient = 10'h24e; coefficient_inverse = 10'h3d4; end
+      7'd84 : begin coefficient = 10'h39a; coefficient_inverse = 10'h110; end
+      7'd85 : begin coefficient = 10'h0e1; coefficient_inverse = 10'h18c; end
+      7'd86 : begin coefficient = 10'h262; coefficient_inverse = 10'h00f; end
+      7'd87 : begin coefficient = 10'h218; coefficient_inverse = 10'h397; end
+      7'd88 : begin coefficient = 10'h1fb; coefficient_inverse = 10'h2f4; end
+      7'd89 : begin coefficient = 10'h230; coefficient_inverse = 10'h16d; end
+      7'd90 : begin coefficient = 10'h34f; coefficient_inverse = 10'h29f; end
+      7'd91 : begin coefficient = 10'h10f; coefficient_inverse = 10'h2cf; end
+      7'd92 : begin coefficient = 10'h365; coefficient_inverse = 10'h07c; end
+      7'd93 : begin coefficient = 10'h021; coefficient_inverse = 10'h085; end
+      7'd94 : begin coefficient = 10'h2bf; coefficient_inverse = 10'h309; end
+      7'd95 : begin coefficient = 10'h2fb; coefficient_inverse = 10'h329; end
+      7'd96 : begin coefficient = 10'h051; coefficient_inverse = 10'h0fd; end
+      7'd97 : begin coefficient = 10'h172; coefficient_inverse = 10'h1a9; end
+      7'd98 : begin coefficient = 10'h0d8; coefficient_inverse = 10'h243; end
+      7'd99 : begin coefficient = 10'h237; coefficient_inverse = 10'h26c; end
+      7'd100: begin coefficient = 10'h1d2; coefficient_inverse = 10'h27b; end
+      7'd101: begin coefficient = 10'h068; coefficient_inverse = 10'h01d; end
+      7'd102: begin coefficient = 10'h36d; coefficient_inverse = 10'h113; end
+      7'd103: begin coefficient = 10'h10c; coefficient_inverse = 10'h327; end
+      7'd104: begin coefficient = 10'h160; coefficient_inverse = 10'h303; end
+      7'd105: begin coefficient = 10'h014; coefficient_inverse = 10'h3ad; end
+      7'd106: begin coefficient = 10'h1a0; coefficient_inverse = 10'h105; end
+      7'd107: begin coefficient = 10'h171; coefficient_inverse = 10'h092; end
+      7'd108: begin coefficient = 10'h27e; coefficient_inverse = 10'h254; end
+      7'd109: begin coefficient = 10'h111; coefficient_inverse = 10'h1b9; end
+      7'd110: begin coefficient = 10'h371; coefficient_inverse = 10'h106; end
+      7'd111: begin coefficient = 10'h16e; coefficient_inverse = 10'h263; end
+      7'd112: begin coefficient = 10'h1f3; coefficient_inverse = 10'h215; end
+      7'd113: begin coefficient = 10'h295; coefficient_inverse = 10'h108; end
+      7'd114: begin coefficient = 10'h0a0; coefficient_inverse = 10'h2f0; end
+      7'd115: begin coefficient = 10'h1be; coefficient_inverse = 10'h0f1; end
+      7'd116: begin coefficient = 10'h357; coefficient_inverse = 10'h26d; end
+      7'd117: begin coefficient = 10'h3bd; coefficient_inverse = 10'h1ad; end
+      7'd118: begin coefficient = 10'h1d5; coefficient_inverse = 10'h0e0; end
+      7'd119: begin coefficient = 10'h2aa; coefficient_inverse = 10'h346; end
+      7'd120: begin coefficient = 10'h0b5; coefficient_inverse = 10'h2c6; end
+      7'd121: begin coefficient = 10'h3a7; coefficient_inverse = 10'h27f; end
+      7'd122: begin coefficient = 10'h1ef; coefficient_inverse = 10'h0d4; end
+      7'd123: begin coefficient = 10'h368; coefficient_inverse = 10'h0ab; end
+      7'd124: begin coefficient = 10'h0ed; coefficient_inverse = 10'h0ec; end
+      7'd125: begin coefficient = 10'h006; coefficient_inverse = 10'h1fc; end
+      7'd126: begin coefficient = 10'h3d6; coefficient_inverse = 10'h24b; end
+      7'd127: begin coefficient = 10'h1be; coefficient_inverse = 10'h0f1; end
     endcase
   end
 

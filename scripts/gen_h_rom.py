@@ -38,7 +38,7 @@ def coefficient(edge):
         row = 8 * check + position
         return alpha_power((7 * row + 1) % 1023)
     row = 8 * position + (check - 8)
-    return alpha_power((13 * row + 5) % 1023)
+    return alpha_power((13 * row * row + 5) % 1023)
 
 
 def main(path):

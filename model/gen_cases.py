@@ -1,0 +1,710 @@
+# ============================================================================
+# gen_cases.py : test cases for the top and check-node benches
+# ============================================================================
+
+import argparse
+import sys
+import textwrap
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+from model import channel, decoder, outercode, rowcode, rowdecoder, schedule, vectors
+from model.decoder import (BEATS_PER_CODEWORD, STATUS_OUTER_USED, STATUS_UNCORRECTABLE,
+                           Config)
+from model.rowdecoder import INVALID_COST, INVALID_ENTRY, LIST_SIZE
+
+DEFAULT = Config()
+CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+# ---------------------------------------------------------------- row recipes
+@dataclass(frozen=True)
+class Recipe:
+    name: str
+    make: object
+    accept: object
+
+
+def true_first(state, noise, true):
+    return rowdecoder.first_candidate(state) == true and state.flip_sets[0] == noise.flips
+
+
+def empty_list(state, noise, true):
+    return rowdecoder.first_candidate(state) is None
+
+
+def true_second(state, noise, true):
+    return (state.candidates[0][0] != true and state.candidates[1][1] != INVALID_COST
+            and state.candidates[1][0] == true)
+
+
+def true_missing(state, noise, true):
+    return all(symbol != true for symbol, cost in state.candidates if cost != INVALID_COST)
+
+
+def wrong_first(state, noise, true):
+    return rowdecoder.first_candidate(state) is not None and true_missing(state, noise, true)
+
+
+def any_outcome(state, noise, true):
+    return True
+
+
+def light_noise(rng):
+    weak = int(rng.integers(2, 7))
+    return channel.random_noise(rng, weak, weak_errors=int(rng.integers(0, 3)))
+
+
+def strong_noise(rng):
+    weak = int(rng.integers(1, 5))
+    return channel.random_noise(rng, weak, weak_errors=int(rng.integers(0, 2)), strong_errors=1)
+
+
+def quiet_noise(rng):
+    return channel.random_noise(rng, int(rng.integers(1, 6)))
+
+
+def two_test_errors(rng):
+    return sorted(int(i) for i in rng.choice(3, 2, replace=False))
+
+
+LIGHT = Recipe("light", light_noise, true_first)
+STRONG = Recipe("one strong error", strong_noise, true_first)
+QUIET = Recipe("weak flags only", quiet_noise, true_first)
+EMPTY = Recipe("three strong errors, empty list",
+               lambda rng: channel.random_noise(rng, 0, strong_errors=3), empty_list)
+MISCORRECTED = Recipe("three strong errors, wrong first candidate",
+                      lambda rng: channel.random_noise(rng, int(rng.integers(0, 3)),
+                                                       strong_errors=3), wrong_first)
+SECOND = Recipe("four flips, true candidate second",
+                lambda rng: channel.random_noise(rng, int(rng.integers(3, 6)), strong_errors=2,
+                                                 test_errors=two_test_errors(rng)), true_second)
+TWELVE = Recipe("twelve weak bits, true candidate first",
+                lambda rng: channel.random_noise(rng, 12, weak_errors=2, test_errors=[1]),
+                true_first)
+FOUR_STRONG = Recipe("four strong errors, no weak bits",
+                     lambda rng: channel.random_noise(rng, 0, strong_errors=4), any_outcome)
+FIVE = Recipe("two test-position and three strong errors",
+              lambda rng: channel.random_noise(rng, 4, strong_errors=3,
+                                               test_errors=two_test_errors(rng)), true_missing)
+SIX = Recipe("three test-position and three strong errors",
+             lambda rng: channel.random_noise(rng, int(rng.integers(3, 6)), strong_errors=3,
+                                              test_errors=[0, 1, 2]), true_missing)
+
+
+def search_row(rng, row_bits, recipe, strong_cost, tries=20000):
+    true = rowcode.syndromes(row_bits)[2]
+    for _ in range(tries):
+        noise = recipe.make(rng)
+        hard, flags = channel.transmit(row_bits[None, :], {0: noise})
+        state = rowdecoder.decode_row(hard[0], flags[0], strong_cost)
+        if recipe.accept(state, noise, true):
+            return noise
+    raise RuntimeError(f"no row found for recipe '{recipe.name}'")
+
+
+# ---------------------------------------------------------------- codewords
+@dataclass
+class Drawn:
+    codeword: np.ndarray
+    hard: np.ndarray
+    flags: np.ndarray
+
+
+@dataclass
+class Segment:
+    tag: int
+    hard: np.ndarray
+    flags: np.ndarray
+    config: Config = DEFAULT
+    note: str = ""
+    marked: bool = True
+    dropped_beat: int = None
+    length: int = BEATS_PER_CODEWORD
+
+
+def draw_codeword(rng, special, base, zero, strong_cost):
+    codeword = channel.encode(rng, zero=zero)
+    noise = {}
+    for row in range(outercode.ROWS):
+        noise[row] = search_row(rng, codeword[row], special.get(row, base), strong_cost)
+    hard, flags = channel.transmit(codeword, noise)
+    return Drawn(codeword, hard, flags)
+
+
+def corrected(result, drawn):
+    return (not result.status & STATUS_UNCORRECTABLE
+            and np.array_equal(result.data, drawn.codeword))
+
+
+def clean(result, drawn):
+    return not result.status & STATUS_OUTER_USED and corrected(result, drawn)
+
+
+def outer_corrected(result, drawn):
+    return bool(result.status & STATUS_OUTER_USED) and corrected(result, drawn)
+
+
+def not_converged(result, drawn):
+    return bool(result.status & STATUS_OUTER_USED) and result.chosen is None
+
+
+def iterations_at_least(count):
+    def want(result, drawn):
+        return outer_corrected(result, drawn) and result.iterations >= count
+    return want
+
+
+def redecode_fails_at(row):
+    def want(result, drawn):
+        return result.chosen is not None and result.failed_row == row
+    return want
+
+
+def flips_at(row, count):
+    def want(result, drawn):
+        if not outer_corrected(result, drawn) or row not in result.redecoded:
+            return False
+        record = result.records[row]
+        return len(record.flips(result.row_states[row].test_positions)) == count
+    return want
+
+
+def differs_under(other):
+    def want(result, drawn):
+        if not corrected(result, drawn):
+            return False
+        second = decoder.decode_codeword(drawn.hard, drawn.flags, other)
+        return outcome(second) != outcome(result)
+    return want
+
+
+def outcome(result):
+    return result.status, result.data.tobytes()
+
+
+def make_segment(rng, tag, note, special=None, base=LIGHT, zero=False, config=DEFAULT,
+                 want=clean, tries=400):
+    special = special or {}
+    for _ in range(tries):
+        drawn = draw_codeword(rng, special, base, zero, config.strong_cost)
+        result = decoder.decode_codeword(drawn.hard, drawn.flags, config)
+        if want(result, drawn):
+            return Segment(tag, drawn.hard, drawn.flags, config, note)
+    raise RuntimeError(f"no codeword found for '{note}'")
+
+
+def rows_with(recipe, *rows):
+    return {row: recipe for row in rows}
+
+
+def segment_beats(segment):
+    hard_words = decoder.bits_to_words(segment.hard)
+    flag_words = decoder.bits_to_words(segment.flags)
+    offered = [b for b in range(BEATS_PER_CODEWORD) if b != segment.dropped_beat]
+    beats = []
+    for n, b in enumerate(offered[:segment.length]):
+        # in_id is sampled at the first beat only, so later beats carry its complement
+        tag = segment.tag if n == 0 else segment.tag ^ 0xFF
+        beats.append((segment.marked and n == 0, tag, hard_words[b], flag_words[b]))
+    return beats
+
+
+# ---------------------------------------------------------------- case assembly
+@dataclass
+class Summary:
+    tag: int
+    ctrl: int
+    status: int
+    iterations: int
+    weak_flips: int
+    strong_flips: int
+    beats: int
+    note: str
+    redecoded: str
+
+
+def assemble(segments):
+    """Files and per-codeword summaries of one top-level case."""
+    beats = [beat for segment in segments for beat in segment_beats(segment)]
+    received = decoder.frame(beats)
+    if len(received) != len(segments):
+        raise RuntimeError("framing split the stream differently from its segments")
+    expect_lines = []
+    codeword_lines = []
+    summaries = []
+    for segment, item in zip(segments, received):
+        words, result = decoder.decode_received(item, segment.config)
+        expect_lines += [vectors.expect_line(result.status, item.tag, word) for word in words]
+        codeword_lines.append(vectors.codeword_line(
+            segment.config.word(), result.status, item.tag, result.weak_flips,
+            result.strong_flips, len(item.hard_words)))
+        summaries.append(Summary(item.tag, segment.config.word(), result.status,
+                                 result.iterations, result.weak_flips, result.strong_flips,
+                                 len(item.hard_words), segment.note, redecoded(result)))
+    counts = [f"{len(beats):x}", f"{len(expect_lines):x}", f"{len(segments):x}"]
+    files = {"counts.hex": counts,
+             "beats.hex": [vectors.beat_line(*beat) for beat in beats],
+             "expect.hex": expect_lines,
+             "codewords.hex": codeword_lines}
+    return files, summaries
+
+
+def redecoded(result):
+    rows = [str(row) for row in result.redecoded]
+    if result.failed_row is not None:
+        rows.append(f"{result.failed_row} fails")
+    return ", ".join(rows) or "none"
+
+
+# ---------------------------------------------------------------- top-level cases
+def stream_case(rng):
+    return [make_segment(rng, 0x00 + n, "clean, row decoder corrects") for n in range(8)]
+
+
+def workload_case(rng):
+    return [
+        make_segment(rng, 0x20, "clean, row decoder corrects"),
+        make_segment(rng, 0x21, "clean, one strong error in every row", base=STRONG),
+        make_segment(rng, 0x22, "row 13 has an empty list", rows_with(EMPTY, 13),
+                     want=outer_corrected),
+        make_segment(rng, 0x23, "clean, row decoder corrects"),
+        make_segment(rng, 0x24, "rows 9, 14, 49 and 54 have empty lists",
+                     rows_with(EMPTY, 9, 14, 49, 54), want=not_converged),
+        make_segment(rng, 0x25, "row 30 has its true candidate second",
+                     rows_with(SECOND, 30), want=outer_corrected),
+        make_segment(rng, 0x26, "no errors, weak flags only", base=QUIET),
+        make_segment(rng, 0x27, "clean, row decoder corrects"),
+        make_segment(rng, 0x28, "rows 40 and 43 have empty lists", rows_with(EMPTY, 40, 43),
+                     want=outer_corrected),
+        make_segment(rng, 0x29, "clean, one strong error in every row", base=STRONG),
+        make_segment(rng, 0x2A, "row 7 is miscorrected", rows_with(MISCORRECTED, 7),
+                     want=outer_corrected),
+        make_segment(rng, 0x2B, "clean, row decoder corrects"),
+    ]
+
+
+def outer_case(rng):
+    return [
+        make_segment(rng, 0x40, "row 21 has three strong errors and an empty list",
+                     rows_with(EMPTY, 21), want=outer_corrected),
+        make_segment(rng, 0x41, "row 34 has four flips and its true candidate second",
+                     rows_with(SECOND, 34), want=outer_corrected),
+        make_segment(rng, 0x42, "row 12 has twelve weak bits and its true candidate first, "
+                     "row 50 has an empty list", {12: TWELVE, 50: EMPTY},
+                     want=outer_corrected),
+        make_segment(rng, 0x43, "rows 5 and 40 have empty lists, row 20 has four strong "
+                     "errors", {5: EMPTY, 20: FOUR_STRONG, 40: EMPTY},
+                     want=redecode_fails_at(20)),
+        make_segment(rng, 0x44, "all-zero codeword, row 27 has an empty list",
+                     rows_with(EMPTY, 27), base=QUIET, zero=True, want=outer_corrected),
+        make_segment(rng, 0x45, "row 11 has two test-position and three strong errors",
+                     rows_with(FIVE, 11), want=flips_at(11, 5)),
+        make_segment(rng, 0x46, "row 52 has three test-position and three strong errors",
+                     rows_with(SIX, 52), want=flips_at(52, 6)),
+        make_segment(rng, 0x47, "rows 16 and 17 have empty lists",
+                     rows_with(EMPTY, 16, 17), want=iterations_at_least(2)),
+        make_segment(rng, 0x48, "rows 3, 6, 26, 33 and 59 are miscorrected",
+                     rows_with(MISCORRECTED, 3, 6, 26, 33, 59),
+                     want=iterations_at_least(3)),
+    ]
+
+
+def uncorrectable_case(rng):
+    return [
+        make_segment(rng, 0x60, "rows 9, 14, 49 and 54 have empty lists",
+                     rows_with(EMPTY, 9, 14, 49, 54), want=not_converged),
+        make_segment(rng, 0x61, "every third row is miscorrected",
+                     rows_with(MISCORRECTED, *range(0, 64, 3)), want=not_converged),
+        make_segment(rng, 0x62, "rows 0, 1, 8 and 9 have empty lists, rows 36 and 45 are "
+                     "miscorrected", {0: EMPTY, 1: EMPTY, 8: EMPTY, 9: EMPTY,
+                                      36: MISCORRECTED, 45: MISCORRECTED},
+                     want=not_converged),
+        make_segment(rng, 0x63, "clean, row decoder corrects"),
+    ]
+
+
+def framing_case(rng):
+    segments = [make_segment(rng, 0x80 + n, "clean, row decoder corrects") for n in range(7)]
+    segments[1].note = "beat 300 dropped, cut short by the next first beat"
+    segments[1].dropped_beat = 300
+    extra = make_segment(rng, 0x8E, "one extra beat without in_first after a full codeword")
+    extra.marked = False
+    extra.length = 1
+    segments.insert(3, extra)
+    segments[5].note = "in_first missing on its first beat"
+    segments[5].marked = False
+    return segments
+
+
+def backpressure_case(rng):
+    return workload_case(rng)[:8]
+
+
+REGISTER_CONFIGS = {
+    "max_iter": Config(max_iter=1),
+    "max_iter_zero": Config(max_iter=0),
+    "strong_cost": Config(strong_cost=2),
+    "absent_cost": Config(absent_cost=4),
+    "kappa_offset": Config(kappa_offset=0),
+}
+
+
+def registers_case(rng):
+    miscorrected = rows_with(MISCORRECTED, 2, 19, 44)
+    pairs = [
+        (make_segment(rng, 0xA0, "rows 16 and 17 have empty lists",
+                      rows_with(EMPTY, 16, 17), want=iterations_at_least(2)),
+         REGISTER_CONFIGS["max_iter"]),
+    ]
+    for n, name in enumerate(("strong_cost", "absent_cost", "kappa_offset")):
+        other = REGISTER_CONFIGS[name]
+        segment = make_segment(rng, 0xA2 + 2 * n, "rows 2, 19 and 44 are miscorrected",
+                               miscorrected, want=differs_under(other))
+        pairs.append((segment, other))
+
+    # each codeword is sent under CTRL at reset value, then again under the changed CTRL
+    segments = []
+    for segment, other in pairs:
+        segments.append(segment)
+        segments.append(Segment(segment.tag + 1, segment.hard, segment.flags, other,
+                                segment.note))
+    first = pairs[0][0]
+    segments.append(Segment(0xA8, first.hard, first.flags, REGISTER_CONFIGS["max_iter_zero"],
+                            first.note))
+    return segments
+
+
+TOP_BUILDERS = {
+    "stream": (stream_case, 1),
+    "workload": (workload_case, 2),
+    "outer": (outer_case, 3),
+    "uncorrectable": (uncorrectable_case, 4),
+    "framing": (framing_case, 5),
+    "backpressure": (backpressure_case, 2),
+    "registers": (registers_case, 6),
+}
+
+
+def early_write_detected(segments):
+    """Per codeword change, whether the new CTRL applied to the previous codeword shows."""
+    detected = []
+    for previous, current in zip(segments, segments[1:]):
+        if previous.config == current.config:
+            detected.append(None)
+            continue
+        own = decoder.decode_codeword(previous.hard, previous.flags, previous.config)
+        early = decoder.decode_codeword(previous.hard, previous.flags, current.config)
+        detected.append(outcome(own) != outcome(early))
+    return detected
+
+
+# ---------------------------------------------------------------- check-node case
+def random_list(rng, length, pool=1024, first_zero=True, low=0, high=62, equal=False):
+    symbols = [int(s) for s in rng.choice(pool, length, replace=False)]
+    if equal:
+        costs = [low] * length
+    else:
+        costs = sorted(int(c) for c in rng.integers(low, high + 1, length))
+        if first_zero and costs:
+            costs = [c - costs[0] for c in costs]
+    entries = list(zip(symbols, costs))
+    return entries + [INVALID_ENTRY] * (LIST_SIZE - length)
+
+
+def random_lists(rng, lengths, **options):
+    return [random_list(rng, length, **options) for length in lengths]
+
+
+def decoder_lists(rng):
+    """Lists that the variable node formed in a real outer decoding."""
+    wanted = ((1, 0), (1, 10), (2, 2), (2, 12))
+    for _ in range(400):
+        drawn = draw_codeword(rng, rows_with(MISCORRECTED, 2, 19, 44, 45), LIGHT, False,
+                              DEFAULT.strong_cost)
+        trace = []
+        decoder.decode_codeword(drawn.hard, drawn.flags, DEFAULT, trace)
+        picked = [(check, DEFAULT.kappa_offset, lists,
+                   f"variable-node lists of check {check}, iteration {iteration}")
+                  for iteration, check, lists, _, _ in trace if (iteration, check) in wanted]
+        if len(picked) == len(wanted):
+            return picked
+    raise RuntimeError("no outer decoding ran two iterations")
+
+
+def cnu_checks(rng):
+    checks = []
+
+    def add(check, offset, lists, note):
+        checks.append((check, offset, lists, note))
+
+    # random lists of the variable node's shape
+    for n in range(10):
+        lengths = [int(length) for length in rng.integers(1, 9, 8)]
+        add(int(rng.integers(0, 16)), int(rng.integers(0, 4)),
+            random_lists(rng, lengths, high=int(rng.choice([8, 30, 62]))),
+            "random lengths and costs")
+    for item in decoder_lists(rng):
+        add(*item)
+
+    # lengths
+    add(3, 2, random_lists(rng, [8] * 8), "full lists")
+    add(4, 2, random_lists(rng, [1] * 8), "one entry per list")
+    add(5, 1, random_lists(rng, [2] * 8), "two entries per list")
+    add(6, 2, random_lists(rng, [3, 1, 2, 1, 3, 2, 1, 2]), "short lists")
+    for edge in (0, 3, 7):
+        lengths = [8] * 8
+        lengths[edge] = 0
+        add(edge + 8, 2, random_lists(rng, lengths), f"list {edge} empty")
+    add(11, 2, random_lists(rng, [4, 0, 4, 4, 4, 4, 0, 4]), "lists 1 and 6 empty")
+    add(12, 3, random_lists(rng, [0] * 8), "all lists empty")
+    add(13, 2, random_lists(rng, [0, 8, 8, 8, 8, 8, 8, 8]), "list 0 empty, others full")
+
+    # costs
+    add(14, 2, random_lists(rng, [8] * 8, low=62, equal=True), "every cost 62")
+    add(15, 3, random_lists(rng, [8] * 8, low=62, equal=True), "every cost 62, offset 3")
+    add(0, 2, random_lists(rng, [8] * 8, low=0, equal=True), "every cost 0")
+    add(1, 2, random_lists(rng, [8] * 8, high=1), "costs 0 and 1 only")
+    add(2, 0, random_lists(rng, [8] * 8, first_zero=False, low=30), "costs 30 to 62")
+    add(7, 3, random_lists(rng, [5, 8, 2, 8, 6, 8, 3, 8], first_zero=False, low=50),
+        "costs 50 to 62, mixed lengths")
+    lists = random_lists(rng, [6] * 8, high=20)
+    for offset in range(4):
+        add(9, offset, lists, f"same lists, offset {offset}")
+
+    # repeated symbols in the sums
+    add(10, 2, random_lists(rng, [4] * 8, pool=4), "symbols 0 to 3 only")
+    add(10, 1, random_lists(rng, [2] * 8, pool=2), "symbols 0 and 1 only")
+    add(11, 2, random_lists(rng, [8] * 8, pool=8, high=4), "symbols 0 to 7, costs to 4")
+    add(12, 2, random_lists(rng, [4] * 8, pool=4, low=0, equal=True),
+        "symbols 0 to 3, every cost 0")
+    add(13, 2, random_lists(rng, [3, 4, 3, 4, 3, 4, 3, 4], pool=16, high=6),
+        "symbols 0 to 15, costs to 6")
+    return checks
+
+
+def cnu_case(rng):
+    checks = cnu_checks(rng)
+    check_lines = []
+    list_lines = []
+    write_lines = []
+    for check, offset, lists, _ in checks:
+        check_lines.append(vectors.check_line(check, offset))
+        list_lines += [vectors.list_line(entries) for entries in lists]
+        for cycle, address, word, decision in schedule.check_writes(check, lists, offset):
+            write_lines.append(vectors.write_line(cycle, address, word, decision))
+    files = {"counts.hex": [f"{len(checks):x}"], "checks.hex": check_lines,
+             "lists.hex": list_lines, "writes.hex": write_lines}
+    return files, checks
+
+
+# ---------------------------------------------------------------- case notes
+CASE_TEXT = {
+    "stream": "Eight clean codewords back to back. Every row has a few weak bits and at "
+              "most two weak errors, so each first candidate is right and no codeword needs "
+              "the outer code. The bench measures the cycles per codeword on this case.",
+    "workload": "A sustained mixed workload of twelve codewords: clean ones, codewords with "
+                "a strong error in every row, codewords that need the outer code and one "
+                "that does not converge. Every row carries a few weak bits.",
+    "outer": "Codewords that need the outer code. The iteration counts below give the "
+             "bench the number of outer iterations behind each codeword's extra cycles.",
+    "uncorrectable": "Codewords that do not converge within max_iter iterations, followed "
+                     "by a clean codeword. Rows 9, 14, 49 and 54, like rows 0, 1, 8 and 9, "
+                     "lie on two row checks and two column checks, so each of these checks "
+                     "holds two rows with empty lists and never sends them a message. The "
+                     "workload case holds one more codeword of the first kind.",
+    "framing": "A clean codeword, one with beat 300 dropped (575 beats, cut short by the "
+               "next first beat), a clean codeword followed by one extra beat without "
+               "``in_first`` (a codeword of one beat), a clean codeword, 576 beats without "
+               "``in_first`` on the first, then clean codewords.",
+    "backpressure": "The first eight codewords of the workload case. The bench adds random "
+                    "stalls on both ports.",
+    "registers": "Each codeword is sent twice, first under CTRL at its reset value and then "
+                 "under a CTRL with one field changed, and the first codeword is sent a third "
+                 "time, last, with max_iter 0, which acts as 1. Each CTRL change is meant to "
+                 "be written while the codeword before it is still arriving, where it must "
+                 "not act yet.",
+}
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    rule = "  ".join("=" * width for width in widths)
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+def heading(text, mark):
+    return [text, mark * len(text), ""]
+
+
+def readme_text(top, early, cnu_checks_used):
+    lines = [".. " + "=" * 76,
+             ".. README.rst : generated test cases of gcdec",
+             ".. " + "=" * 76, ""]
+    lines += ["=" * 24, "gcdec test cases", "=" * 24, ""]
+
+    lines += heading("1 Generation", "=")
+    lines += [
+        "Every file in this folder, this one included, is generated by the reference",
+        "model with ``python3 -m model.gen_cases``, run from the repository root. The",
+        "generator uses fixed seeds, so it writes the same files on every run, and",
+        "``python3 -m model.gen_cases --check`` compares the files here with a fresh",
+        "run without writing. The model's own checks run with",
+        "``python3 -m model.selftest``. Edit the generator, never the files.", ""]
+
+    lines += heading("2 File formats", "=")
+    lines += [
+        "Every file holds one hexadecimal value per line, without comments or prefix,",
+        "for ``$readmemh``. The counts are hexadecimal too. A top-level case has the",
+        "four files below.", ""]
+    lines += table(("File", "Line", "Bits", "Content"), [
+        ("counts.hex", "1 to 3", "", "input beats, output beats, codewords"),
+        ("beats.hex", "per input beat", "139:137", "zero"),
+        ("", "", "136", "``in_first``"),
+        ("", "", "135:128", "``in_id``"),
+        ("", "", "127:64", "``in_hard``"),
+        ("", "", "63:0", "``in_rel``"),
+        ("expect.hex", "per output beat", "79:72", "``out_status``"),
+        ("", "", "71:64", "``out_id``"),
+        ("", "", "63:0", "``out_data``"),
+        ("codewords.hex", "per codeword", "95:64", "CTRL the codeword is decoded with"),
+        ("", "", "63:56", "``out_status``"),
+        ("", "", "55:48", "``out_id``"),
+        ("", "", "47:32", "weak bits corrected"),
+        ("", "", "31:16", "strong bits corrected"),
+        ("", "", "15:0", "input beats received"),
+    ])
+    lines += [
+        "",
+        "Beats are offered in file order, and every codeword leaves as 576 output beats",
+        "in codeword order, so ``out_first`` and ``out_last`` follow from the beat",
+        "count. ``in_id`` is sampled at the first beat of a codeword only, and the",
+        "later beats of a codeword carry its complement.", ""]
+    lines += [
+        "The check-node case in ``cnu/`` has the four files below. The eight lists of",
+        "a check are presented on consecutive cycles, list k in cycle k, and the first",
+        "list of check n + 1 follows 50 cycles after that of check n.", ""]
+    lines += table(("File", "Line", "Bits", "Content"), [
+        ("counts.hex", "1", "", "number of checks N"),
+        ("checks.hex", "per check", "15:8", "check index c"),
+        ("", "", "7:0", "kappa_offset"),
+        ("lists.hex", "8n + k", "16j+15:16j", "entry j of the V2C list of edge k of check n"),
+        ("", "", "16j+9:16j", "symbol, check domain"),
+        ("", "", "16j+15:16j+10", "cost, 63 when invalid"),
+        ("writes.hex", "8n + i", "95:88", "cycle of the write, counted from list 0 of"),
+        ("", "", "", "the same check"),
+        ("", "", "87:80", "message SRAM address 8c + k"),
+        ("", "", "79:16", "C2V message word"),
+        ("", "", "15:12", "1 when the edge has a decision"),
+        ("", "", "11:10", "zero"),
+        ("", "", "9:0", "decision, check domain, 0 when absent"),
+    ])
+    lines += ["", "The writes of a check are listed in write order, and each decision",
+              "appears one cycle after its write.", ""]
+
+    lines += heading("3 Top-level cases", "=")
+    lines += ["Every table below gives the codewords of a case in output order. CTRL",
+              f"0x{DEFAULT.word():08x} is the reset value.", ""]
+    for number, (name, summaries) in enumerate(top.items(), start=1):
+        lines += heading(f"3.{number} {name}", "-")
+        lines += textwrap.wrap(CASE_TEXT[name], 78) + [""]
+        lines += ["The first table gives the results, the second what each codeword holds.",
+                  ""]
+        rows = []
+        for summary in summaries:
+            rows.append((f"0x{summary.tag:02x}", f"0x{summary.ctrl:08x}",
+                         f"0x{summary.status:02x}", summary.iterations, summary.weak_flips,
+                         summary.strong_flips, summary.beats, summary.redecoded))
+        lines += table(("Tag", "CTRL", "Status", "Iter.", "Weak", "Strong", "Beats",
+                        "Re-decoded rows"), rows)
+        lines += [""]
+        lines += table(("Tag", "Content"),
+                       [(f"0x{summary.tag:02x}", summary.note) for summary in summaries])
+        lines += [""]
+        if name == "registers":
+            shown = sum(1 for flag in early[name] if flag)
+            text = (f"Applied early to the codeword before it, the CTRL of {shown} of the "
+                    f"{len(early[name])} later codewords changes that codeword's status or "
+                    "data, so a CTRL write that acts before the next first beat is seen.")
+            lines += textwrap.wrap(text, 78) + [""]
+
+    lines += heading("4 Check-node case", "=")
+    lines += ["The table lists the checks of ``cnu/`` in order. For a mismatch,",
+              "``python3 -m model.schedule N`` prints the lists of check N, every",
+              "elementary step in its cycle and the writes with their decisions.", ""]
+    rows = [(n, check, offset, note) for n, (check, offset, _, note)
+            in enumerate(cnu_checks_used)]
+    lines += table(("Check", "c", "kappa_offset", "Lists"), rows)
+    return "\n".join(lines) + "\n"
+
+
+# ---------------------------------------------------------------- main
+def build_all():
+    files = {}
+    top = {}
+    early = {}
+    built = {}
+    for name, (builder, seed) in TOP_BUILDERS.items():
+        if name == "backpressure":
+            segments = built["workload"][:8]
+        else:
+            segments = builder(np.random.default_rng(seed))
+        built[name] = segments
+        case_files, summaries = assemble(segments)
+        for file_name, lines in case_files.items():
+            files[f"{name}/{file_name}"] = lines
+        top[name] = summaries
+        early[name] = early_write_detected(segments)
+    cnu_files, checks = cnu_case(np.random.default_rng(7))
+    for file_name, lines in cnu_files.items():
+        files[f"cnu/{file_name}"] = lines
+    readme = readme_text(top, early, checks)
+    return files, readme, top
+
+
+def print_summary(top):
+    for name, summaries in top.items():
+        print(f"{name}: {len(summaries)} codewords")
+        for summary in summaries:
+            print(f"  tag 0x{summary.tag:02x}  status 0x{summary.status:02x}"
+                  f"  iterations {summary.iterations}  re-decoded {summary.redecoded}"
+                  f"  ({summary.note})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the generated test cases.")
+    parser.add_argument("--out", type=Path, default=CASES_FOLDER)
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing")
+    arguments = parser.parse_args()
+
+    files, readme, top = build_all()
+    texts = {path: "".join(line + "\n" for line in lines) for path, lines in files.items()}
+    texts["README.rst"] = readme
+    print_summary(top)
+
+    if arguments.check:
+        stale = [path for path, text in texts.items()
+                 if not (arguments.out / path).is_file()
+                 or (arguments.out / path).read_text() != text]
+        for path in stale:
+            print(f"differs: {path}")
+        print(f"{len(texts) - len(stale)} passed, {len(stale)} failed")
+        return 1 if stale else 0
+
+    for path, text in texts.items():
+        target = arguments.out / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text(text)
+    print(f"wrote {len(texts)} files under {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
