@@ -1,0 +1,35 @@
+# ============================================================================
+# equiv_job.tcl : job file of the equivalence check
+# ============================================================================
+
+# Arguments: the proof folder, then the Liberty files. Paths are relative to
+# the proof folder, which the checker runs in.
+set folder    [lindex $argv 0]
+set libraries [lrange $argv 1 end]
+
+# Where the reference holds x (such as reads past the end of an array), the
+# netlist may take any value there, so such an x becomes a don't-care.
+set file [open $folder/in/ref.findings]
+set findings [read $file]
+close $file
+set golden_x free
+if {[regexp -line {^(x|undriven|full_case|parallel_case) } $findings]} {
+    set golden_x dont_care
+}
+
+puts "input_paths:"
+puts "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts "  - \['in/placed.v', 'in/ref.v.boxes'\]"
+puts "verilog_design1_top: 'gcdec'"
+puts "verilog_design2_top: 'gcdec'"
+puts "liberty_files: \[[join [lmap lib $libraries { format '%s' $lib }] {, }]\]"
+puts "mode: replace"
+puts "golden_x: $golden_x"
+puts "coarse_cells: true"
+puts "clock: \['clk'\]"
+puts "constants: {scan_en: 0}"
+puts "control_rule: off"
+puts "hints: \['in/stages'\]"
+puts "budget_wall_s: 1500"
+puts "threads: 6"
+puts "report_json: 'equiv.json'"
