@@ -1,0 +1,84 @@
+# ============================================================================
+# gcdec_func.sdc : functional mode, both clocks at speed
+# ============================================================================
+
+# Times are in ps and loads in fF, the units of the ASAP7 libraries.
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------- clocks
+create_clock -name clk -period 1111 [get_ports clk]
+
+# clk_axi is clk passed by the AXI clock gate in every second cycle. It is
+# generated on the gate's output, so the enable flop never enters its latency.
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
+    [get_pins u_clkrst.u_axi_clock_gate.u_icg/GCLK]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ---------------------------------------------------------------- variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The fake SRAMs have a typical view only, so their cells carry a 10% derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
+
+# ---------------------------------------------------------------- boundary
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ---------------------------------------------------------------- mode
+# Scan shift is off in this mode. The layout flow sets FLOW_SCAN_EN_FREE to
+# leave scan_en free, so that repair also sees the shift paths.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+set core_edge [at_mean_arrival clk]
+set axi_edge  [at_mean_arrival clk_axi]
+
+# ---------------------------------------------------------------- ingest (clk)
+set ingest_inputs [get_ports {in_valid in_first in_id[*] in_hard[*] in_rel[*]}]
+set_input_delay  {*}$core_edge -max 450 $ingest_inputs
+set_input_delay  {*}$core_edge -min 0   $ingest_inputs
+set_output_delay {*}$core_edge -max 450 [get_ports in_ready]
+set_output_delay {*}$core_edge -min 0   [get_ports in_ready]
+
+# ---------------------------------------------------------------- output (clk)
+set_input_delay  {*}$core_edge -max 550 [get_ports out_ready]
+set_input_delay  {*}$core_edge -min 0   [get_ports out_ready]
+set output_outputs [get_ports {out_valid out_first out_last out_id[*] out_status[*] out_data[*]}]
+set_output_delay {*}$core_edge -max 550 $output_outputs
+set_output_delay {*}$core_edge -min 0   $output_outputs
+
+# ---------------------------------------------------------------- AXI4-Lite (clk_axi)
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
+                           s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
+                            s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay  {*}$axi_edge -max 1200 $axi_inputs
+set_input_delay  {*}$axi_edge -min 0    $axi_inputs
+set_output_delay {*}$axi_edge -max 1200 $axi_outputs
+set_output_delay {*}$axi_edge -min 0    $axi_outputs
+
+# ---------------------------------------------------------------- clock phase and test (clk)
+set_input_delay  {*}$core_edge -max 450 [get_ports axi_phase]
+set_input_delay  {*}$core_edge -min 0   [get_ports axi_phase]
+
+# The scan ports have real paths to the chain ends in this mode too, so they
+# keep the ingest budget.
+set_input_delay  {*}$core_edge -max 450 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_edge -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_edge -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------- resets
+# rst_n and axi_rst_n are asynchronous and feed only the first stage of their
+# two-flop synchronizers. The zero input delays only give the paths a start
+# clock. One clk period bounds the wire, and a hold check on an asynchronous
+# input means nothing.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock clk_axi [get_ports axi_rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,109 @@
+# ============================================================================
+# gcdec.toml : sign-off configuration of gcdec, implementation part
+# ============================================================================
+
+include = "signoff/gcdec.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/gcdec_synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/gcdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gcdec_shift.sdc"]
+
+# ---------------------------------------------------------------- ports
+# Inputs are driven by BUFx2_ASAP7_75t_R and outputs carry 4 fF in every mode.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The clock phase input and the scan ports keep the ingest budget in the
+# functional mode.
+[[timing.port]]
+name      = "axi_phase"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# Shift mode budgets: 20% of the period at the scan ports, and the functional
+# shares of the period at the others.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "axi_phase"
+modes     = ["shift"]
+input_ns  = [0.0, 4.05]
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.05]
+output_ns = [0.0, 4.05]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.95]
+output_ns = [0.0, 4.95]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and clk_axi trees"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each into the two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizer flops are scan flops in a chain, and the resets are held inactive by the tester"
