@@ -1,0 +1,429 @@
+// ============================================================================
+// gcdec_cnu.sv : check-node unit, forward-backward EMS over four ECS units
+// ============================================================================
+
+module gcdec_cnu (
+  input  logic         clk,
+  input  logic         reset,            // synchronous, active high
+  output logic         clock_enable,     // request for this unit's clock gate
+  input  logic [1:0]   kappa_offset,     // CTRL field of the codeword being decoded
+  input  logic         v2c_valid,        // list of edge v2c_position of check v2c_check
+  input  logic [127:0] v2c_list,
+  input  logic [3:0]   v2c_check,
+  input  logic [2:0]   v2c_position,
+  output logic         c2v_write,        // message write in this cycle
+  output logic [6:0]   c2v_address,      // edge number 8c + k
+  output logic [63:0]  c2v_data,
+  output logic         decision_valid,   // one cycle after the edge's write
+  output logic [6:0]   decision_edge,
+  output logic         decision_present,
+  output logic [9:0]   decision_symbol   // check domain
+);
+
+  import gcdec_pkg::*;
+  import gcdec_cnu_pkg::*;
+
+  // ---------------------------------------------------------------- schedule constants
+  localparam logic [5:0] LAST_CYCLE   = 6'(SLOT_CYCLES - 1);
+  localparam int         FIRST_STEP   = 8;
+  localparam int         ROUND_CYCLES = 6;
+  localparam int         ROUNDS       = 6;
+  localparam int         FIRST_MESSAGE_ROUND = 4;
+  localparam int         LAST_STEP    = FIRST_STEP + ROUNDS * ROUND_CYCLES - 1;
+
+  // Writes in order: cycle, edge, ECS unit, and whether the message is the
+  // first of its round (its decision lookup then reads the formatting logic,
+  // since the C2V write register is loaded in that same cycle).
+  localparam int WRITES = 8;
+  localparam int WRITE_CYCLE [WRITES] = '{33, 34, 39, 40, 45, 46, 47, 48};
+  localparam int WRITE_EDGE  [WRITES] = '{ 3,  4,  2,  5,  0,  1,  6,  7};
+  localparam int WRITE_UNIT  [WRITES] = '{ 2,  3,  2,  3,  1,  2,  3,  0};
+  localparam bit WRITE_FIRST [WRITES] = '{ 1,  0,  1,  0,  1,  0,  0,  0};
+
+  // ---------------------------------------------------------------- cycle counter
+  logic       start;
+  logic [5:0] cycle;
+  logic [5:0] cycle_next;
+
+  assign start = v2c_valid && v2c_position == 3'd0;
+
+  always_comb begin
+    if (start) begin
+      cycle_next = 6'd1;
+    end else if (cycle == 6'd0 || cycle == LAST_CYCLE) begin
+      cycle_next = 6'd0;
+    end else begin
+      cycle_next = cycle + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle <= 6'd0;
+    end else begin
+      cycle <= cycle_next;
+    end
+  end
+
+  assign clock_enable = reset | v2c_valid | (cycle != 6'd0);
+
+  // ---------------------------------------------------------------- control decode
+  // Controls are decoded one cycle ahead from the counter and registered, so
+  // the wide selects below start from flops. No control is active before
+  // cycle 8, so the decode never waits for the start input.
+  logic [5:0]           upcoming;
+  logic                 step_chain_next;
+  logic                 step_output_next;
+  logic                 first_next;
+  logic [ROUNDS:1]      round_next;
+  logic                 copy_head_next;
+  logic                 copy_second_next;
+  logic                 copy_third_next;
+  logic                 format_output_next;
+  logic                 format_chain_next;
+  logic                 prepare_next;
+  logic                 prepare_live_next;
+  logic [3:0]           prepare_unit_next;
+  logic [7:0]           prepare_edge_next;
+  logic                 write_next;
+  logic [3:0]           write_unit_next;
+  logic [2:0]           write_edge_next;
+
+  always_comb begin
+    upcoming = (cycle == 6'd0 || cycle == LAST_CYCLE) ? 6'd0 : cycle + 6'd1;
+
+    step_chain_next    = upcoming >= 6'(FIRST_STEP) && upcoming <= 6'(LAST_STEP);
+    step_output_next   = upcoming >= 6'(FIRST_STEP + (FIRST_MESSAGE_ROUND - 1) * ROUND_CYCLES)
+                      && upcoming <= 6'(LAST_STEP);
+    first_next         = 1'b0;
+    copy_head_next     = 1'b0;
+    for (int r = 1; r <= ROUNDS; r++) begin
+      round_next[r] = upcoming >= 6'(FIRST_STEP + (r - 1) * ROUND_CYCLES)
+                   && upcoming <= 6'(FIRST_STEP + r * ROUND_CYCLES - 1);
+      if (upcoming == 6'(FIRST_STEP + (r - 1) * ROUND_CYCLES)) begin
+        first_next     = 1'b1;
+        copy_head_next = r > 1;
+      end
+    end
+    copy_second_next   = upcoming == 6'(FIRST_STEP + ROUND_CYCLES);
+    copy_third_next    = upcoming == 6'(FIRST_STEP + 2 * ROUND_CYCLES);
+
+    format_output_next = 1'b0;
+    for (int r = FIRST_MESSAGE_ROUND; r <= ROUNDS; r++) begin
+      if (upcoming == 6'(FIRST_STEP + r * ROUND_CYCLES)) format_output_next = 1'b1;
+    end
+    format_chain_next  = upcoming == 6'(LAST_STEP + 1);
+
+    prepare_next      = 1'b0;
+    prepare_live_next = 1'b0;
+    prepare_unit_next = '0;
+    prepare_edge_next = '0;
+    write_next        = 1'b0;
+    write_unit_next   = '0;
+    write_edge_next   = '0;
+    for (int n = 0; n < WRITES; n++) begin
+      if (upcoming == 6'(WRITE_CYCLE[n] - 1)) begin
+        prepare_next                       = 1'b1;
+        prepare_live_next                  = WRITE_FIRST[n];
+        prepare_unit_next[WRITE_UNIT[n]]   = 1'b1;
+        prepare_edge_next[WRITE_EDGE[n]]   = 1'b1;
+      end
+      if (upcoming == 6'(WRITE_CYCLE[n])) begin
+        write_next                         = 1'b1;
+        write_unit_next[WRITE_UNIT[n]]     = 1'b1;
+        write_edge_next                    = 3'(WRITE_EDGE[n]);
+      end
+    end
+  end
+
+  // The rounds and the first-step flag are kept once for each operand
+  // multiplexer they select, to keep their fan-out off the first-step path.
+  logic [ROUNDS:1] round [4];
+  logic            first_f;
+  logic            first_b;
+  logic            copy_head;
+  logic            copy_second;
+  logic            copy_third;
+  logic            format_output;
+  logic            format_chain;
+  logic            prepare;
+  logic            prepare_live;
+  logic [3:0]      prepare_unit;
+  logic [7:0]      prepare_edge;
+  logic [3:0]      write_unit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      round         <= '{default: '0};
+      first_f       <= 1'b0;
+      first_b       <= 1'b0;
+      copy_head     <= 1'b0;
+      copy_second   <= 1'b0;
+      copy_third    <= 1'b0;
+      format_output <= 1'b0;
+      format_chain  <= 1'b0;
+      prepare       <= 1'b0;
+      prepare_live  <= 1'b0;
+      prepare_unit  <= '0;
+      prepare_edge  <= '0;
+      c2v_write     <= 1'b0;
+      write_unit    <= '0;
+    end else begin
+      round         <= '{default: round_next};
+      first_f       <= first_next;
+      first_b       <= first_next;
+      copy_head     <= copy_head_next;
+      copy_second   <= copy_second_next;
+      copy_third    <= copy_third_next;
+      format_output <= format_output_next;
+      format_chain  <= format_chain_next;
+      prepare       <= prepare_next;
+      prepare_live  <= prepare_live_next;
+      prepare_unit  <= prepare_unit_next;
+      prepare_edge  <= prepare_edge_next;
+      c2v_write     <= write_next;
+      write_unit    <= write_unit_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- check registers
+  logic [3:0] check;
+  logic [1:0] offset;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      check  <= v2c_check;
+      offset <= kappa_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_next) c2v_address <= {check, write_edge_next};
+  end
+
+  // ---------------------------------------------------------------- V2C lists
+  logic [127:0] lists [8];
+
+  always_ff @(posedge clk) begin
+    if (v2c_valid) lists[v2c_position] <= v2c_list;
+  end
+
+  // ---------------------------------------------------------------- ECS units
+  logic [63:0]  chain_f;
+  logic [79:0]  chain_b;
+  logic [2:0]   count_f;
+  logic [2:0]   count_b;
+  logic [5:0]   last_f;
+  logic [5:0]   last_b;
+  logic [63:0]  output_low;
+  logic [63:0]  output_high;
+  logic [2:0]   count_low;
+  logic [2:0]   count_high;
+  logic [5:0]   last_low;
+  logic [5:0]   last_high;
+
+  logic [63:0]  operand_u [4];
+  logic [127:0] operand_v [4];
+
+  // E0 forward (F2..F7), E1 backward (B6..B1), E2 outputs O3, O2, O1 and E3
+  // outputs O4, O5, O6 in rounds 4 to 6. Forward lists are only ever the U
+  // operand, which reads entries 0 to 3, so E0 keeps four entries.
+  gcdec_ecs #(.ENTRIES(4)) u_ecs_forward (
+    .clk           (clk),
+    .reset         (reset),
+    .step_next     (step_chain_next),
+    .first_next    (first_next),
+    .short_list    (1'b1),
+    .list_u        (operand_u[0]),
+    .list_v        (operand_v[0]),
+    .out_list      (chain_f),
+    .out_count     (count_f),
+    .out_last_cost (last_f)
+  );
+
+  gcdec_ecs #(.ENTRIES(5)) u_ecs_backward (
+    .clk           (clk),
+    .reset         (reset),
+    .step_next     (step_chain_next),
+    .first_next    (first_next),
+    .short_list    (round[1][ROUNDS]),
+    .list_u        (operand_u[1]),
+    .list_v        (operand_v[1]),
+    .out_list      (chain_b),
+    .out_count     (count_b),
+    .out_last_cost (last_b)
+  );
+
+  gcdec_ecs #(.ENTRIES(4)) u_ecs_output_low (
+    .clk           (clk),
+    .reset         (reset),
+    .step_next     (step_output_next),
+    .first_next    (first_next),
+    .short_list    (1'b1),
+    .list_u        (operand_u[2]),
+    .list_v        (operand_v[2]),
+    .out_list      (output_low),
+    .out_count     (count_low),
+    .out_last_cost (last_low)
+  );
+
+  gcdec_ecs #(.ENTRIES(4)) u_ecs_output_high (
+    .clk           (clk),
+    .reset         (reset),
+    .step_next     (step_output_next),
+    .first_next    (first_next),
+    .short_list    (1'b1),
+    .list_u        (operand_u[3]),
+    .list_v        (operand_v[3]),
+    .out_list      (output_high),
+    .out_count     (count_high),
+    .out_last_cost (last_high)
+  );
+
+  // ---------------------------------------------------------------- intermediate lists
+  // The head copies take the list that the forward and backward units have
+  // just completed; in the first step of a round the operand is read from the
+  // unit's own output register instead, which still holds it in that cycle.
+  logic [63:0] head_f;
+  logic [63:0] kept_f2;
+  logic [63:0] kept_f3;
+  logic [79:0] head_b;
+  logic [79:0] kept_b6;
+  logic [79:0] kept_b5;
+
+  always_ff @(posedge clk) begin
+    if (copy_head) begin
+      head_f <= chain_f;
+      head_b <= chain_b;
+    end
+    if (copy_second) begin
+      kept_f2 <= chain_f;
+      kept_b6 <= chain_b;
+    end
+    if (copy_third) begin
+      kept_f3 <= chain_f;
+      kept_b5 <= chain_b;
+    end
+  end
+
+  logic [63:0]  previous_f;
+  logic [79:0]  previous_b;
+  localparam logic [47:0] PAD_INVALID = {3{ENTRY_INVALID}};
+
+  assign previous_f = first_f ? chain_f : head_f;
+  assign previous_b = first_b ? chain_b : head_b;
+
+  // ---------------------------------------------------------------- operands
+  always_comb begin
+    operand_u[0] = previous_f;
+    operand_u[1] = previous_b[63:0];
+    operand_v[0] = '0;
+    operand_v[1] = '0;
+    if (round[0][1]) operand_u[0] = lists[0][63:0];
+    if (round[1][1]) operand_u[1] = lists[7][63:0];
+    for (int r = 1; r <= ROUNDS; r++) begin
+      if (round[0][r]) operand_v[0] = operand_v[0] | lists[r];
+      if (round[1][r]) operand_v[1] = operand_v[1] | lists[7 - r];
+    end
+
+    operand_u[2] = lists[0][63:0];
+    operand_v[2] = {PAD_INVALID, previous_b};
+    if (round[2][4]) operand_u[2] = kept_f3;
+    if (round[2][5]) operand_u[2] = kept_f2;
+
+    operand_u[3] = previous_f;
+    operand_v[3] = lists[7];
+    if (round[3][4]) operand_v[3] = {PAD_INVALID, kept_b5};
+    if (round[3][5]) operand_v[3] = {PAD_INVALID, kept_b6};
+  end
+
+  // ---------------------------------------------------------------- message formatting
+  // The C2V write stage holds only the relative costs, kappa and the packing.
+  logic [64:0] formatted [4];
+  logic [64:0] message   [4];
+
+  always_comb begin
+    formatted[0] = format_message(chain_f,         count_f,    last_f,    offset);
+    formatted[1] = format_message(chain_b[63:0],   count_b,    last_b,    offset);
+    formatted[2] = format_message(output_low,      count_low,  last_low,  offset);
+    formatted[3] = format_message(output_high,     count_high, last_high, offset);
+  end
+
+  always_ff @(posedge clk) begin
+    if (format_chain) begin
+      message[0] <= formatted[0];
+      message[1] <= formatted[1];
+    end
+    if (format_output) begin
+      message[2] <= formatted[2];
+      message[3] <= formatted[3];
+    end
+  end
+
+  always_comb begin
+    c2v_data = '0;
+    for (int e = 0; e < 4; e++) begin
+      c2v_data = c2v_data | ({64{write_unit[e]}} & message[e][63:0]);
+    end
+  end
+
+  // ---------------------------------------------------------------- decisions
+  logic [64:0]  lookup_message;
+  logic [127:0] lookup_list;
+  logic [2:0]   lookup_edge;
+
+  always_comb begin
+    lookup_message = '0;
+    for (int e = 0; e < 4; e++) begin
+      if (prepare_unit[e]) begin
+        lookup_message = lookup_message | (prepare_live ? formatted[e] : message[e]);
+      end
+    end
+
+    lookup_list = '0;
+    lookup_edge = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (prepare_edge[k]) begin
+        lookup_list = lookup_list | lists[k];
+        lookup_edge = lookup_edge | 3'(k);
+      end
+    end
+  end
+
+  gcdec_cnu_decision u_decision (
+    .clk              (clk),
+    .reset            (reset),
+    .prepare          (prepare),
+    .prepare_edge     ({check, lookup_edge}),
+    .message          (lookup_message),
+    .list             (lookup_list),
+    .decision_valid   (decision_valid),
+    .decision_edge    (decision_edge),
+    .decision_present (decision_present),
+    .decision_symbol  (decision_symbol)
+  );
+
+  // ---------------------------------------------------------------- input checks
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      if (cycle >= 6'd1 && cycle <= 6'd7) begin
+        assert (v2c_valid && v2c_position == cycle[2:0] && v2c_check == check)
+          else $error("gcdec_cnu: list %0d of check %0d not on consecutive cycles", cycle, check);
+      end else if (v2c_valid) begin
+        assert (v2c_position == 3'd0 && cycle == 6'd0)
+          else $error("gcdec_cnu: list %0d of check %0d outside a check's first cycles",
+                      v2c_position, v2c_check);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && v2c_valid) begin
+      for (int j = 1; j < 8; j++) begin
+        assert (entry_cost(v2c_list[16*j +: 16]) >= entry_cost(v2c_list[16*(j-1) +: 16]))
+          else $error("gcdec_cnu: V2C list of edge %0d not sorted at entry %0d", v2c_position, j);
+      end
+    end
+  end
+
+endmodule
