@@ -328,9 +328,14 @@ The table gives the cycle budget.
 Case                                         Cycles per codeword
 ===========================================  =================================
 clean stream, no stalls                      576 (goal, measured by the bench)
-I outer iterations, NUM_CNU = 2              576 + about 420 I
-I outer iterations, NUM_CNU = 1 or 3         576 + about 810 I, or 576 + 310 I
+I outer iterations, NUM_CNU = 1 (built)      576 + about 810 I, plus re-decode
+I outer iterations, NUM_CNU = 2 or 3         576 + about 426 I, or 576 + 310 I
 ===========================================  =================================
+
+The block is built with NUM_CNU = 1, the setting whose synthesized size is
+nearest the planned 50,000 cells (sizing trial record). Re-decoding takes
+about 65 to 450 cycles for each row decoded again, by its number of test
+positions, and 4 cycles for each row passed over.
 
 7.2 Check-node schedule
 -----------------------
@@ -375,7 +380,8 @@ The next check's first list can arrive in cycle 50. The writes of CNUs
 started 16 cycles apart never meet, for one to three CNUs.
 
 An iteration ends after the last decision of check 15, and the next starts a
-fixed number of cycles later. With NUM_CNU = 2 it takes about 420 cycles.
+fixed number of cycles later. It takes 810, 426 and 310 cycles with one, two
+and three CNUs.
 
 8 Memories
 ==========

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gcdec #(
-  parameter int NUM_CNU = 2
+  parameter int NUM_CNU = 1
 ) (
   // ---------------------------------------------------------------- clocks, resets, test
   input  logic        clk,
