@@ -31,9 +31,14 @@ endef
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Options of single stages, kept apart so that a stage runs again only when
+# its own options change.
+include tools/flow_options.mk
+
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
 	OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
+	"CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)" \
 	GCDEC_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST))
 
 # The constraints are read once when the netlist enters the flow; a name that
@@ -73,3 +78,68 @@ define equiv_run
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    tail -5 equiv.log; exit $$status
 endef
+
+# ---------------------------------------------------------------- clock tree, routing and ECO
+define flow_cts
+	$(ORFS_MAKE) do-cts > $(ORFS_WORK)/cts.log 2>&1 || (tail -20 $(ORFS_WORK)/cts.log; exit 1)
+	grep -hE "^(cts_pre|cts_post):|CTS-0901|^worst slack|^tns" $(ORFS_LOGS)/4_1_cts.log
+endef
+
+define flow_grt
+	$(ORFS_MAKE) do-5_1_grt > $(ORFS_WORK)/grt.log 2>&1 || (tail -20 $(ORFS_WORK)/grt.log; exit 1)
+	grep -hiE "overflow|GRT-0096|^worst slack|^tns" $(ORFS_LOGS)/5_1_grt.log | tail -8
+endef
+
+# Detailed routing stops after ROUTE_ITERATIONS rounds, and the whole stage
+# after ROUTE_TIME_LIMIT seconds, so that a run that does not converge ends.
+ROUTE_ITERATIONS = 40
+ROUTE_TIME_LIMIT = 5400
+
+define flow_route
+	timeout $(ROUTE_TIME_LIMIT) $(ORFS_MAKE) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell \
+	    > $(ORFS_WORK)/route.log 2>&1 || (tail -20 $(ORFS_WORK)/route.log; exit 1)
+	grep -hE "DRT-0199|violations|Elapsed" $(ORFS_LOGS)/5_2_route.log | tail -4
+endef
+
+define flow_eco
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ORFS_WORK)/eco.log 2>&1 \
+	    || (tail -20 $(ORFS_WORK)/eco.log; exit 1)
+	grep -hE "^eco:" $(ORFS_LOGS)/5_4_eco.log
+	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS_MAKE) do-5_route.sdc >> $(ORFS_WORK)/eco.log 2>&1
+endef
+
+define flow_finish
+	$(ORFS_MAKE) do-finish > $(ORFS_WORK)/finish.log 2>&1 || (tail -20 $(ORFS_WORK)/finish.log; exit 1)
+	$(ORFS_MAKE) do-gds >> $(ORFS_WORK)/finish.log 2>&1 || (tail -20 $(ORFS_WORK)/finish.log; exit 1)
+	grep -hE "^(worst slack|tns)" $(ORFS_LOGS)/6_report.log || true
+endef
+
+# ---------------------------------------------------------------- presence
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------- hand-off views
+# One session a corner, each loading only its own corner's libraries.
+define flow_views
+	mkdir -p $(VIEW_DIR)
+	grep -v set_driving_cell constraints/gcdec_func.sdc  > $(ORFS_RESULTS)/gcdec_views.sdc
+	grep -v set_driving_cell constraints/gcdec_shift.sdc > $(ORFS_RESULTS)/gcdec_views_shift.sdc
+	for corner in slow fast; do \
+	    $(ORFS_MAKE) run CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	        RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner > $(ORFS_WORK)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(ORFS_WORK)/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(ORFS_LOGS)/7_views_$$corner.log; \
+	done
+	$(ORFS_MAKE) run CORNERS=slow VIEW_DIR=$(abspath $(VIEW_DIR)) RUN_SCRIPT=$(CURDIR)/flow/views_shift.tcl \
+	    RUN_LOG_NAME_STEM=7_views_shift > $(ORFS_WORK)/views_shift.log 2>&1 || (tail -20 $(ORFS_WORK)/views_shift.log; exit 1)
+	grep "^views:" $(ORFS_LOGS)/7_views_shift.log
+endef
+
+# ---------------------------------------------------------------- four-state simulation
+# $(call SIM_FOURSTATE,TOP,FILE_LIST,PLUSARGS) compiles the files named in
+# FILE_LIST, one a line, and runs TOP once from the project root.
+SIM_FOURSTATE = $(SIM_TOOL) sim -f $(2) --top $(1) --threads 3 --cache build/tb/fourstate-cache $(3)
