@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : gcdec build from synthesis to placed layout, and its checks
+# Makefile : gcdec build from synthesis to GDS, views and checks
 # ============================================================================
 
 SHELL := /bin/bash
@@ -13,6 +13,8 @@ FLOW_THREADS = 6
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include scripts/scan_sim/scan_sim.mk
+include tb/bench.mk
 
 # ---------------------------------------------------------------- folders
 FLOW_BUILD    = $(BUILD)/flow
@@ -35,8 +37,14 @@ endef
 
 SYNTH_INPUTS     = $(DESIGN_FILES) constraints/gcdec_func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sum constraints/gcdec_func.sdc flow/config.mk \
-                   $(addprefix flow/,outline.tcl pins.tcl floorplan.tcl scan_swap.tcl taps.tcl pdn.tcl check_floorplan.tcl)
+                   $(addprefix flow/,outline.tcl pins.tcl floorplan.tcl scan_swap.tcl taps.tcl pdn.tcl check_floorplan.tcl \
+                   route_layers.tcl)
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.sum flow/scan_stitch.tcl flow/report_place.tcl tools/export.tcl
+CTS_INPUTS       = $(FLOW_BUILD)/place.sum flow/cts_pre.tcl flow/cts_post.tcl tools/flow_options.mk
+GRT_INPUTS       = $(FLOW_BUILD)/cts.sum flow/route_layers.tcl
+ROUTE_INPUTS     = $(FLOW_BUILD)/grt.sum
+ECO_INPUTS       = $(FLOW_BUILD)/route.sum flow/eco.tcl
+FINISH_INPUTS    = $(FLOW_BUILD)/eco.sum tools/export.tcl
 
 $(FLOW_BUILD)/synth.sum: FORCE
 	$(call content_sum,$(SYNTH_INPUTS))
@@ -44,6 +52,16 @@ $(FLOW_BUILD)/floorplan.sum: $(FLOW_BUILD)/synth.sum FORCE
 	$(call content_sum,$(FLOORPLAN_INPUTS))
 $(FLOW_BUILD)/place.sum: $(FLOW_BUILD)/floorplan.sum FORCE
 	$(call content_sum,$(PLACE_INPUTS))
+$(FLOW_BUILD)/cts.sum: $(FLOW_BUILD)/place.sum FORCE
+	$(call content_sum,$(CTS_INPUTS))
+$(FLOW_BUILD)/grt.sum: $(FLOW_BUILD)/cts.sum FORCE
+	$(call content_sum,$(GRT_INPUTS))
+$(FLOW_BUILD)/route.sum: $(FLOW_BUILD)/grt.sum FORCE
+	$(call content_sum,$(ROUTE_INPUTS))
+$(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/route.sum FORCE
+	$(call content_sum,$(ECO_INPUTS))
+$(FLOW_BUILD)/finish.sum: $(FLOW_BUILD)/eco.sum FORCE
+	$(call content_sum,$(FINISH_INPUTS))
 
 # ---------------------------------------------------------------- synthesis
 .PHONY: synth
@@ -65,6 +83,59 @@ $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sum $(FLOW_BUILD)/floorplan.done
 	$(flow_place)
 	touch $@
 
+# ---------------------------------------------------------------- clock tree, routing and ECO
+# Each stage leaves its database in the flow's results folder; the stage's
+# log lines and a timing summary are printed.
+.PHONY: cts grt route eco finish
+cts: $(FLOW_BUILD)/cts.done
+grt: $(FLOW_BUILD)/grt.done
+route: $(FLOW_BUILD)/route.done
+eco: $(FLOW_BUILD)/eco.done
+finish: $(FLOW_BUILD)/finish.done
+
+$(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/place.done
+	$(flow_cts)
+	touch $@
+
+$(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/grt.sum $(FLOW_BUILD)/cts.done
+	$(flow_grt)
+	touch $@
+
+$(FLOW_BUILD)/route.done: $(FLOW_BUILD)/route.sum $(FLOW_BUILD)/grt.done
+	$(flow_route)
+	touch $@
+
+$(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/eco.sum $(FLOW_BUILD)/route.done
+	$(flow_eco)
+	touch $@
+
+# The final database, DEF, netlist and GDS go where the sign-off
+# configuration expects them.
+FINAL_DEF = $(FLOW_BUILD)/final.def
+FINAL_GDS = $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.sum $(FLOW_BUILD)/eco.done
+	$(flow_finish)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	touch $@
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, LEF abstract, Liberty and SPEF for each corner, netlist, and the
+# constraints of each mode as the routed block reads them.
+VIEW_DIR = $(FLOW_BUILD)/views
+
+.PHONY: views
+views: $(FLOW_BUILD)/views.done
+
+$(FLOW_BUILD)/views.done: $(FLOW_BUILD)/finish.done flow/views.tcl flow/views_shift.tcl \
+                          constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
+	$(flow_views)
+	cp $(FINAL_GDS) $(VIEW_DIR)/gcdec.gds
+	ls $(VIEW_DIR)
+	touch $@
+
 # ---------------------------------------------------------------- checks on the placed design
 .PHONY: equiv early check-layout check-slvt flow-checks
 equiv: $(FLOW_BUILD)/place.done
@@ -83,6 +154,69 @@ check-slvt: $(FLOW_BUILD)/place.done
 
 flow-checks: check-layout check-slvt
 
+# ---------------------------------------------------------------- layout picture
+# The picture in runs/ is written by this target from the final DEF.
+LAYOUT_PICTURE = runs/gcdec_layout.png
+
+.PHONY: picture
+picture: $(FLOW_BUILD)/finish.done
+	LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
+	ls -la $(LAYOUT_PICTURE)
+
+# ---------------------------------------------------------------- checks on the final layout
+# Targets of the specification that the sign-off command does not measure.
+# The constraints set no clock-path slew limit (set_max_transition
+# -clock_path), so no clock pin slew check of the project's own is made.
+CHECK_DIR = $(FLOW_BUILD)/checks
+OPENROAD  = openroad -exit -no_init -threads $(FLOW_THREADS)
+
+.PHONY: final-checks check-clocks check-c2v check-final-layout check-final-slvt
+final-checks: check-clocks check-c2v check-final-layout check-final-slvt
+
+check-clocks: $(FLOW_BUILD)/views.done
+	@mkdir -p $(CHECK_DIR)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    CORNER=$$corner MODE=$$mode SDC=constraints/gcdec_$$mode.sdc LAYOUT_DEF=$(FINAL_DEF) \
+	    SPEF=$(VIEW_DIR)/gcdec_$$corner.spef $(OPENROAD) scripts/clock_tree.tcl \
+	        > $(CHECK_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|clock_tree)" $(CHECK_DIR)/clock_tree_$${mode}_$$corner.log \
+	        || { echo "FAIL clock_tree: $$mode $$corner printed no result"; status=1; }; \
+	done; done; exit $$status
+
+check-c2v: $(FLOW_BUILD)/views.done
+	@mkdir -p $(CHECK_DIR)
+	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(FINAL_DEF) SPEF=$(VIEW_DIR)/gcdec_slow.spef \
+	    $(OPENROAD) scripts/c2v_slack.tcl > $(CHECK_DIR)/c2v_slack.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|c2v_slack)" $(CHECK_DIR)/c2v_slack.log || status=1; exit $$status
+
+check-final-layout: $(FLOW_BUILD)/finish.done
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_layout.tcl \
+	    > $(CHECK_DIR)/check_layout.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|check_layout)" $(CHECK_DIR)/check_layout.log || status=1; exit $$status
+
+check-final-slvt: $(FLOW_BUILD)/finish.done
+	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/final.v
+
+# ---------------------------------------------------------------- sign-off
+# Rebuilds every stage that is out of date (from a clean checkout, all of
+# them), runs the sign-off command whole, then the project's own checks, the
+# scan shift simulation and the four-state check. Every part runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT  = $(BUILD)/signoff/gcdec
+SIGNOFF_JOBS = 8
+
+.PHONY: signoff
+signoff: $(FLOW_BUILD)/views.done
+	status=0; \
+	signoff run signoff/gcdec.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	for target in final-checks scan-sim bench-fourstate; do \
+	    $(MAKE) --no-print-directory -k $$target || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------- bad inputs of the own checks
 # Each check is run on a case that breaks it; the target passes only if the
 # check fails there.
@@ -94,8 +228,56 @@ test-checks:
 	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_BUILD)/check_layout_bad.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|check_layout)" $(FLOW_BUILD)/check_layout_bad.log; \
 	    test $$status -eq 1 && grep -q "^check_layout: .* failed" $(FLOW_BUILD)/check_layout_bad.log
+	CORNER=slow MODE=case SDC=tests/cases/clock_bad.sdc NETLIST=tests/cases/clock_bad.v \
+	    openroad -exit -no_init scripts/clock_tree.tcl > $(FLOW_BUILD)/clock_tree_bad.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|clock_tree)" $(FLOW_BUILD)/clock_tree_bad.log; \
+	    test $$status -eq 1 && grep -q "^FAIL case slow clk insertion" $(FLOW_BUILD)/clock_tree_bad.log
+	SDC=tests/cases/c2v_bad.sdc NETLIST=tests/cases/c2v_bad.v \
+	    openroad -exit -no_init scripts/c2v_slack.tcl > $(FLOW_BUILD)/c2v_slack_bad.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|c2v_slack)" $(FLOW_BUILD)/c2v_slack_bad.log; \
+	    test $$status -eq 1 && grep -q "^FAIL c2v_slack: CNU 0" $(FLOW_BUILD)/c2v_slack_bad.log
+
+# ---------------------------------------------------------------- checks made elsewhere
+# The scan shift simulation and the four-state check belong to the
+# testbench's make include. Until a make file read here defines them, these
+# targets stand in for them and fail.
+ifeq ($(shell grep -ls '^scan-sim:' $(filter-out Makefile,$(MAKEFILE_LIST))),)
+.PHONY: scan-sim
+scan-sim:
+	@echo "FAIL scan-sim: the scan shift simulation is missing"; exit 1
+endif
+ifeq ($(shell grep -ls '^bench-fourstate:' $(filter-out Makefile,$(MAKEFILE_LIST))),)
+.PHONY: bench-fourstate
+bench-fourstate:
+	@echo "FAIL bench-fourstate: the four-state check is missing"; exit 1
+endif
 
 # ---------------------------------------------------------------- clean
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(FLOW_BUILD)/*.sum $(FLOW_BUILD)/*.done
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/synth $(FLOW_BUILD)/*.sum $(FLOW_BUILD)/*.done \
+	    $(FLOW_BUILD)/final.* $(FLOW_BUILD)/views
+
+# ---------------------------------------------------------------- landing checks
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# ---------------------------------------------------------------- sizing trial
+# Synthesis of the top with one to three check-node units, for the record of
+# the choice of NUM_CNU.
+SIZE_BUILD = $(BUILD)/size
+
+define size_trial_rule
+$(SIZE_BUILD)/cnu$(1)/gcdec_synth.v: $(DESIGN_FILES) constraints/gcdec_func.sdc tools/synth.tcl
+	mkdir -p $(SIZE_BUILD)/cnu$(1)/src
+	sed 's/parameter int NUM_CNU = [0-9]/parameter int NUM_CNU = $(1)/' rtl/gcdec.sv > $(SIZE_BUILD)/cnu$(1)/src/gcdec.sv
+	$$(call synth_run,$(SIZE_BUILD)/cnu$(1),$(patsubst rtl/gcdec.sv,$(SIZE_BUILD)/cnu$(1)/src/gcdec.sv,$(DESIGN_FILES)))
+endef
+$(foreach count,1 2 3,$(eval $(call size_trial_rule,$(count))))
+
+.PHONY: size-trial
+size-trial: $(foreach count,1 2 3,$(SIZE_BUILD)/cnu$(count)/gcdec_synth.v)
+	@for count in 1 2 3; do \
+	    printf 'NUM_CNU=%s ' $$count; grep -hE "^cells|^area" $(SIZE_BUILD)/cnu$$count/synth.log | tr '\n' ' '; echo; \
+	done

@@ -33,6 +33,10 @@ set_load 4 [all_outputs]
 # leave scan_en free, so that repair also sees the shift paths.
 if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is static in both modes and the shift budget lies far above
+    # this period, so with it free only its hold paths are timed here.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 set core_edge [at_mean_arrival clk]
@@ -72,6 +76,17 @@ set_input_delay  {*}$core_edge -max 450 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core_edge -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_edge -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------- C2V write stage reserve
+# Revision B adds its threshold compare in front of the C2V write registers,
+# so the layout flow keeps 350 ps of setup slack on every path into them at
+# SS. The flow sets FLOW_C2V_RESERVE to that figure, and the reserve is added
+# to the setup uncertainty of those registers' clock pins; the sign-off and
+# the views read the plain budget.
+if {[info exists ::env(FLOW_C2V_RESERVE)]} {
+    set_clock_uncertainty -setup [expr {35 + $::env(FLOW_C2V_RESERVE)}] \
+        [get_pins {gen_cnu*.u_cnu.message*/CLK}]
+}
 
 # ---------------------------------------------------------------- resets
 # rst_n and axi_rst_n are asynchronous and feed only the first stage of their

@@ -220,9 +220,12 @@ Bits     Field           Reset  Function
 31:28    reserved        0      kept for a later threshold field
 =======  ==============  =====  ================================================
 
-CTRL is copied into the codeword's buffer slot in the cycle of its first
-beat, and every unit works from the copy of the slot it serves, so a CTRL
-write acts from the next codeword that starts after the write takes effect.
+CTRL is copied into the codeword's buffer slot when its first beat enters
+the slot, two or more ``clk`` cycles after the beat's transfer, and every unit
+works from the copy of the slot it serves. A CTRL write therefore acts from
+the first codeword whose first beat enters its slot after the write takes
+effect; a write that takes effect within four ``clk`` cycles of a first beat's
+transfer may act on that codeword or the next.
 Counters and LAST_STATUS change when the last beat of a codeword has been
 taken, and show it within eight ``clk`` cycles. A counter clear in the same
 cycle as an increment leaves the counter at 0. The framing_error bit is set

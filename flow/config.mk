@@ -12,9 +12,17 @@ export PLATFORM        = asap7
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE            = $(GCDEC_ROOT)/constraints/gcdec_func.sdc
 
+# The flow drops SDC_FILE before the clock tree stage, whose hook reads the
+# constraints again under this name.
+export GCDEC_SDC           = $(GCDEC_ROOT)/constraints/gcdec_func.sdc
+
 # The flow times the functional mode with scan_en free, so that repair also
 # sees the shift paths (see the functional constraints).
 export FLOW_SCAN_EN_FREE = 1
+
+# Setup slack kept on the paths into the C2V write registers, in ps, for the
+# revision B threshold logic (see the functional constraints).
+export FLOW_C2V_RESERVE = 350
 
 # ---------------------------------------------------------------- libraries
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -42,7 +50,7 @@ export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # ---------------------------------------------------------------- placement
@@ -51,6 +59,30 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GCDEC_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(GCDEC_ROOT)/flow/report_place.tcl
+
+# ---------------------------------------------------------------- clock tree
+# The SRAM clock pins leave the tree before it is built and join it after,
+# where the constraints are read again against the built tree before repair.
+export PRE_CTS_TCL            = $(GCDEC_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(GCDEC_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SLVT buffers and small leaf clusters (16 sinks within 8 um) keep the
+# insertion delay under 350 ps from the southwest corner and the clock pin
+# slew low. The skew and slew bounds of the tree builder are tool options
+# and come in CTS_TOOL_ARGS from the tools include.
+export CTS_BUF_LIST         = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE     = 16
+export CTS_CLUSTER_DIAMETER = 8
+export CTS_ARGS             = -sink_clustering_enable -buf_list {$(CTS_BUF_LIST)} \
+                              -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                              -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_TOOL_ARGS)
+
+# ---------------------------------------------------------------- routing
+# The floorplan stores the layers and capacities for placement, and global
+# routing reads them again.
+export FASTROUTE_TCL        = $(GCDEC_ROOT)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GCDEC_ROOT)/flow/route_layers.tcl
 
 # ---------------------------------------------------------------- repair
 export HOLD_SLACK_MARGIN   = 20

@@ -33,9 +33,12 @@ proc find_macro {master fragment} {
     return [lindex $found 0]
 }
 
+# place_macro moves each macro by less than a track so that its pins lie on
+# the routing tracks of their layer; an exact place leaves M4 pins between
+# tracks wherever the macro's edge is not on the 48 nm grid.
 proc put_macro {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list [on_site $x] [on_row $y]] \
-        -orientation $orientation -exact
+        -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 
@@ -70,7 +73,8 @@ set band_top [expr {$core_bottom + $bank_height}]
 set list_width  16.72
 set list_height 21.6
 set list_pair   [expr {2 * $list_width + $channel}]
-set list_bottom [expr {$core_top - $list_height}]
+# One row below the core's top edge, which leaves the snap to tracks room.
+set list_bottom [expr {$core_top - $list_height - $::row_height}]
 
 set candidate_left [expr {$core_left + 0.30 * $core_width - $list_pair / 2}]
 put_macro [find_macro fakeram7_128x64 u_vnu.u_cand_low_ram] $candidate_left $list_bottom MY

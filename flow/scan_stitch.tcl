@@ -134,10 +134,24 @@ proc drive_output {name net} {
         $input disconnect
         $input connect $net
     } else {
+        # A port without its own buffer gets one, and the net that it leaves
+        # gives up the port's name, which would otherwise clash with the
+        # port in a netlist written from the layout.
+        set block [ord::get_db_block]
         lappend dead_nets $port_net
-        set bterm [[ord::get_db_block] findBTerm $name]
+        set bterm [$block findBTerm $name]
         $bterm disconnect
-        $bterm connect $net
+        set index [string map {[ _ ] {}} $name]
+        $port_net rename "${index}_tied"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${index}_buffer"]
+        set driver_inst [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+        $buffer setLocation {*}[$driver_inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set port_side [odb::dbNet_create $block $index]
+        $port_side setSigType SIGNAL
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_side
+        $bterm connect $port_side
     }
     while {[llength $dead_nets]} {
         set dead [lindex $dead_nets 0]

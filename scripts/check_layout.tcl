@@ -54,12 +54,15 @@ set die_height [um [$die dy]]
 verdict outline [expr {abs($die_width - 2 * $die_height) < 0.01}] \
     [format "die %.2f x %.2f um, twice as wide as tall" $die_width $die_height]
 
+# Filler and decap cells of a routed layout fill the rows and are not
+# counted; taps are.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
@@ -70,7 +73,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization >= 50 && $utilization <= 70}] \
-    [format "%.1f%% of the core after placement (started at 52%%, at most 70%% to route)" $utilization]
+    [format "%.1f%% of the core (started at 52%%, at most 70%% to route)" $utilization]
 
 # ---------------------------------------------------------------- macros
 set expected {
@@ -172,13 +175,56 @@ verdict pins [expr {![llength $misplaced]}] \
 
 # ---------------------------------------------------------------- scan chains
 # Each chain is followed from scan_in[k] through the SI pins (and lockup
-# latches) to scan_out[k]. Port buffers on either end are passed through.
+# latches) to scan_out[k]. Buffers and inverters on the way are passed
+# through.
 proc next_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     return $loads
+}
+
+# Port buffers, and on a routed layout the hold buffers and inverters that
+# repair puts on chain paths: a cell with one signal input and one output.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    expr {$inputs == 1 && $outputs == 1}
+}
+
+# The next chain element behind a net: a scan input or a lockup latch, found
+# breadth first through repeaters, which may also feed functional logic; or
+# the scan output's net. Returns {kind iterm}.
+proc next_stage {net end_net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] && [dict size $seen] < 64} {
+        set queue [lassign $queue current]
+        if {$current eq $end_net} { return [list end ""] }
+        dict set seen $current 1
+        foreach iterm [next_loads $current] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+                return [list element $iterm]
+            }
+        }
+        foreach iterm [next_loads $current] {
+            if {[is_repeater [$iterm getInst]]} {
+                set out [output_net [$iterm getInst]]
+                if {$out ne "NULL" && ![dict exists $seen $out]} { lappend queue $out }
+            }
+        }
+    }
+    return [list none ""]
 }
 
 proc output_net {inst} {
@@ -208,22 +254,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set steps 0
     while {$steps < 100000} {
         incr steps
-        if {[$end getNet] eq $net} break
-        set next ""
-        foreach iterm [next_loads $net] {
-            set pin [[$iterm getMTerm] getName]
-            set master [[[$iterm getInst] getMaster] getName]
-            if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
-                set next $iterm
-                break
-            }
-        }
-        if {$next eq ""} {
-            foreach iterm [next_loads $net] {
-                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set next $iterm }
-            }
-        }
-        if {$next eq ""} {
+        lassign [next_stage $net [$end getNet]] kind next
+        if {$kind eq "end"} break
+        if {$kind eq "none"} {
             lappend chain_faults "chain $chain breaks after $length flops"
             break
         }

@@ -95,15 +95,32 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the clk and clk_axi trees"
 
+# ---------------------------------------------------------------- unread inputs
+# Registers sit at word addresses, and no register has a writable bit above
+# bit 17 (CTRL bits 31:28 are reserved and read 0), so these inputs are read
+# by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+          "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+          "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "word-aligned register addresses, and no writable register bit above bit 17 (interface datasheet, section 4)"
+
+# ---------------------------------------------------------------- registers that the RTL check cannot pair
+# The weak positions of the ingest unit are an array register that reaches
+# the unit's port through an assign; the RTL check names it after the port
+# (row_weak_positions) and the netlist after the array (weak_position), so
+# neither it nor the registers that it feeds pair up. The equivalence check
+# of the flow proves the placed netlist equal to the RTL (exit 0).
+[[retimed]]
+registers = ["u_ingest.*", "u_row_decoder.capture_*"]
+reason    = "array register renamed through a port alias; the placed netlist is proved equal to the RTL by the flow's equivalence check"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each into the two-flop synchronizer of its domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops are scan flops in a chain, and the resets are held inactive by the tester"

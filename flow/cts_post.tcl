@@ -1,0 +1,334 @@
+# ============================================================================
+# cts_post.tcl : SRAM clocks, port budgets and repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc plain_name {object} { string map {\\ {}} [$object getName] }
+
+# Rising-edge arrival at a pin in one corner, midway between early and late.
+proc rise_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "cts_post: no rising clock arrival at [get_full_name $pin] in $corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- SRAM clock pins
+# Each SRAM is clocked 40 to 60 ps at the slow corner before the
+# mean of its I/O registers, which holds its inputs at the fast corner and
+# lends the read path that time. A buffer beside the clock pin takes the
+# SRAM's 25 fF off the tree net, whose other sinks keep their arrival.
+set sram_lead_min 40.0
+set sram_lead_max 60.0
+
+# The SRAM pins are the earliest sinks, and the skew over all sinks must stay
+# within 80 ps, so the aim is the low half of the window. A tap is accepted
+# inside a narrower window, since the taps that follow move each branch's
+# registers by a few picoseconds.
+set sram_lead  45.0
+set accept_min 42.0
+set accept_max 50.0
+set ::sram_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
+
+# The clock nets below a root, each with its driver and polarity, following
+# buffers and inverters of the tree.
+proc tree_nets {root_name} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [list [$block findNet $root_name] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        lappend found [list $net $inverted]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} continue
+            if {[string match sram_clock_* [[$iterm getInst] getName]]} continue
+            set output [lindex [lmap pin [[$iterm getInst] getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            set next [$output getNet]
+            if {$next eq "NULL"} continue
+            lappend queue [list $next [expr {$inverted ^ [string match INV* [$master getName]] ^ [string match CKINV* [$master getName]]}]]
+        }
+    }
+    return $found
+}
+
+# Lead of an SRAM clock pin over the mean of its I/O registers, both taken
+# afresh, since a tap on a tree net also moves that net's registers.
+proc lead_now {clock_pins sram_pin {corner slow}} {
+    estimate_parasitics -placement
+    expr {[mean [lmap pin $clock_pins { rise_arrival $pin $corner }]] - [rise_arrival $sram_pin $corner]}
+}
+
+# A delay buffer goes in front of the chain that feeds an SRAM clock pin: it
+# takes the tap net, and the chain's first input moves onto its output.
+proc add_delay {name tap_name first_input x y} {
+    set block [ord::get_db_block]
+    set delay [odb::dbInst_create $block $::sram_buffer $name]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    $first_input disconnect
+    [$delay findITerm A] connect [$block findNet $tap_name]
+    [$delay findITerm Y] connect $net
+    $first_input connect $net
+    return $delay
+}
+
+# The reverse: the input that the front delay drives goes back to the tap.
+proc remove_delay {delay} {
+    set tap [[$delay findITerm A] getNet]
+    set net [[$delay findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $tap
+        }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+}
+
+# A copy of the clock gate that drives a branch root, with the same enable
+# and test enable. Its clock comes from the input of the trunk buffer that
+# feeds the gate, one level earlier than the gate itself. Returns its
+# output net.
+proc copy_gate {root_name count x y} {
+    set block [ord::get_db_block]
+    set gate [[driver_pin [$block findNet $root_name]] getInst]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set trunk [[driver_pin $clock_net] getInst]
+    if {[regexp {^(BUF|HB)} [[$trunk getMaster] getName]]} {
+        set clock_net [[$trunk findITerm A] getNet]
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "sram_clock_gate_$count"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $clock_net
+    set output [odb::dbNet_create $block "sram_clock_gate_${count}_clk"]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    return [$output getName]
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# The timer's pin of a database pin.
+proc sta_pin {iterm} {
+    set suffix "/[[$iterm getMTerm] getName]"
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+        if {[string match "*$suffix" [get_full_name $pin]]} { return $pin }
+    }
+    error "cts_post: no timing pin for [[$iterm getInst] getName]$suffix"
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set sram_rows {}
+set index 0
+dict for {sram_name root_name} $::sram_clock_nets {
+    set sram [$block findInst $sram_name]
+    set sram_sta [get_cells [$sram getName]]
+
+    # I/O registers: those feeding the SRAM's inputs and those taking its read data.
+    set inputs  [get_pins -of_objects $sram_sta -filter "direction == input"]
+    set outputs [get_pins -of_objects $sram_sta -filter "direction == output"]
+    set clock_pins {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -trace_arcs all] {
+        if {[sta::is_clock $pin]} { lappend clock_pins $pin }
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only] {
+        set cell [$pin instance]
+        foreach clock_pin [get_pins -of_objects $cell] {
+            if {[string match */CLK [get_full_name $clock_pin]]} { lappend clock_pins $clock_pin }
+        }
+    }
+    set clock_pins [lsort -unique $clock_pins]
+    if {![llength $clock_pins]} {
+        error "cts_post: no I/O registers found for $sram_name"
+    }
+    set io_arrival [mean [lmap pin $clock_pins { rise_arrival $pin slow }]]
+    set target [expr {$io_arrival - $sram_lead}]
+
+    # The buffer stands at the clock pin and the SRAM pin joins it now, so
+    # that every trial below sees the same load.
+    set clock_iterm [$sram findITerm clk]
+    lassign [$clock_iterm getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block $::sram_buffer "sram_clock_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $clock_iterm connect $sram_net
+    set buffer_input [$buffer findITerm A]
+
+    # Candidates are the tree nets of the right polarity whose driver lies
+    # within 100 um and arrives up to 150 ps before the target (or 5 ps after
+    # it), and the root of the branch. They are tried in the order of a rough
+    # guess (15 ps for the buffer and 0.3 ps a micron of new wire).
+    set candidates {}
+    set nearby {}
+    foreach entry [tree_nets $root_name] {
+        lassign $entry net inverted
+        if {$inverted} continue
+        set driver [driver_pin $net]
+        if {$driver eq "NULL"} continue
+        lassign [center [$driver getInst]] driver_x driver_y
+        set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        if {$distance > 100.0 && $net ne [$block findNet $root_name]} continue
+        set driver_arrival [rise_arrival [sta_pin $driver] slow]
+        set early [expr {$target - $driver_arrival}]
+        lappend nearby [format "%s at %.0f um arrives %.1f ps" [$net getName] $distance $driver_arrival]
+        if {$net ne [$block findNet $root_name] && ($early < -5.0 || $early > 150.0)} continue
+        set guess [expr {$driver_arrival + 15.0 + 0.3 * $distance}]
+        lappend candidates [list [expr {abs($guess - $target)}] [$net getName]]
+    }
+    set candidates [lsort -real -index 0 $candidates]
+
+    set sram_pin [lindex [lmap pin [get_pins -of_objects $sram_sta] { expr {[string match */clk [get_full_name $pin]] ? $pin : [continue]} }] 0]
+
+    # The first candidate in the window is kept. Failing that, the one with
+    # the smallest lead over the window's floor is kept, and buffers are put
+    # in series ahead of the SRAM's own until the lead falls inside. With no
+    # lead as large as the floor, the largest is kept and the row says so.
+    set best ""
+    set largest ""
+    foreach candidate [lrange $candidates 0 11] {
+        lassign $candidate gap net_name
+        $buffer_input connect [$block findNet $net_name]
+        set lead [lead_now $clock_pins $sram_pin]
+        $buffer_input disconnect
+        if {$lead >= $accept_min && $lead <= $accept_max} {
+            set best [list $net_name $lead]
+            break
+        }
+        if {$lead > $accept_max && ($best eq "" || $lead < [lindex $best 1])} {
+            set best [list $net_name $lead]
+        }
+        if {$largest eq "" || $lead > [lindex $largest 1]} {
+            set largest [list $net_name $lead]
+        }
+    }
+    if {$best eq ""} {
+        set best $largest
+    }
+    if {$best eq ""} {
+        puts [join [lrange $nearby 0 19] "\n"]
+        error "cts_post: no tree net near $sram_name"
+    }
+    lassign $best net_name lead
+    $buffer_input connect [$block findNet $net_name]
+    set chain {}
+    while {$lead > $accept_max && [llength $chain] < 4} {
+        set delay [add_delay "sram_clock_buffer_${index}_[llength $chain]" $net_name $buffer_input $x $y]
+        set chain [linsert $chain 0 $delay]
+        set buffer_input [$delay findITerm A]
+        set lead [lead_now $clock_pins $sram_pin]
+    }
+    lappend sram_rows [list [plain_name $sram] [$sram getName] $net_name $chain $clock_pins $sram_pin $index $x $y]
+    incr index
+}
+global_connect
+
+# Each tap moves the registers of its net a little, so the leads are read
+# again once every SRAM hangs on the tree, and a delay buffer is taken out
+# or put in where a lead has left the window.
+set gate_copies {}
+foreach row $sram_rows {
+    lassign $row name db_name net_name chain clock_pins sram_pin index x y
+    set lead [lead_now $clock_pins $sram_pin]
+    while {$lead < $sram_lead_min && [llength $chain]} {
+        remove_delay [lindex $chain 0]
+        set chain [lrange $chain 1 end]
+        set lead [lead_now $clock_pins $sram_pin]
+    }
+    # A pin that stays late on the root of its branch moves to a copy of the
+    # branch's clock gate, whose clock input is taken one level up the trunk,
+    # and stays there only if the lead grows.
+    set buffer [$block findInst "sram_clock_buffer_$index"]
+    if {$lead < $sram_lead_min && ![llength $chain] && $net_name eq [dict get $::sram_clock_nets $db_name]} {
+        if {![dict exists $gate_copies $net_name]} {
+            dict set gate_copies $net_name [copy_gate $net_name [dict size $gate_copies] $x $y]
+        }
+        set buffer_input [$buffer findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect [$block findNet [dict get $gate_copies $net_name]]
+        set copy_lead [lead_now $clock_pins $sram_pin]
+        if {$copy_lead > $lead} {
+            set net_name [dict get $gate_copies $net_name]
+            set lead $copy_lead
+        } else {
+            $buffer_input disconnect
+            $buffer_input connect [$block findNet $net_name]
+            set lead [lead_now $clock_pins $sram_pin]
+        }
+    }
+    while {$lead > $sram_lead_max && [llength $chain] < 4} {
+        set first_input [[lindex [concat $chain [list $buffer]] 0] findITerm A]
+        set delay [add_delay "sram_clock_buffer_${index}_[llength $chain]_late" $net_name $first_input $x $y]
+        set chain [linsert $chain 0 $delay]
+        set lead [lead_now $clock_pins $sram_pin]
+    }
+    set fast_lead [lead_now $clock_pins $sram_pin fast]
+    set note [expr {$lead < $sram_lead_min || $lead > $sram_lead_max ? ", outside the window" : ""}]
+    puts [format "cts_post: %-45s on %-24s %d buffers, %3d I/O registers, lead %5.1f ps slow, %5.1f ps fast%s" \
+        $name $net_name [expr {[llength $chain] + 1}] [llength $clock_pins] $lead $fast_lead $note]
+}
+
+# A gate copy that no SRAM kept is taken out again.
+dict for {root copy_name} $gate_copies {
+    set copy_net [$block findNet $copy_name]
+    if {[llength [$copy_net getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$copy_net getITerms] 0] getInst]
+        odb::dbNet_destroy $copy_net
+    } else {
+        puts "cts_post: clock gate of $root copied onto $copy_name"
+    }
+}
+global_connect
+
+# Repair would otherwise resize or remove these buffers, which it takes for
+# ordinary ones.
+foreach inst [$block getInsts] {
+    if {[string match sram_clock_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# ---------------------------------------------------------------- constraints on the built tree
+# Port budgets count from the mean clock arrival at the registers, which the
+# constraints find once the tree is marked as built.
+set ::clock_tree_built 1
+source $::env(GCDEC_SDC)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : the landing checks, one line a step and a closing count
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -25 "build/ci/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+# ---------------------------------------------------------------- model and cases
+step model-selftest python3 -m model.selftest
+step cases-current  python3 -m model.gen_cases --check
+
+# ---------------------------------------------------------------- function
+step signoff-function signoff run signoff/gcdec.toml --only lock,design,bench,mutants --out build/signoff/ci
+step bench-cnu make bench-cnu
+
+# ---------------------------------------------------------------- flow through placement
+step place        make place
+step equivalence  make equiv
+step early        make early
+step layout-rules make check-layout check-slvt
+step scan-chains  make scan-sim
+step own-checks   make test-checks scan-sim-bad
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
