@@ -130,7 +130,10 @@ s_axi_rready   in     1      read data ready
 ``in_ready`` comes straight from a register, and ``out_ready`` reaches only
 one register, so each port has a skid buffer behind it. ``in_ready`` falls when
 the buffer slot row that the next beat needs is still held by an earlier
-codeword, and during a core reset. The block never drops or reorders an
+codeword, and during a core reset. A beat that is offered is taken within
+eight cycles of the latest of its offer, the end of a core reset, and the
+output port taking the last beat of the same row of the codeword two
+earlier. The block never drops or reorders an
 accepted beat. ``out_valid``, once high, stays high with stable data until the
 beat is taken.
 

@@ -618,7 +618,9 @@ workload           sustained mixed workload at full rate, the activity for
 stream             clean stream, prints ``stream_cycles_per_codeword``
 outer              outer decoding cases (rows R1, R2, R5, S1, S2, S4), prints
                    ``outer_iteration_cycles``
-backpressure       random gaps on ``in_valid`` and ``out_ready``
+backpressure       random gaps on ``in_valid`` and ``out_ready``; one run adds
+                   codewords built for rich candidate lists, ties and costs
+                   near saturation
 uncorrectable      codewords that do not converge
 framing            dropped and extra beats, a missing ``in_first``
 registers          register access, CTRL change in mid-codeword

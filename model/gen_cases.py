@@ -10,7 +10,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import channel, decoder, outercode, rowcode, rowdecoder, schedule, vectors
+from model import channel, decoder, field, outercode, rowcode, rowdecoder, schedule, vectors
 from model.decoder import (BEATS_PER_CODEWORD, STATUS_OUTER_USED, STATUS_UNCORRECTABLE,
                            Config)
 from model.rowdecoder import INVALID_COST, INVALID_ENTRY, LIST_SIZE
@@ -377,6 +377,230 @@ def registers_case(rng):
     return segments
 
 
+# ---------------------------------------------------------------- rich candidate lists
+# A row with its first three weak bits and two strong bits in error reaches
+# its true candidate with pattern 7 only, at cost 3 + 2 strong_cost. Every
+# other pattern leaves three or more errors, and each one that still decodes
+# gives a cheaper wrong candidate, so the true candidate ranks after all of
+# them. The search draws such rows until exactly the wanted number decode.
+def deep_noise(rng, wrong, tries=2000000):
+    for _ in range(tries):
+        chosen = [int(j) for j in rng.choice(rowcode.ROW_BITS, 5, replace=False)]
+        tests = sorted(chosen[:3])
+        s1, s3, _ = rowcode.flip_syndromes(chosen)
+        decoded = 0
+        for t in range(7):
+            d1, d3, _ = rowcode.flip_syndromes(rowdecoder.pattern_flips(t, tests))
+            if rowcode.decode_two(s1 ^ d1, s3 ^ d3) is not None:
+                decoded += 1
+                if decoded > wrong:
+                    break
+        if decoded == wrong:
+            return channel.RowNoise(set(tests), set(chosen))
+    raise RuntimeError(f"no row with {wrong} wrong candidates")
+
+
+def syndromes_of(positions):
+    """Syndromes of positions of the unshortened row, 0 to 1022."""
+    s1 = s3 = s5 = 0
+    for j in positions:
+        s1 ^= field.alpha(j)
+        s3 ^= field.alpha(3 * j)
+        s5 ^= field.alpha(5 * j)
+    return s1, s3, s5
+
+
+# The first three weak bits and five strong bits are in error. The five and
+# two more positions, one of them past the row (576 or more), form a weight-7
+# word of the three-error code, so pattern 7 finds that pair, fails on the
+# position past the row, and would otherwise have given the true symbol. The
+# test positions are drawn until patterns 0 to 6 all decode, each away from
+# the test positions, to seven wrong candidates.
+def past_noise(rng, tries=400000):
+    while True:
+        past = int(rng.integers(rowcode.ROW_BITS, field.ORDER))
+        start = [int(j) for j in rng.choice(rowcode.ROW_BITS, 3, replace=False)]
+        rest = rowcode.decode_three(*syndromes_of([past] + start))
+        if rest is None or len(rest) != 3 or set(rest) & set(start):
+            continue
+        inside = start + list(rest)
+        strong = [j for j in inside if j != inside[int(rng.integers(0, 6))]]
+        s1, s3, _ = rowcode.flip_syndromes(strong)
+        for _ in range(tries):
+            tests = sorted(int(j) for j in rng.choice(rowcode.ROW_BITS, 3, replace=False))
+            if set(tests) & set(inside):
+                continue
+            decoded = True
+            for t in range(1, 8):
+                d1, d3, _ = rowcode.flip_syndromes(rowdecoder.pattern_flips(t, tests))
+                outcome = rowcode.decode_two(s1 ^ d1, s3 ^ d3)
+                if outcome is None or set(outcome) & set(tests):
+                    decoded = False
+                    break
+            if decoded:
+                return channel.RowNoise(set(tests), set(tests) | set(strong))
+
+
+def ranked(rank):
+    def accept(state, noise, true):
+        entries = state.candidates
+        return (entries[rank][1] != INVALID_COST and entries[rank][0] == true
+                and all(entries[j][1] != INVALID_COST for j in range(rank)))
+    return accept
+
+
+def sole(state, noise, true):
+    return true_first(state, noise, true) and state.candidates[1][1] == INVALID_COST
+
+
+def ranked_recipe(rank):
+    return Recipe(f"true candidate at rank {rank}", lambda rng: deep_noise(rng, rank),
+                  ranked(rank))
+
+
+RANKED = {rank: ranked_recipe(rank) for rank in range(1, 8)}
+SOLE = Recipe("one candidate, the true one", quiet_noise, sole)
+
+LIST_CONFIGS = (
+    Config(),
+    Config(strong_cost=2, kappa_offset=3),
+    Config(strong_cost=16, absent_cost=48, kappa_offset=1),
+    Config(strong_cost=24, absent_cost=32, kappa_offset=0, max_iter=4),
+    Config(strong_cost=4, absent_cost=8, kappa_offset=2, max_iter=3),
+    Config(strong_cost=31, absent_cost=62, kappa_offset=3, max_iter=15),
+)
+
+
+def ranked_segment(seed, tag):
+    """Outer decoding over rows whose true candidates rank low, drawn from one seed."""
+    rng = np.random.default_rng([LIST_SEED, seed])
+    config = LIST_CONFIGS[int(rng.integers(0, len(LIST_CONFIGS)))]
+    rows = sorted(int(r) for r in rng.choice(outercode.ROWS, int(rng.integers(2, 7)),
+                                             replace=False))
+    special = {}
+    notes = []
+    for row in rows:
+        if rng.integers(0, 8) < 5:
+            rank = int(rng.integers(1, 7))
+            special[row] = RANKED[rank]
+            notes.append(f"row {row} true at entry {rank}")
+        else:
+            special[row] = MISCORRECTED
+            notes.append(f"row {row} miscorrected")
+    return make_segment(rng, tag, ", ".join(notes), special, config=config,
+                        want=lambda result, drawn: bool(result.status & STATUS_OUTER_USED))
+
+
+def search_state(rng, row_bits, make, accept, strong_cost, tries=2000000):
+    true = rowcode.syndromes(row_bits)[2]
+    for _ in range(tries):
+        noise = make(rng)
+        hard, flags = channel.transmit(row_bits[None, :], {0: noise})
+        state = rowdecoder.decode_row(hard[0], flags[0], strong_cost)
+        if accept(state, true):
+            return noise, state
+    raise RuntimeError("no row found")
+
+
+def list_of(state):
+    return [entry for entry in state.candidates if entry[1] != INVALID_COST]
+
+
+def two_candidates(rng):
+    return channel.random_noise(rng, int(rng.integers(3, 8)), weak_errors=int(rng.integers(0, 2)),
+                                strong_errors=int(rng.integers(0, 2)))
+
+
+def past_row(state, noise, true):
+    entries = list_of(state)
+    return len(entries) == 7 and all(symbol != true for symbol, _ in entries)
+
+
+def late_segment(seed, tag, rank):
+    """A first-iteration decision that only a late list entry settles.
+
+    Row v ranks its true candidate at the given rank (6 or 7), with every
+    cheaper candidate wrong. One row of each of v's two checks has one
+    alternative, costly enough to keep that check's kappa above v's cost at
+    that rank, so both checks decide v's true symbol from the late entry, and
+    every other row has one candidate, so the codeword converges in the first
+    iteration. For rank 7, the alternative in v's row check has the same
+    check-domain difference as v's seventh candidate has from its true one, at
+    a relative cost of 32 to 32 + (cost 7 - cost 6), so the message to v holds
+    the seventh candidate second at a relative cost of 32 or more.
+
+    Rank 8 stands for a row whose seven candidates are all wrong and whose
+    pattern 7 fails only on a position past the row. Its kappa rows are costed
+    against 3 + 2 strong_cost, the cost that pattern 7 would otherwise have
+    had, and the codeword needs the outer code beyond the first iteration.
+    """
+    rng = np.random.default_rng([LIST_SEED, rank, seed])
+    config = Config(strong_cost=16)
+    check = int(rng.integers(0, 8))
+    edge = int(rng.integers(0, 8))
+    v = 8 * check + edge
+    u = 8 * check + int(rng.choice([k for k in range(8) if k != edge]))
+    z = 8 * int(rng.choice([k for k in range(8) if k != check])) + edge
+    codeword = channel.encode(rng)
+    noise = {}
+    for row in range(outercode.ROWS):
+        if row not in (u, v, z):
+            noise[row] = search_row(rng, codeword[row], SOLE, config.strong_cost)
+
+    if rank == 8:
+        noise[v], state_v = search_state(rng, codeword[v], past_noise,
+                                         lambda state, true: past_row(state, None, true),
+                                         config.strong_cost, tries=100)
+        late_cost = min(62, 3 + 2 * config.strong_cost) - state_v.candidates[0][1]
+    else:
+        noise[v], state_v = search_state(rng, codeword[v], lambda rng: deep_noise(rng, rank),
+                                         lambda state, true: ranked(rank)(state, None, true),
+                                         config.strong_cost, tries=100)
+        late_cost = state_v.candidates[rank][1] - state_v.candidates[0][1]
+    spread = state_v.candidates[7][1] - state_v.candidates[6][1]
+    difference = (outercode.to_check(check, v, state_v.candidates[6][0])
+                  ^ outercode.to_check(check, v, state_v.candidates[7][0]))
+
+    def accept_u(state, true):
+        entries = list_of(state)
+        if len(entries) != 2 or entries[0][0] != true:
+            return False
+        gap = entries[1][1] - entries[0][1]
+        if rank != 7:
+            return gap + config.kappa_offset > late_cost
+        return (max(32, spread + 1) <= gap <= 32 + spread
+                and outercode.to_check(check, u, entries[0][0])
+                ^ outercode.to_check(check, u, entries[1][0]) == difference)
+
+    def accept_z(state, true):
+        entries = list_of(state)
+        return (len(entries) == 2 and entries[0][0] == true
+                and entries[1][1] - entries[0][1] + config.kappa_offset > late_cost)
+
+    noise[u], _ = search_state(rng, codeword[u], two_candidates, accept_u, config.strong_cost)
+    noise[z], _ = search_state(rng, codeword[z], two_candidates, accept_z, config.strong_cost)
+    hard, flags = channel.transmit(codeword, noise)
+    if rank == 8:
+        note = f"row {v} seven wrong candidates, pattern 7 failing past the row"
+    else:
+        note = f"row {v} true candidate {('seventh', 'eighth')[rank - 6]}"
+    note += f", alternatives in rows {u} and {z}"
+    if rank == 7:
+        note += f", row {u} meeting the seventh candidate"
+    return Segment(tag, hard, flags, config, note)
+
+
+LIST_SEED = 8
+RANKED_SEEDS = (2, 61, 6, 97, 5)
+LATE_SEEDS = ((6, 1), (6, 2), (7, 0), (7, 7), (8, 2), (8, 3))
+
+
+def lists_case(rng):
+    segments = [ranked_segment(seed, 0xC0 + n) for n, seed in enumerate(RANKED_SEEDS)]
+    segments += [late_segment(seed, 0xE0 + n, rank) for n, (rank, seed) in enumerate(LATE_SEEDS)]
+    return segments
+
+
 TOP_BUILDERS = {
     "stream": (stream_case, 1),
     "workload": (workload_case, 2),
@@ -385,6 +609,7 @@ TOP_BUILDERS = {
     "framing": (framing_case, 5),
     "backpressure": (backpressure_case, 2),
     "registers": (registers_case, 6),
+    "lists": (lists_case, LIST_SEED),
 }
 
 
@@ -521,6 +746,16 @@ CASE_TEXT = {
                "``in_first`` on the first, then clean codewords.",
     "backpressure": "The first eight codewords of the workload case. The bench adds random "
                     "stalls on both ports.",
+    "lists": "Outer decoding over rich candidate lists, run by the bench after the "
+             "backpressure case under the same stalls. The first five codewords are drawn "
+             "with rows whose true candidate ranks second to seventh behind wrong ones, and "
+             "with miscorrected rows, each under one of six CTRL values with strong costs "
+             "from 2 to 31. In the next four, a first-iteration decision is settled by a "
+             "late list entry: the true candidate in entry 6 or 7, and for entry 7 a "
+             "message whose second entry, at a relative cost of 32 or more, meets entry 6. "
+             "In the last two, a row has seven wrong candidates and its pattern 7 fails "
+             "only because a decoded position lies past the row, where the unshortened "
+             "solution would have given the true symbol.",
     "registers": "Each codeword is sent twice, first under CTRL at its reset value and then "
                  "under a CTRL with one field changed, and the first codeword is sent a third "
                  "time, last, with max_iter 0, which acts as 1. Each CTRL change is meant to "
@@ -551,12 +786,15 @@ def readme_text(top, early, cnu_checks_used):
 
     lines += heading("1 Generation", "=")
     lines += [
-        "Every file in this folder, this one included, is generated by the reference",
-        "model with ``python3 -m model.gen_cases``, run from the repository root. The",
+        "The case folders and this file are generated by the reference model with",
+        "``python3 -m model.gen_cases``, run from the repository root. The",
         "generator uses fixed seeds, so it writes the same files on every run, and",
         "``python3 -m model.gen_cases --check`` compares the files here with a fresh",
         "run without writing. The model's own checks run with",
-        "``python3 -m model.selftest``. Edit the generator, never the files.", ""]
+        "``python3 -m model.selftest``. Edit the generator, never the files.", "",
+        "The loose files beside the folders are written by hand: each is a bad input",
+        "on which one of the project's own layout checks must fail (``*_bad.*``,",
+        "``slvt_over_limit.v``), and ``make test-checks`` runs them.", ""]
 
     lines += heading("2 File formats", "=")
     lines += [

@@ -336,7 +336,7 @@ def check_decoder(inject):
 # ---------------------------------------------------------------- generated cases
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 TOP_CASES = ("stream", "workload", "outer", "uncorrectable", "framing", "backpressure",
-             "registers")
+             "registers", "lists")
 MASK64 = (1 << 64) - 1
 
 

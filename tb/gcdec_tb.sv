@@ -15,6 +15,7 @@ module gcdec_tb;
   localparam int     ERROR_LIMIT        = 20;
   localparam longint SHOW_DELAY         = 8;
   localparam int     AXI_TIMEOUT        = 500;
+  localparam longint ACCEPT_LIMIT       = 8;
 
   // ---------------------------------------------------------------- register map
   localparam logic [11:0] ADDR_ID            = 12'h000;
@@ -131,6 +132,7 @@ module gcdec_tb;
   int      errors;
   longint  cycle;
   bit      finished;
+  longint  accept_delay_max;
 
   // ---------------------------------------------------------------- random numbers
   // A private generator keeps stimulus identical in every simulator and
@@ -163,6 +165,7 @@ module gcdec_tb;
       return;
     finished = 1'b1;
     $display("run %s seed %0d ended at cycle %0d with %0d errors", test_name, seed, cycle, errors);
+    $display("ingest: longest wait of a free and offered beat %0d cycles", accept_delay_max);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -296,6 +299,9 @@ module gcdec_tb;
   longint t_last_in   [MAX_CODEWORDS];
   longint t_first_out [MAX_CODEWORDS];
   longint t_last_out  [MAX_CODEWORDS];
+  longint t_row_out   [MAX_CODEWORDS][64];
+  longint offer_cycle;
+  longint core_off_cycle;
   int     count_base;
   int     framing_base;
   int     mismatches;
@@ -494,6 +500,8 @@ module gcdec_tb;
     end
     core_on  = core_low_run >= 3 || (core_high_run == 1 && core_last_low_run >= 3);
     core_off = core_high_run >= 3;
+    if (core_high_run == 3)
+      core_off_cycle = cycle;
     if (core_on && !was_on) begin
       core_seen = 1'b1;
       core_reset_count++;
@@ -545,10 +553,35 @@ module gcdec_tb;
     k = seq_started - 1;
     if (k < MAX_CODEWORDS)
       t_last_in[k] = cycle;
+    check_accept_delay(k, track_count / 9);
     track_count++;
     if (track_count == BEATS_PER_CODEWORD)
       track_open = 1'b0;
     seq_in_beats++;
+  endtask
+
+  // A beat may wait only while its slot row is still held by the codeword two
+  // before it, which shares the slot. Once the output port has taken the
+  // last beat of that row, the output has read it, so the beat is taken
+  // within ACCEPT_LIMIT cycles of that, of its offer and of the core reset.
+  task automatic check_accept_delay(input int k, input int row);
+    longint since;
+    longint delay;
+    if (!core_off)
+      return;
+    since = offer_cycle > core_off_cycle ? offer_cycle : core_off_cycle;
+    if (k >= 2 && k - 2 < MAX_CODEWORDS) begin
+      if (t_row_out[k - 2][row] < 0)
+        return;
+      if (t_row_out[k - 2][row] > since)
+        since = t_row_out[k - 2][row];
+    end
+    delay = cycle - since;
+    if (delay > accept_delay_max)
+      accept_delay_max = delay;
+    if (delay > ACCEPT_LIMIT)
+      fail($sformatf("codeword %0d row %0d: beat taken %0d cycles after its row was free and offered",
+                     k, row, delay));
   endtask
 
   task automatic check_output();
@@ -578,6 +611,8 @@ module gcdec_tb;
       else
         errors++;
     end
+    if (position % 9 == 8 && codeword < MAX_CODEWORDS)
+      t_row_out[codeword][position / 9] = cycle;
     if (position == 0)
       t_first_out[codeword] = cycle;
     if (position == BEATS_PER_CODEWORD - 1) begin
@@ -773,6 +808,7 @@ module gcdec_tb;
       end else if (offer_index < 0) begin
         if (may_offer(seq_in_beats) && !chance(in_gap_percent)) begin
           offer_index = seq_in_beats;
+          offer_cycle = cycle;
           in_valid    = 1'b1;
           in_first    = beat_mem[offer_index][136];
           in_id       = beat_mem[offer_index][135:128];
@@ -1190,6 +1226,8 @@ module gcdec_tb;
     offer_index        = -1;
     ctrl_granted       = -1;
     mismatches         = 0;
+    foreach (t_row_out[k, r])
+      t_row_out[k][r] = -1;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -1226,8 +1264,16 @@ module gcdec_tb;
 
   // ---------------------------------------------------------------- resets
   // Both resets are asserted with every port offered junk for the first
-  // cycles, none of which may leave a trace.
-  task automatic power_up();
+  // cycles, none of which may leave a trace. The core reset is released after
+  // core_length clk cycles and the AXI reset after axi_length clk_axi cycles.
+  //
+  // The design's assertions are off from time 0, because they are guarded by
+  // the synchronized core reset, which holds any value until the synchronizer
+  // has been clocked. They come on once the core reset has been low for its
+  // minimum length and the ports show it.
+  task automatic power_up(input int core_length, input int axi_length);
+    int longest;
+    longest       = core_length > 2 * axi_length ? core_length : 2 * axi_length;
     rst_n         = 1'b0;
     axi_rst_n     = 1'b0;
     junk_cycles   = 3;
@@ -1238,9 +1284,18 @@ module gcdec_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
     s_axi_arvalid = 1'b0;
-    wait_cycles(13);
+    for (int t = 3; t < longest; t++) begin
+      if (t == 4) begin
+        if (!core_seen || in_ready !== 1'b0 || out_valid !== 1'b0)
+          fail("core reset not seen at the ports after four cycles");
+        $asserton;
+      end
+      if (t == core_length)
+        rst_n = 1'b1;
+      @(core_tick);
+    end
     if (!core_seen || !axi_seen)
-      fail("resets did not act within 16 cycles");
+      fail($sformatf("resets did not act within %0d cycles", longest));
     restart_sequence();
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
@@ -1393,18 +1448,24 @@ module gcdec_tb;
     report_outer_figure();
   endtask
 
-  // Any case can run under back-pressure (+case=NAME); the default is the
-  // case of that name.
+  // Any case can run under back-pressure (+case=NAME). Without one, the
+  // backpressure case runs, followed by the lists case in the same stream.
   task automatic test_backpressure();
     string name;
     name = "backpressure";
-    void'($value$plusargs("case=%s", name));
     in_gap_percent        = 25 + rand_below(20);
     out_mode              = OUT_RANDOM;
     out_gap_percent       = 25 + rand_below(30);
     axi_ready_gap_percent = 40;
-    $display("backpressure: case %s, input gaps %0d%%, output gaps %0d%%", name, in_gap_percent, out_gap_percent);
-    run_stream_case(name, 1000);
+    if ($value$plusargs("case=%s", name)) begin
+      $display("backpressure: case %s, input gaps %0d%%, output gaps %0d%%", name, in_gap_percent, out_gap_percent);
+      run_stream_case(name, 1000);
+    end else begin
+      $display("backpressure: cases backpressure and lists, input gaps %0d%%, output gaps %0d%%",
+               in_gap_percent, out_gap_percent);
+      load_case("backpressure");
+      run_stream_case("lists", 1000);
+    end
   endtask
 
   task automatic test_uncorrectable();
@@ -1963,6 +2024,9 @@ module gcdec_tb;
     ctrl_model            = CTRL_RESET;
     read_at_effect        = 0;
     last_clear_cycle      = -1;
+    offer_cycle           = 0;
+    core_off_cycle        = 0;
+    accept_delay_max      = 0;
     core_release_cycle    = -1;
     axi_release_cycle     = -1;
     accesses_pending      = 0;
@@ -1991,9 +2055,10 @@ module gcdec_tb;
 
     // inputs before the first edge, resets already low except for the reset
     // test, which first runs the design on junk from whatever state it has
+    $assertoff;
     axi_phase    = 1'b0;
-    rst_n        = test_name != "resets";
-    axi_rst_n    = test_name != "resets";
+    rst_n        = test_name == "resets";
+    axi_rst_n    = test_name == "resets";
     scan_en      = 1'b0;
     scan_in      = 8'h00;
     out_ready    = 1'b0;
@@ -2006,9 +2071,13 @@ module gcdec_tb;
     $display("run %s seed %0d, clk period %0d ps", test_name, seed, high_ps + low_ps);
     period_ps = high_ps + low_ps;
 
-    if (test_name == "resets")
+    // The reset test applies both resets at their minimum lengths to the
+    // state that the junk left.
+    if (test_name == "resets") begin
       junk_start(300);
-    power_up();
+      power_up(4, 4);
+    end else
+      power_up(16, 8);
 
     case (test_name)
       "workload":      test_workload();
