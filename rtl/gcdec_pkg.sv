@@ -5,26 +5,17 @@
 package gcdec_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int SYMBOL_BITS  = 10;
-  localparam int COST_BITS    = 6;
-  localparam int ENTRY_BITS   = 16;
-  localparam int LIST_BITS    = 128;
-  localparam int MESSAGE_BITS = 64;
-  localparam int RECORD_BITS  = 46;
-  localparam int ROW_BITS     = 576;
-  localparam int BEATS_PER_ROW      = 9;
-  localparam int ROWS               = 64;
-  localparam int BEATS_PER_CODEWORD = 576;
-  localparam int CHECKS             = 16;
-  localparam int EDGES              = 128;
+  localparam int ENTRY_BITS = 16;
+  localparam int ROWS       = 64;
+  localparam int CHECKS     = 16;
+  localparam int EDGES      = 128;
 
-  localparam logic [5:0] COST_INVALID = 6'd63;
-  localparam logic [5:0] COST_LIMIT   = 6'd62;
+  localparam logic [5:0] COST_INVALID  = 6'd63;
+  localparam logic [5:0] COST_LIMIT    = 6'd62;
   localparam logic [9:0] POSITION_NONE = 10'd1023;
 
   // ---------------------------------------------------------------- check-node schedule
   localparam int SLOT_CYCLES = 50;
-  localparam int CNU_STAGGER = 16;
 
   // ---------------------------------------------------------------- CTRL fields
   localparam logic [31:0] CTRL_RESET = 32'h0002_6088;
@@ -58,9 +49,6 @@ package gcdec_pkg;
     return product[9:0];
   endfunction
 
-  function automatic logic [9:0] gf_square(input logic [9:0] a);
-    return gf_mul(a, a);
-  endfunction
 
   // ---------------------------------------------------------------- outer code structure
   // Row of edge k of check c.
@@ -69,14 +57,11 @@ package gcdec_pkg;
     return {position, check[2:0]};
   endfunction
 
-  // Other check of the row on edge k of check c, and the row's edge there.
+  // Other check of the row on edge k of check c
   function automatic logic [3:0] other_check(input logic [3:0] check, input logic [2:0] position);
     if (!check[3]) return {1'b1, position};
     return {1'b0, position};
   endfunction
 
-  function automatic logic [2:0] other_position(input logic [3:0] check, input logic [2:0] position);
-    return check[2:0];
-  endfunction
 
 endpackage

@@ -1,5 +1,5 @@
 // ============================================================================
-// gcdec_reset_sync.sv : two-flop reset synchronizer, both edges
+// gcdec_reset_sync.sv : two-flop synchronizer of a reset's assertion and release
 // ============================================================================
 
 module gcdec_reset_sync (
