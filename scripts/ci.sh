@@ -28,7 +28,7 @@ step model-selftest python3 -m model.selftest
 step cases-current  python3 -m model.gen_cases --check
 
 # ---------------------------------------------------------------- function
-step signoff-function signoff run signoff/gcdec.toml --only lock,design,bench,mutants --out build/signoff/ci
+step signoff-function signoff run signoff/gcdec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 step bench-cnu make bench-cnu
 
 # ---------------------------------------------------------------- flow through placement
