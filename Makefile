@@ -156,12 +156,12 @@ flow-checks: check-layout check-slvt
 
 # ---------------------------------------------------------------- layout picture
 # The picture in runs/ is written by this target from the final DEF.
-LAYOUT_PICTURE = runs/gcdec_layout.png
+LAYOUT_PICTURE = $(CURDIR)/runs/gcdec_layout.png
 
 .PHONY: picture
 picture: $(FLOW_BUILD)/finish.done
 	LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	    openroad -no_init scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	    || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
 	ls -la $(LAYOUT_PICTURE)
 
@@ -231,7 +231,8 @@ test-checks:
 	CORNER=slow MODE=case SDC=tests/cases/clock_bad.sdc NETLIST=tests/cases/clock_bad.v \
 	    openroad -exit -no_init scripts/clock_tree.tcl > $(FLOW_BUILD)/clock_tree_bad.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|clock_tree)" $(FLOW_BUILD)/clock_tree_bad.log; \
-	    test $$status -eq 1 && grep -q "^FAIL case slow clk insertion" $(FLOW_BUILD)/clock_tree_bad.log
+	    test $$status -eq 1 && grep -q "^FAIL case slow clk insertion" $(FLOW_BUILD)/clock_tree_bad.log \
+	    && grep -q "^FAIL case slow SRAM u_ram" $(FLOW_BUILD)/clock_tree_bad.log
 	SDC=tests/cases/c2v_bad.sdc NETLIST=tests/cases/c2v_bad.v \
 	    openroad -exit -no_init scripts/c2v_slack.tcl > $(FLOW_BUILD)/c2v_slack_bad.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|c2v_slack)" $(FLOW_BUILD)/c2v_slack_bad.log; \

@@ -4,10 +4,11 @@
 
 # Usage: CORNER=slow|fast|typical SDC=FILE MODE=NAME [LAYOUT_DEF=DEF [SPEF=FILE]]
 #        [NETLIST=V] openroad -exit -no_init scripts/clock_tree.tcl
-# Prints PASS or FAIL for each clock and exits 1 on a failure. The limits are
-# the specification's: insertion 350 ps (420 ps for clk_axi), skew 80 ps over
-# all sinks with the SRAM clock pins, port registers within 30 ps of their
-# clock's mean arrival.
+# Prints PASS or FAIL for each clock and SRAM and exits 1 on a failure. The
+# limits are the specification's: insertion 350 ps (420 ps for clk_axi), skew
+# 80 ps over all sinks with the SRAM clock pins, port registers within 30 ps
+# of their clock's mean arrival, SRAMs clocked 40 to 60 ps before their I/O
+# registers.
 set corner $::env(CORNER)
 set mode   $::env(MODE)
 set insertion_limit [dict create clk 350.0 clk_axi 420.0]
@@ -163,5 +164,57 @@ foreach clock [all_clocks] {
         $mode $corner $name $count $worst_gap $mean $worst_pin $port_limit]
 }
 
-puts "clock_tree: $source, mode $mode, corner $corner, $failed failed"
+# ---------------------------------------------------------------- SRAM clock lead
+# Each SRAM is clocked 40 to 60 ps at the slow corner before the mean of its
+# I/O registers: those that feed its inputs and those that take its read
+# data. At the fast corner the lead is printed and not judged.
+set sram_count 0
+foreach cell [get_cells -quiet *] {
+    if {![string match fakeram* [get_property $cell ref_name]]} continue
+    incr sram_count
+    set clock_pin ""
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+        set pin_name [get_full_name $pin]
+        if {[string match */clk $pin_name]} {
+            set clock_pin $pin
+        } elseif {[string match {*/rd_out*} $pin_name]} {
+            lappend outputs $pin
+        } else {
+            lappend inputs $pin
+        }
+    }
+    set io_pins {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[string match */CLK [get_full_name $pin]]} { lappend io_pins $pin }
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[$pin is_top_level_port]} continue
+        foreach other [get_pins -quiet -of_objects [$pin instance]] {
+            if {[string match */CLK [get_full_name $other]]} { lappend io_pins $other }
+        }
+    }
+    set times {}
+    foreach pin [lsort -unique $io_pins] {
+        set arrivals [rise_arrivals $pin]
+        dict for {clock pair} $arrivals { lappend times [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}] }
+    }
+    set arrivals [rise_arrivals $clock_pin]
+    if {![llength $times] || ![dict size $arrivals]} {
+        verdict 0 "$mode $corner SRAM [get_full_name $cell]: no I/O register or no clock reached"
+        continue
+    }
+    lassign [lindex [dict values $arrivals] 0] early late
+    set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - ($early + $late) / 2.0}]
+    set text [format "%s %s SRAM %s: clocked %.1f ps before its %d I/O registers" \
+        $mode $corner [get_full_name $cell] $lead [llength $times]]
+    if {$corner eq "slow"} {
+        verdict [expr {$lead >= 40.0 && $lead <= 60.0}] "$text, window 40 to 60 ps"
+    } else {
+        puts "INFO $text"
+    }
+}
+
+puts "clock_tree: $source, mode $mode, corner $corner, $sram_count SRAMs, $failed failed"
 if {$failed} { exit 1 }

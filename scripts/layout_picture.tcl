@@ -2,7 +2,7 @@
 # layout_picture.tcl : small picture of the final layout
 # ============================================================================
 
-# Usage: LAYOUT_DEF=DEF PICTURE=PNG openroad -gui -no_init scripts/layout_picture.tcl
+# Usage: LAYOUT_DEF=DEF PICTURE=PNG openroad -no_init scripts/layout_picture.tcl
 # with QT_QPA_PLATFORM=offscreen.
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -14,17 +14,11 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram_32x46} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells, macros and the upper metals; fill and the lowest layers would
-# hide the floorplan at this size.
+# Cells, macros and pins only: wires and fill would hide the floorplan at
+# this size.
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Layers/M2" visible false
-gui::set_display_controls "Layers/M3" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1200 $::env(PICTURE)
+gui::set_display_controls "Pin Markers" visible true
+save_image -width 800 $::env(PICTURE)
 exit

@@ -43,4 +43,7 @@ module clock_bad (
   DFFHQNx1_ASAP7_75t_R u_late  (.CLK(late_clk[24]), .D(early_q), .QN(late_q));
   INVx1_ASAP7_75t_R    u_out   (.A(late_q), .Y(out_data));
 
+  // The SRAM is clocked at the root, 538 ps before its only I/O register.
+  fakeram_32x46 u_ram (.clk(clk), .ce_in(late_q), .we_in(late_q), .addr_in(), .wd_in(), .rd_out());
+
 endmodule
