@@ -555,6 +555,7 @@ Ports                          Clock       Input      Output     Source
 ``out_*``                      clk         550 ps     550 ps     requirement
 ``s_axi_*``                    clk_axi     1,200 ps   1,200 ps   requirement
 ``axi_phase``                  clk         450 ps                chosen
+``scan_*``                     clk         450 ps     450 ps     chosen
 ``rst_n``, ``axi_rst_n``       none        asynchronous, bounded to one
                                            ``clk`` period into the first
                                            synchronizer stage
@@ -601,7 +602,48 @@ of slack at SS on the routed layout, hold buffers counted, because the
 revision B threshold compare and forcing take 210 to 340 ps there. White
 space is left beside the CNUs' write stages.
 
-11 Verification
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a rectangle twice as wide as tall, sized for 52% starting
+utilization: the standard-cell area of the synthesized netlist with its scan
+flops plus the macro area, over the core area. The floorplan script derives
+the size from the synthesized area, so the figures below follow the RTL. For
+the frozen RTL they are these.
+
+=================================  ==========================
+Figure                             Value
+=================================  ==========================
+standard cells, with scan flops    8,818.8 um2
+macros (18 SRAMs)                  8,739.4 um2
+starting utilization               51.8%
+core                               262.44 x 129.06 um
+die                                266.76 x 133.38 um
+die area                           35,580 um2
+=================================  ==========================
+
+11.2 Placement
+--------------
+
+The codeword buffer spans the south band from west to east as five bank
+pairs. The hard SRAM of each pair is mirrored (MY), so that the pin edges of
+both face one shared channel of 10 um, which holds that bank's I/O registers
+and their hold buffers. Of the band's spare width, 60% is left at the
+southwest corner for the clock entry, the reset synchronizers and the scan
+ports. Above the band the units follow the data flow from west to east:
+ingest by the ``in_`` pins, the row decoder, the candidate SRAM pair, the VNU
+and outer control, the C2V SRAM pair, the CNU in the northeast in a region of
+its own, the re-decode and record SRAMs, and the output by the ``out_`` pins.
+The register block sits under the ``s_axi_`` pins at the north centre. Every
+macro is found by a query on its master and instance names, keeps a 2 um
+halo, and is placed with its pins on the M4 tracks. Signals route on M2 to
+M7, and the power grid ends on M7 with M7 straps as the block's supply pins,
+M5 and M6 straps, and M5 straps over each SRAM's M4 rails.
+
+12 Verification
 ===============
 
 The reference model (Python) implements this specification. It encodes test
