@@ -133,6 +133,7 @@ $(FLOW_BUILD)/views.done: $(FLOW_BUILD)/finish.done flow/views.tcl flow/views_sh
                           constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
 	$(flow_views)
 	cp $(FINAL_GDS) $(VIEW_DIR)/gcdec.gds
+	cp $(ORFS_REPORTS)/pin_order.txt $(VIEW_DIR)/gcdec_pin_order.txt
 	ls $(VIEW_DIR)
 	touch $@
 
