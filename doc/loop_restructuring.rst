@@ -262,6 +262,27 @@ the repository.
   solver it was undecided after 1,700 s, and it counts only once. Two injected
   faults gave counterexamples from reset.
 
-The unit was not placed or routed, so no slack here includes wires, clock
-skew or hold buffers. The CNU unit testbench repeats the comparison with the
-model in the repository.
+The unit was not placed or routed in these runs, so none of their slack
+figures includes wires, clock skew or hold buffers. The CNU unit testbench
+repeats the comparison with the model in the repository.
+
+8 Routed result
+===============
+
+The block's routed layout of run route-3 (one CNU) was timed at SS with its
+extracted parasitics and the functional constraints. The table gives the
+worst path from a register of each ECS unit back to a register of the same
+unit, which is the one-cycle loop (a column register to a successor-sum
+register in every case).
+
+======================  =========================  ==============
+ECS unit                Worst loop path            Slack at SS
+======================  =========================  ==============
+E0 (forward)            column to successor sum    +75.9 ps
+E1 (backward)           column to successor sum    +81.5 ps
+E2 (output, low)        column to successor sum    +153.0 ps
+E3 (output, high)       column to successor sum    +131.6 ps
+======================  =========================  ==============
+
+The C2V write stage has 427.7 ps of slack at SS in the same run, against the
+350 ps that revision B needs.
