@@ -283,3 +283,11 @@ size-trial: $(foreach count,1 2 3,$(SIZE_BUILD)/cnu$(count)/gcdec_synth.v)
 	@for count in 1 2 3; do \
 	    printf 'NUM_CNU=%s ' $$count; grep -hE "^cells|^area" $(SIZE_BUILD)/cnu$$count/synth.log | tr '\n' ' '; echo; \
 	done
+
+# ---------------------------------------------------------------- ECS loop report
+# Worst loop path of each ECS unit on the routed layout at SS, for the loop
+# restructuring record.
+.PHONY: report-ecs-loop
+report-ecs-loop: $(FLOW_BUILD)/views.done
+	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(FINAL_DEF) SPEF=$(VIEW_DIR)/gcdec_slow.spef \
+	    $(OPENROAD) scripts/ecs_loop_slack.tcl 2>&1 | grep "^ecs_loop"
