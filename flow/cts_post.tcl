@@ -33,10 +33,30 @@ set sram_lead_max 60.0
 # within 80 ps, so the aim is the low half of the window. A tap is accepted
 # inside a narrower window, since the taps that follow move each branch's
 # registers by a few picoseconds.
-set sram_lead  45.0
+set sram_lead  44.0
 set accept_min 42.0
 set accept_max 50.0
 set ::sram_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
+
+# Every lead below is judged as it is expected on the routed layout. The
+# clock wires there climb to M6, which the placement estimate leaves out, and
+# the routed leads of the first layout fell 1.5 to 3 ps below the estimate
+# with the SRAM's buffer alone and about 3 ps more for each delay buffer.
+set ::route_loss_base   2.5
+set ::route_loss_buffer 3.0
+
+proc routed_lead {lead chain_length} {
+    expr {$lead - $::route_loss_base - $::route_loss_buffer * $chain_length}
+}
+
+# Sizes and thresholds of the SRAM's buffer and its delay buffers trim the
+# lead more finely than a whole delay buffer.
+set ::trim_buffers {}
+foreach flavour {R L SL} {
+    foreach size {4f 6f 8 12f 16f 24} {
+        lappend ::trim_buffers [$db findMaster BUFx${size}_ASAP7_75t_$flavour]
+    }
+}
 
 # The clock nets below a root, each with its driver and polarity, following
 # buffers and inverters of the tree.
@@ -140,6 +160,29 @@ proc sta_pin {iterm} {
     error "cts_post: no timing pin for [[$iterm getInst] getName]$suffix"
 }
 
+# The size of the SRAM's buffer, then of each delay buffer in turn while the
+# lead is still outside 43 to 48 ps, is set to the one whose expected lead
+# lies nearest the aim, preferring leads inside that band. The sizes of one
+# buffer leave gaps of up to 8 ps in the lead, so one buffer alone can miss
+# the band. The routed leads of the trimmed layouts lay within 3 ps of the
+# expected ones.
+proc trim_buffers {buffers clock_pins sram_pin chain_length aim} {
+    foreach buffer $buffers {
+        set best ""
+        foreach master $::trim_buffers {
+            $buffer swapMaster $master
+            set lead [routed_lead [lead_now $clock_pins $sram_pin] $chain_length]
+            set cost [expr {abs($lead - $aim) + ($lead < 43.0 || $lead > 48.0 ? 100.0 : 0.0)}]
+            if {$best eq "" || $cost < [lindex $best 2]} {
+                set best [list $master $lead $cost]
+            }
+        }
+        $buffer swapMaster [lindex $best 0]
+        if {[lindex $best 2] < 100.0} break
+    }
+    return [routed_lead [lead_now $clock_pins $sram_pin] $chain_length]
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -218,7 +261,7 @@ dict for {sram_name root_name} $::sram_clock_nets {
     foreach candidate [lrange $candidates 0 11] {
         lassign $candidate gap net_name
         $buffer_input connect [$block findNet $net_name]
-        set lead [lead_now $clock_pins $sram_pin]
+        set lead [routed_lead [lead_now $clock_pins $sram_pin] 0]
         $buffer_input disconnect
         if {$lead >= $accept_min && $lead <= $accept_max} {
             set best [list $net_name $lead]
@@ -245,7 +288,7 @@ dict for {sram_name root_name} $::sram_clock_nets {
         set delay [add_delay "sram_clock_buffer_${index}_[llength $chain]" $net_name $buffer_input $x $y]
         set chain [linsert $chain 0 $delay]
         set buffer_input [$delay findITerm A]
-        set lead [lead_now $clock_pins $sram_pin]
+        set lead [routed_lead [lead_now $clock_pins $sram_pin] [llength $chain]]
     }
     lappend sram_rows [list [plain_name $sram] [$sram getName] $net_name $chain $clock_pins $sram_pin $index $x $y]
     incr index
@@ -258,16 +301,18 @@ global_connect
 set gate_copies {}
 foreach row $sram_rows {
     lassign $row name db_name net_name chain clock_pins sram_pin index x y
-    set lead [lead_now $clock_pins $sram_pin]
+    set lead [routed_lead [lead_now $clock_pins $sram_pin] [llength $chain]]
     while {$lead < $sram_lead_min && [llength $chain]} {
         remove_delay [lindex $chain 0]
         set chain [lrange $chain 1 end]
-        set lead [lead_now $clock_pins $sram_pin]
+        set lead [routed_lead [lead_now $clock_pins $sram_pin] [llength $chain]]
     }
+    set buffer [$block findInst "sram_clock_buffer_$index"]
+    set lead [trim_buffers [concat [list $buffer] [lreverse $chain]] $clock_pins $sram_pin [llength $chain] $sram_lead]
+
     # A pin that stays late on the root of its branch moves to a copy of the
     # branch's clock gate, whose clock input is taken one level up the trunk,
     # and stays there only if the lead grows.
-    set buffer [$block findInst "sram_clock_buffer_$index"]
     if {$lead < $sram_lead_min && ![llength $chain] && $net_name eq [dict get $::sram_clock_nets $db_name]} {
         if {![dict exists $gate_copies $net_name]} {
             dict set gate_copies $net_name [copy_gate $net_name [dict size $gate_copies] $x $y]
@@ -275,26 +320,27 @@ foreach row $sram_rows {
         set buffer_input [$buffer findITerm A]
         $buffer_input disconnect
         $buffer_input connect [$block findNet [dict get $gate_copies $net_name]]
-        set copy_lead [lead_now $clock_pins $sram_pin]
+        set copy_lead [routed_lead [lead_now $clock_pins $sram_pin] 0]
         if {$copy_lead > $lead} {
             set net_name [dict get $gate_copies $net_name]
             set lead $copy_lead
         } else {
             $buffer_input disconnect
             $buffer_input connect [$block findNet $net_name]
-            set lead [lead_now $clock_pins $sram_pin]
+            set lead [routed_lead [lead_now $clock_pins $sram_pin] 0]
         }
     }
     while {$lead > $sram_lead_max && [llength $chain] < 4} {
         set first_input [[lindex [concat $chain [list $buffer]] 0] findITerm A]
         set delay [add_delay "sram_clock_buffer_${index}_[llength $chain]_late" $net_name $first_input $x $y]
         set chain [linsert $chain 0 $delay]
-        set lead [lead_now $clock_pins $sram_pin]
+        set lead [routed_lead [lead_now $clock_pins $sram_pin] [llength $chain]]
     }
+    set lead [trim_buffers [concat [list $buffer] [lreverse $chain]] $clock_pins $sram_pin [llength $chain] $sram_lead]
     set fast_lead [lead_now $clock_pins $sram_pin fast]
     set note [expr {$lead < $sram_lead_min || $lead > $sram_lead_max ? ", outside the window" : ""}]
-    puts [format "cts_post: %-45s on %-24s %d buffers, %3d I/O registers, lead %5.1f ps slow, %5.1f ps fast%s" \
-        $name $net_name [expr {[llength $chain] + 1}] [llength $clock_pins] $lead $fast_lead $note]
+    puts [format "cts_post: %-45s on %-24s %d buffers (%s), %3d I/O registers, lead %5.1f ps slow routed, %5.1f ps fast placed%s" \
+        $name $net_name [expr {[llength $chain] + 1}] [[$buffer getMaster] getName] [llength $clock_pins] $lead $fast_lead $note]
 }
 
 # A gate copy that no SRAM kept is taken out again.

@@ -20,10 +20,11 @@ place-cnu2   placement     +44.5 ps   0      n/a       n/a       n/a    11,217 u
 route-1      sign-off      +51.2 ps   0      +12.2 ps  0         0      10,649 um2    route_signoff.rst
 route-2      sign-off      +23.5 ps   0      +10.7 ps  0         0      10,708 um2    route_signoff.rst
 route-3      sign-off      +64.2 ps   0      +7.4 ps   0         0      10,669 um2    route_signoff.rst
+route-4      sign-off      +49.8 ps   0      +10.2 ps  0         0      10,692 um2    route_signoff.rst
 ===========  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
 before NUM_CNU was set to 1 (synthesis at 11,217 um2 of cells then). The
-size-trial row gives the synthesized cell area with one unit. route-3 is the
+size-trial row gives the synthesized cell area with one unit. route-4 is the
 run whose figures the README quotes; ``runs/signoff.csv`` holds its recorded
 sign-off figures.

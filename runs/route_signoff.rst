@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =========================================
-Routed layout and sign-off, runs 1 to 3
+Routed layout and sign-off, runs 1 to 4
 =========================================
 
 The layout flow was run from synthesis to GDS and the hand-off views on the
@@ -87,18 +87,49 @@ and their port register figure was wrong (the scan paths were counted), so
 the clock rows of run 1 are left out. The port register figure of run 1 is
 the sign-off command's.
 
+Run 4
+=====
+
+The six short SRAM leads of run 3 came from the SRAM clock taps, not from
+the skew limit. The tree stage chose each tap and chain of delay buffers on
+the placement estimate, which models clock wires on M5, and the routed clock
+wires climb to M6 through via stacks, so each chain lost delay in routing:
+1.4 to 3.0 ps for the SRAM's own buffer alone, 5 to 7 ps with two buffers and
+4 to 12.5 ps with three. Banks 1 and 2 had three-buffer chains accepted at an
+estimated 40.4 to 43.6 ps. The tap stage now judges every lead as it will be
+after routing (the estimate less 2.5 ps and 3 ps per delay buffer, fitted to
+run 3), aims at 44 ps, and trims the size and threshold voltage of the SRAM's
+buffer and its delay buffers to the lead nearest 44 ps. The tree itself is
+unchanged.
+
+=================================  ==========  ==========
+Figure                             Run 3       Run 4
+=================================  ==========  ==========
+sign-off verdict                   PASS        PASS
+setup slack, func SS               +64.2 ps    +49.8 ps
+hold slack, worst (shift FF)       +7.4 ps     +10.2 ps
+clock insertion, clk SS            307.0 ps    304.7 ps
+skew over all sinks, clk SS        78.2 ps     77.2 ps
+port registers from mean, SS       27.7 ps     26.6 ps
+SRAM leads, SS                     32.5-52.7   41.6-47.3
+SRAMs outside 40 to 60 ps lead     6 of 18     0 of 18
+C2V write stage slack, SS          427.7 ps    404.5 ps
+SLVT share                         3.7%        2.6%
+=================================  ==========  ==========
+
+Every own check of ``make signoff`` passed in run 4 (clock tree in both modes
+at both corners, C2V reserve, layout targets, SLVT share, scan shift
+simulation, four-state bench), so the design is signed off for revision A.
+
 What is still open
 ==================
 
-Six SRAMs (codeword banks 1 and 2, both candidate-list SRAMs) are clocked
-32.5 to 39.8 ps ahead of their I/O registers on the routed layout, under the
-window of 40 to 60 ps. The taps are chosen at the tree stage on placement
-estimates, and routing moved the three-buffer chains of banks 1 and 2 by up
-to 8 ps. Clocking them earlier would break the 80 ps skew limit (78.2 ps
-now). Hold into every SRAM is met at FF.
-
-The ECO stage found routed timing met in every run and made no change, so its
-repair round has not been run on this design. The SRAM leads and port
-registers are figures of the routed layout's own extraction (OpenRCX rules of
-the platform, one set for both corners), and every figure that involves an
-SRAM rests on the typical-only fake SRAM views and is an estimate.
+The correction figures of the SRAM taps were fitted to this layout; a large
+change of placement or routing can move them, so the printed leads must be
+read against the routed ones after such a change. The skew is 77.2 of 80 ps,
+with the candidate and message SRAMs as the earliest sinks, and the fast
+corner's leads are smaller (25 to 35 ps at the tree stage); hold into every
+SRAM is met at FF. The ECO stage found routed timing met in every run and
+made no change, so its repair round has not been run on this design, and
+every figure that involves an SRAM rests on the typical-only fake SRAM views
+and is an estimate.
