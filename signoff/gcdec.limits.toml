@@ -66,3 +66,18 @@ output_ns = [0.0, 1.2]
 [[goal]]
 figure = "bench_stream_cycles_per_codeword"
 max = 576
+
+# Printed by the testbench's outer decoding run as 'FIGURE outer_iteration_cycles N':
+# the cycles that each further outer iteration adds to a codeword's latency,
+# with one check-node unit (about 320 with two, so about 640 with one).
+[[goal]]
+figure = "bench_outer_iteration_cycles"
+max = 640
+
+# ---------------------------------------------------------------- outline
+# Fixed at RTL freeze: 266.76 x 133.38 um, twice as wide as tall, 52% starting
+# utilization of the frozen netlist with its scan flops and 18 SRAMs.
+[[goal]]
+figure = "die_area_um2"
+min = 35580
+max = 35581
