@@ -14,7 +14,12 @@ operation, at limits, on errors and mode changes, and against its budgets.
 Each row below was shown with a failing case, and the specification carries
 its fix. The last column names the test or run that shows the fix holds.
 Rows R1 to R13 come from the first review of the plan, rows S1 to S5 from a
-second reading of the plan and the requirements.
+second reading of the plan and the requirements, and rows C1 to C6 from the
+review of the overlapped check-node schedule (specification section 7.2),
+which was given only the requirements and the changed sections and worked
+the cases of those sections through cycle by cycle: VNU reads against CNU
+writes, the message swap at an iteration boundary, decisions and stopping,
+short and invalid lists, and a CTRL write and each reset in mid-iteration.
 
 2 Findings
 ==========
@@ -82,4 +87,24 @@ S4    medium    A five-flip true word is discarded by the   Records hold a 3-bit
 S5    medium    Summary writes keep stalling the output,    The summary word waits in a register for a  bench ``stream``:
                 so a clean stream needs about 608 cycles    cycle in which its bank is free             ``stream_cycles_per_codeword``
                 a codeword.
+C1    low       With two or three CNUs the 50-cycle slots   None: NUM_CNU = 1 is built; the slots of    sizing record (not the
+                give about 426 and 310 cycles an            the sizing settings stay as they were       built setting)
+                iteration, against about 320 and 220 in
+                the requirements.
+C2    medium    The gap between iterations and the message  Section 7.2 gives the gap (first list 11    CNU unit bench, whole
+                SRAM swap were not stated, so the write     cycles after the last decision) and the     iterations; FIGURE
+                cycles of later iterations could not be     swap; iteration of 600 cycles               outer_iteration_cycles
+                derived.
+C3    none      A CTRL write or an AXI reset in mid-        No fault: CTRL is copied into the slot at   bench registers and resets
+                iteration could change kappa_offset or      the first beat (R9) and the decoder takes
+                max_iter between checks of one codeword.    its fields when outer decoding starts
+C4    none      A reset at minimum length would miss a      No fault: every gate enable includes the    bench resets: reset alone
+                unit whose clock gate is closed.            domain's reset; section 9.1 now states it   in mid-traffic
+C5    low       Section 8.3 named a message read in         Section 8.3: no message read in the first   bench outer
+                iteration 1, where section 4.3 makes every  iteration
+                message empty.
+C6    low       The read cycles of the decision unit were   Section 7.2 states the prepare cycle and    CNU unit bench, back-to-
+                not stated, although list 2 is written by   the message source of each decision         back checks at 36 cycles
+                the next check in the cycle of its last
+                read.
 ====  ========  ==========================================  ==========================================  ===========================

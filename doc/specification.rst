@@ -328,7 +328,7 @@ The table gives the cycle budget.
 Case                                         Cycles per codeword
 ===========================================  =================================
 clean stream, no stalls                      576 (goal, measured by the bench)
-I outer iterations, NUM_CNU = 1 (built)      576 + about 810 I, plus re-decode
+I outer iterations, NUM_CNU = 1 (built)      576 + about 600 I, plus re-decode
 I outer iterations, NUM_CNU = 2 or 3         576 + about 426 I, or 576 + 310 I
 ===========================================  =================================
 
@@ -340,11 +340,15 @@ positions, and 4 cycles for each row passed over.
 7.2 Check-node schedule
 -----------------------
 
-An iteration is divided into slots of 50 cycles. In slot n, CNU u processes
-check n NUM_CNU + u when that is below 16, and its lists arrive in cycles
-16u to 16u + 7 of the slot. The VNU delivers one V2C list a cycle.
+With one CNU (the built setting), check n of an iteration starts in cycle
+36 n of that iteration, and the VNU delivers its lists 0 to 7 in cycles 0 to
+7 of the check, one a cycle. The work of one check spans 50 cycles, so a
+check overlaps the first 14 cycles of the next one. With NUM_CNU = 2 or 3 the
+iteration is divided into slots of 50 cycles instead, and in slot n CNU u
+processes check n NUM_CNU + u, when that is below 16, with its first list in
+cycle 16u of the slot.
 
-Within a CNU, cycle 0 is the cycle of the first list, and list k arrives in
+Within a check, cycle 0 is the cycle of the first list, and list k arrives in
 cycle k. The six rounds of elementary steps run in cycles 8 to 43, six cycles
 each, on four ECS units E0 to E3:
 
@@ -376,12 +380,52 @@ Edge   Write       Decision out
 7      48          49
 =====  ==========  ==============
 
-The next check's first list can arrive in cycle 50. The writes of CNUs
-started 16 cycles apart never meet, for one to three CNUs.
+The next check may start in cycle 36 or later. The table gives what the two
+checks share from then on, seen from the earlier check. E0 and E1 finish F7
+and B1 in cycle 43, are read by the formatting in cycle 44, and start the next
+check's round 1 in that same cycle, so the ECS units never serve two checks in
+one cycle.
 
-An iteration ends after the last decision of check 15, and the next starts a
-fixed number of cycles later. It takes 810, 426 and 310 cycles with one, two
-and three CNUs.
+=====================  ========================  ============================
+Resource               Earlier check, last use   Next check, first use
+=====================  ========================  ============================
+list register 0        cycle 44 (decision 0)     cycle 36 (written)
+list register 1        cycle 45 (decision 1)     cycle 37 (written)
+list register 2        cycle 38 (decision 2)     cycle 38 (written)
+list register 3        cycle 32 (decision 3)     cycle 39 (written)
+list register 4        cycle 33 (decision 4)     cycle 40 (written)
+list register 5        cycle 39 (decision 5)     cycle 41 (written)
+list register 6        cycle 46 (decision 6)     cycle 42 (written)
+list register 7        cycle 47 (decision 7)     cycle 43 (written)
+E0, E1                 cycle 43 (round 6)        cycle 44 (round 1)
+E2, E3                 cycle 43 (round 6)        cycle 62 (round 4)
+C2V write port         cycle 48                  cycle 69
+decision output        cycle 49                  cycle 70
+=====================  ========================  ============================
+
+A register written in a cycle holds the new value from the next cycle, so a
+list is free once its last read lies in or before the cycle of the write.
+Lists 0, 1, 6 and 7 are read after that cycle. In cycle 36 of every check the
+CNU therefore copies them, with the check's number and kappa_offset, into
+tail registers, and from cycle 37 on the check reads these copies only: the
+round 6 operands, the decisions of edges 0, 1, 6 and 7, the write addresses
+from cycle 39 and the formatting of cycles 38 and 44. The next check copies
+its own in its cycle 36, after the earlier check's last read in its cycle 49.
+
+The decision unit takes the message, and the list symbols it compares, into
+its own registers in the cycle before the edge's write (the prepare cycle),
+and reads neither again. For edges 3, 2 and 0, the first of their rounds, the
+prepare cycle is the formatting cycle, so the decision takes the message from
+the formatting logic. The other decisions take it from the message
+registers, since from cycle 44 E0 and E1 already hold the next check's lists.
+
+An iteration ends after the last decision of check 15, in cycle 49 of that
+check. The stopping rule of section 4.6 is applied to the iteration's 128
+decisions, the message SRAMs swap, and the first list of the next iteration
+arrives 11 cycles after that last decision. No check of an iteration overlaps
+a check of the next, so the next iteration's VNU reads find every message of
+the iteration written (section 8.3). An iteration takes 15 x 36 + 50 + 10 =
+600 cycles with one CNU, and about 426 and 310 cycles with two and three.
 
 8 Memories
 ==========
@@ -454,7 +498,9 @@ within nine cycles. The re-decode's read of entry 0 comes last.
 
 Message e of an iteration is at address e of the message SRAM that the
 iteration writes. Iteration i (from 1) writes SRAM i mod 2 and reads the
-other one. The CNUs' writes never meet (section 7.2).
+other one. In the first iteration of a codeword the VNU makes no message
+read and takes every message as empty (section 4.3). The CNUs' writes never
+meet (section 7.2).
 
 8.4 Record SRAMs
 ----------------
@@ -501,8 +547,9 @@ reset would lock to either of two ``clk`` edges at random. The two clocks are
 synchronous, and paths between them are timed as single-cycle paths of
 ``clk``.
 
-Every functional unit has its own clock gate, enabled in each cycle in which
-the unit has work or a request arrives. In shift mode ``scan_en`` opens every
+Every functional unit has its own clock gate, enabled in each cycle of its
+domain's synchronized reset and in each cycle in which the unit has work or a
+request arrives, so a reset reaches every flop of a unit that is idle. In shift mode ``scan_en`` opens every
 gate through its test enable.
 
 9.2 Resets

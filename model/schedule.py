@@ -8,6 +8,9 @@ from pathlib import Path
 
 from model import ems
 
+# One CNU starts a check every 36 cycles and overlaps consecutive checks;
+# two or three CNUs share 50-cycle slots, started 16 cycles apart.
+CHECK_SPACING = 36
 SLOT_CYCLES = 50
 UNIT_OFFSET = 16
 FIRST_ROUND_CYCLE = 8
@@ -69,8 +72,38 @@ def check_writes(check, lists, kappa_offset):
 # ---------------------------------------------------------------- iteration
 def list_cycle(check, unit_count):
     """Cycle of the first list of a check, counted from the start of the iteration."""
+    if unit_count == 1:
+        return CHECK_SPACING * check
     slot, unit = divmod(check, unit_count)
     return SLOT_CYCLES * slot + UNIT_OFFSET * unit
+
+
+# ---------------------------------------------------------------- list reads
+def list_reads():
+    """Last cycle of a check in which each list register is read."""
+    last = {}
+    for number, units in enumerate(ROUNDS):
+        for work in units:
+            if work is None:
+                continue
+            kind, index = work
+            if kind == "F":
+                used = [index - 1] if index > 2 else [0, 1]
+            elif kind == "B":
+                used = [index] if index < 6 else [6, 7]
+            else:
+                used = [0] if index == 1 else [7] if index == 6 else []
+            for position in used:
+                last[position] = max(last.get(position, 0), round_end(number))
+    for edge, cycle in WRITE_SCHEDULE:
+        last[edge] = max(last[edge], cycle - 1)
+    return last
+
+
+def banked_lists():
+    """List positions that the next check writes before this check's last read."""
+    reads = list_reads()
+    return sorted(k for k in range(8) if reads[k] > CHECK_SPACING + k)
 
 
 # ---------------------------------------------------------------- per-cycle trace

@@ -297,7 +297,15 @@ def check_schedule(inject):
                   for check in range(16) for _, cycle in written]
         if len(set(cycles)) != len(cycles):
             failures.append(("write collision", units))
-    report("check-node write schedule", failures, "spec table, one to three units")
+    reads = schedule.list_reads()
+    expected_reads = {0: 44, 1: 45, 2: 38, 3: 32, 4: 33, 5: 39, 6: 46, 7: 47}
+    if inject:
+        reads[2] = 39
+    if reads != expected_reads:
+        failures.append(("list reads", reads))
+    if schedule.banked_lists() != [0, 1, 6, 7]:
+        failures.append(("banked lists", schedule.banked_lists()))
+    report("check-node write schedule", failures, "spec tables, one to three units")
 
 
 # ---------------------------------------------------------------- whole decoder

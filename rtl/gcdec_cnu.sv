@@ -25,6 +25,7 @@ module gcdec_cnu (
 
   // ---------------------------------------------------------------- schedule constants
   localparam logic [5:0] LAST_CYCLE   = 6'(SLOT_CYCLES - 1);
+  localparam logic [5:0] HEAD_LAST    = 6'(CHECK_SPACING);
   localparam int         FIRST_STEP   = 8;
   localparam int         ROUND_CYCLES = 6;
   localparam int         ROUNDS       = 6;
@@ -40,101 +41,133 @@ module gcdec_cnu (
   localparam int WRITE_UNIT  [WRITES] = '{ 2,  3,  2,  3,  1,  2,  3,  0};
   localparam bit WRITE_FIRST [WRITES] = '{ 1,  0,  1,  0,  1,  0,  0,  0};
 
-  // ---------------------------------------------------------------- cycle counter
+  // ---------------------------------------------------------------- cycle counters
+  // A check's cycles 1 to 36 run on the head counter and cycles 37 to 49 on
+  // the tail counter, so the next check can start in cycle 36 while the tail
+  // finishes the earlier one.
   logic       start;
   logic [5:0] cycle;
   logic [5:0] cycle_next;
+  logic [5:0] tail_cycle;
+  logic [5:0] upcoming;
+  logic [5:0] tail_upcoming;
 
   assign start = v2c_valid && v2c_position == 3'd0;
 
   always_comb begin
     if (start) begin
       cycle_next = 6'd1;
-    end else if (cycle == 6'd0 || cycle == LAST_CYCLE) begin
+    end else if (cycle == 6'd0 || cycle == HEAD_LAST) begin
       cycle_next = 6'd0;
     end else begin
       cycle_next = cycle + 6'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cycle <= 6'd0;
-    end else begin
-      cycle <= cycle_next;
-    end
-  end
-
-  assign clock_enable = reset | v2c_valid | (cycle != 6'd0);
-
-  // ---------------------------------------------------------------- control decode
-  // Controls are decoded one cycle ahead from the counter and registered, so
-  // the wide selects below start from flops. No control is active before
-  // cycle 8, so the decode never waits for the start input.
-  logic [5:0]           upcoming;
-  logic                 step_chain_next;
-  logic                 step_output_next;
-  logic                 first_next;
-  logic [ROUNDS:1]      round_next;
-  logic                 copy_head_next;
-  logic                 copy_second_next;
-  logic                 copy_third_next;
-  logic                 format_output_next;
-  logic                 format_chain_next;
-  logic                 prepare_next;
-  logic                 prepare_live_next;
-  logic [3:0]           prepare_unit_next;
-  logic [7:0]           prepare_edge_next;
-  logic                 write_next;
-  logic [3:0]           write_unit_next;
-  logic [2:0]           write_edge_next;
+  // No control is active before cycle 8, so the decode of the head counter
+  // never waits for the start input.
+  assign upcoming = (cycle == 6'd0 || cycle == HEAD_LAST) ? 6'd0 : cycle + 6'd1;
 
   always_comb begin
-    upcoming = (cycle == 6'd0 || cycle == LAST_CYCLE) ? 6'd0 : cycle + 6'd1;
-
-    step_chain_next    = upcoming >= 6'(FIRST_STEP) && upcoming <= 6'(LAST_STEP);
-    step_output_next   = upcoming >= 6'(FIRST_STEP + (FIRST_MESSAGE_ROUND - 1) * ROUND_CYCLES)
-                      && upcoming <= 6'(LAST_STEP);
-    first_next         = 1'b0;
-    copy_head_next     = 1'b0;
-    for (int r = 1; r <= ROUNDS; r++) begin
-      round_next[r] = upcoming >= 6'(FIRST_STEP + (r - 1) * ROUND_CYCLES)
-                   && upcoming <= 6'(FIRST_STEP + r * ROUND_CYCLES - 1);
-      if (upcoming == 6'(FIRST_STEP + (r - 1) * ROUND_CYCLES)) begin
-        first_next     = 1'b1;
-        copy_head_next = r > 1;
-      end
-    end
-    copy_second_next   = upcoming == 6'(FIRST_STEP + ROUND_CYCLES);
-    copy_third_next    = upcoming == 6'(FIRST_STEP + 2 * ROUND_CYCLES);
-
-    format_output_next = 1'b0;
-    for (int r = FIRST_MESSAGE_ROUND; r <= ROUNDS; r++) begin
-      if (upcoming == 6'(FIRST_STEP + r * ROUND_CYCLES)) format_output_next = 1'b1;
-    end
-    format_chain_next  = upcoming == 6'(LAST_STEP + 1);
-
-    prepare_next      = 1'b0;
-    prepare_live_next = 1'b0;
-    prepare_unit_next = '0;
-    prepare_edge_next = '0;
-    write_next        = 1'b0;
-    write_unit_next   = '0;
-    write_edge_next   = '0;
-    for (int n = 0; n < WRITES; n++) begin
-      if (upcoming == 6'(WRITE_CYCLE[n] - 1)) begin
-        prepare_next                       = 1'b1;
-        prepare_live_next                  = WRITE_FIRST[n];
-        prepare_unit_next[WRITE_UNIT[n]]   = 1'b1;
-        prepare_edge_next[WRITE_EDGE[n]]   = 1'b1;
-      end
-      if (upcoming == 6'(WRITE_CYCLE[n])) begin
-        write_next                         = 1'b1;
-        write_unit_next[WRITE_UNIT[n]]     = 1'b1;
-        write_edge_next                    = 3'(WRITE_EDGE[n]);
-      end
+    if (cycle == HEAD_LAST) begin
+      tail_upcoming = HEAD_LAST + 6'd1;
+    end else if (tail_cycle == 6'd0 || tail_cycle == LAST_CYCLE) begin
+      tail_upcoming = 6'd0;
+    end else begin
+      tail_upcoming = tail_cycle + 6'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle      <= 6'd0;
+      tail_cycle <= 6'd0;
+    end else begin
+      cycle      <= cycle_next;
+      tail_cycle <= tail_upcoming;
+    end
+  end
+
+  assign clock_enable = reset | v2c_valid | (cycle != 6'd0) | (tail_cycle != 6'd0);
+
+  // ---------------------------------------------------------------- control decode
+  // Controls are decoded one cycle ahead from both counters and registered,
+  // so the wide selects below start from flops. The two checks never use one
+  // control in the same cycle (specification, check-node schedule).
+  typedef struct packed {
+    logic            step_chain;
+    logic            step_output;
+    logic            first;
+    logic [ROUNDS:1] round;
+    logic            copy_head;
+    logic            copy_second;
+    logic            copy_third;
+    logic            format_output;
+    logic            format_chain;
+    logic            prepare;
+    logic            prepare_live;
+    logic [3:0]      prepare_unit;
+    logic [7:0]      prepare_edge;
+    logic            write;
+    logic [3:0]      write_unit;
+    logic [2:0]      write_edge;
+  } control_t;
+
+  function automatic control_t decode(input logic [5:0] at);
+    control_t control;
+    control = '0;
+    control.step_chain  = at >= 6'(FIRST_STEP) && at <= 6'(LAST_STEP);
+    control.step_output = at >= 6'(FIRST_STEP + (FIRST_MESSAGE_ROUND - 1) * ROUND_CYCLES)
+                       && at <= 6'(LAST_STEP);
+    for (int r = 1; r <= ROUNDS; r++) begin
+      control.round[r] = at >= 6'(FIRST_STEP + (r - 1) * ROUND_CYCLES)
+                      && at <= 6'(FIRST_STEP + r * ROUND_CYCLES - 1);
+      if (at == 6'(FIRST_STEP + (r - 1) * ROUND_CYCLES)) begin
+        control.first     = 1'b1;
+        control.copy_head = r > 1;
+      end
+    end
+    control.copy_second = at == 6'(FIRST_STEP + ROUND_CYCLES);
+    control.copy_third  = at == 6'(FIRST_STEP + 2 * ROUND_CYCLES);
+
+    for (int r = FIRST_MESSAGE_ROUND; r <= ROUNDS; r++) begin
+      if (at == 6'(FIRST_STEP + r * ROUND_CYCLES)) control.format_output = 1'b1;
+    end
+    control.format_chain = at == 6'(LAST_STEP + 1);
+
+    for (int n = 0; n < WRITES; n++) begin
+      if (at == 6'(WRITE_CYCLE[n] - 1)) begin
+        control.prepare                     = 1'b1;
+        control.prepare_live                = WRITE_FIRST[n];
+        control.prepare_unit[WRITE_UNIT[n]] = 1'b1;
+        control.prepare_edge[WRITE_EDGE[n]] = 1'b1;
+      end
+      if (at == 6'(WRITE_CYCLE[n])) begin
+        control.write                       = 1'b1;
+        control.write_unit[WRITE_UNIT[n]]   = 1'b1;
+        control.write_edge                  = 3'(WRITE_EDGE[n]);
+      end
+    end
+    return control;
+  endfunction
+
+  control_t head_next;
+  control_t tail_next;
+  control_t control_next;
+  logic     copy_tail_next;
+
+  assign head_next      = decode(upcoming);
+  assign tail_next      = decode(tail_upcoming);
+  assign control_next   = head_next | tail_next;
+  assign copy_tail_next = upcoming == HEAD_LAST;
+
+  logic step_chain_next;
+  logic step_output_next;
+  logic first_next;
+
+  assign step_chain_next  = control_next.step_chain;
+  assign step_output_next = control_next.step_output;
+  assign first_next       = control_next.first;
 
   // The rounds and the first-step flag are kept once for each operand
   // multiplexer they select, to keep their fan-out off the first-step path.
@@ -144,10 +177,13 @@ module gcdec_cnu (
   logic            copy_head;
   logic            copy_second;
   logic            copy_third;
+  logic            copy_tail;
   logic            format_output;
   logic            format_chain;
+  logic            format_late;
   logic            prepare;
   logic            prepare_live;
+  logic            prepare_late;
   logic [3:0]      prepare_unit;
   logic [7:0]      prepare_edge;
   logic [3:0]      write_unit;
@@ -160,35 +196,46 @@ module gcdec_cnu (
       copy_head     <= 1'b0;
       copy_second   <= 1'b0;
       copy_third    <= 1'b0;
+      copy_tail     <= 1'b0;
       format_output <= 1'b0;
       format_chain  <= 1'b0;
+      format_late   <= 1'b0;
       prepare       <= 1'b0;
       prepare_live  <= 1'b0;
+      prepare_late  <= 1'b0;
       prepare_unit  <= '0;
       prepare_edge  <= '0;
       c2v_write     <= 1'b0;
       write_unit    <= '0;
     end else begin
-      round         <= '{default: round_next};
-      first_f       <= first_next;
-      first_b       <= first_next;
-      copy_head     <= copy_head_next;
-      copy_second   <= copy_second_next;
-      copy_third    <= copy_third_next;
-      format_output <= format_output_next;
-      format_chain  <= format_chain_next;
-      prepare       <= prepare_next;
-      prepare_live  <= prepare_live_next;
-      prepare_unit  <= prepare_unit_next;
-      prepare_edge  <= prepare_edge_next;
-      c2v_write     <= write_next;
-      write_unit    <= write_unit_next;
+      round         <= '{default: control_next.round};
+      first_f       <= control_next.first;
+      first_b       <= control_next.first;
+      copy_head     <= control_next.copy_head;
+      copy_second   <= control_next.copy_second;
+      copy_third    <= control_next.copy_third;
+      copy_tail     <= copy_tail_next;
+      format_output <= control_next.format_output;
+      format_chain  <= control_next.format_chain;
+      format_late   <= tail_next.format_output | tail_next.format_chain;
+      prepare       <= control_next.prepare;
+      prepare_live  <= control_next.prepare_live;
+      prepare_late  <= tail_next.prepare;
+      prepare_unit  <= control_next.prepare_unit;
+      prepare_edge  <= control_next.prepare_edge;
+      c2v_write     <= control_next.write;
+      write_unit    <= control_next.write_unit;
     end
   end
 
   // ---------------------------------------------------------------- check registers
+  // From cycle 37 on, a check reads its number, kappa_offset and lists 0, 1,
+  // 6 and 7 from the tail copies, because the next check may overwrite the
+  // originals from cycle 36.
   logic [3:0] check;
   logic [1:0] offset;
+  logic [3:0] tail_check;
+  logic [1:0] tail_offset;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -198,14 +245,35 @@ module gcdec_cnu (
   end
 
   always_ff @(posedge clk) begin
-    if (write_next) c2v_address <= {check, write_edge_next};
+    if (copy_tail) begin
+      tail_check  <= check;
+      tail_offset <= offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_next.write) begin
+      c2v_address <= {check, head_next.write_edge};
+    end else if (tail_next.write) begin
+      c2v_address <= {tail_check, tail_next.write_edge};
+    end
   end
 
   // ---------------------------------------------------------------- V2C lists
   logic [127:0] lists [8];
+  logic [127:0] tail_lists [4];
 
   always_ff @(posedge clk) begin
     if (v2c_valid) lists[v2c_position] <= v2c_list;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_tail) begin
+      tail_lists[0] <= lists[0];
+      tail_lists[1] <= lists[1];
+      tail_lists[2] <= lists[6];
+      tail_lists[3] <= lists[7];
+    end
   end
 
   // ---------------------------------------------------------------- ECS units
@@ -314,6 +382,8 @@ module gcdec_cnu (
   assign previous_b = first_b ? chain_b : head_b;
 
   // ---------------------------------------------------------------- operands
+  // Round 6 runs in cycles 38 to 43 and reads lists 0, 1, 6 and 7 from the
+  // tail copies.
   always_comb begin
     operand_u[0] = previous_f;
     operand_u[1] = previous_b[63:0];
@@ -321,18 +391,20 @@ module gcdec_cnu (
     operand_v[1] = '0;
     if (round[0][1]) operand_u[0] = lists[0][63:0];
     if (round[1][1]) operand_u[1] = lists[7][63:0];
-    for (int r = 1; r <= ROUNDS; r++) begin
+    for (int r = 1; r < ROUNDS; r++) begin
       if (round[0][r]) operand_v[0] = operand_v[0] | lists[r];
       if (round[1][r]) operand_v[1] = operand_v[1] | lists[7 - r];
     end
+    if (round[0][ROUNDS]) operand_v[0] = operand_v[0] | tail_lists[2];
+    if (round[1][ROUNDS]) operand_v[1] = operand_v[1] | tail_lists[1];
 
-    operand_u[2] = lists[0][63:0];
+    operand_u[2] = tail_lists[0][63:0];
     operand_v[2] = {PAD_INVALID, previous_b};
     if (round[2][4]) operand_u[2] = kept_f3;
     if (round[2][5]) operand_u[2] = kept_f2;
 
     operand_u[3] = previous_f;
-    operand_v[3] = lists[7];
+    operand_v[3] = tail_lists[3];
     if (round[3][4]) operand_v[3] = {PAD_INVALID, kept_b5};
     if (round[3][5]) operand_v[3] = {PAD_INVALID, kept_b6};
   end
@@ -342,11 +414,15 @@ module gcdec_cnu (
   logic [64:0] formatted [4];
   logic [64:0] message   [4];
 
+  logic [1:0]  format_offset;
+
+  assign format_offset = format_late ? tail_offset : offset;
+
   always_comb begin
-    formatted[0] = format_message(chain_f,         count_f,    last_f,    offset);
-    formatted[1] = format_message(chain_b[63:0],   count_b,    last_b,    offset);
-    formatted[2] = format_message(output_low,      count_low,  last_low,  offset);
-    formatted[3] = format_message(output_high,     count_high, last_high, offset);
+    formatted[0] = format_message(chain_f,         count_f,    last_f,    format_offset);
+    formatted[1] = format_message(chain_b[63:0],   count_b,    last_b,    format_offset);
+    formatted[2] = format_message(output_low,      count_low,  last_low,  format_offset);
+    formatted[3] = format_message(output_high,     count_high, last_high, format_offset);
   end
 
   always_ff @(posedge clk) begin
@@ -382,19 +458,31 @@ module gcdec_cnu (
 
     lookup_list = '0;
     lookup_edge = '0;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 2; k < 6; k++) begin
       if (prepare_edge[k]) begin
         lookup_list = lookup_list | lists[k];
+      end
+    end
+    if (prepare_edge[0]) lookup_list = lookup_list | tail_lists[0];
+    if (prepare_edge[1]) lookup_list = lookup_list | tail_lists[1];
+    if (prepare_edge[6]) lookup_list = lookup_list | tail_lists[2];
+    if (prepare_edge[7]) lookup_list = lookup_list | tail_lists[3];
+    for (int k = 0; k < 8; k++) begin
+      if (prepare_edge[k]) begin
         lookup_edge = lookup_edge | 3'(k);
       end
     end
   end
 
+  logic [3:0] lookup_check;
+
+  assign lookup_check = prepare_late ? tail_check : check;
+
   gcdec_cnu_decision u_decision (
     .clk              (clk),
     .reset            (reset),
     .prepare          (prepare),
-    .prepare_edge     ({check, lookup_edge}),
+    .prepare_edge     ({lookup_check, lookup_edge}),
     .message          (lookup_message),
     .list             (lookup_list),
     .decision_valid   (decision_valid),
@@ -404,13 +492,14 @@ module gcdec_cnu (
   );
 
   // ---------------------------------------------------------------- input checks
+  // A check starts 36 cycles or more after the previous one.
   always_ff @(posedge clk) begin
     if (!reset) begin
       if (cycle >= 6'd1 && cycle <= 6'd7) begin
         assert (v2c_valid && v2c_position == cycle[2:0] && v2c_check == check)
           else $error("gcdec_cnu: list %0d of check %0d not on consecutive cycles", cycle, check);
       end else if (v2c_valid) begin
-        assert (v2c_position == 3'd0 && cycle == 6'd0)
+        assert (v2c_position == 3'd0 && (cycle == 6'd0 || cycle == HEAD_LAST))
           else $error("gcdec_cnu: list %0d of check %0d outside a check's first cycles",
                       v2c_position, v2c_check);
       end

@@ -53,7 +53,8 @@ module gcdec_outer_ctrl
   output logic                   core_busy
 );
 
-  localparam int SLOT_LAST_CYCLE = SLOT_CYCLES - 1;
+  // A single CNU overlaps consecutive checks and takes one every 36 cycles.
+  localparam int SLOT_LAST_CYCLE = ((NUM_CNU == 1) ? CHECK_SPACING : SLOT_CYCLES) - 1;
 
   localparam logic [7:0] STATUS_UNCORRECTABLE = 8'h01;
   localparam logic [7:0] STATUS_FRAMING_ERROR = 8'h02;
@@ -406,8 +407,8 @@ module gcdec_outer_ctrl
                             | (iteration_complete & ~converged & (engine_iteration != engine_max_iter));
 
   // ---------------------------------------------------------------- request schedule
-  // The counters name the cycle prepared next. Cycle 16u + k of a 50-cycle slot
-  // carries list k of check base + u.
+  // The counters name the cycle prepared next. Cycle 16u + k of a slot carries
+  // list k of check base + u.
   logic [5:0] schedule_cycle_next;
   logic [4:0] schedule_base_next;
   logic [1:0] schedule_unit;

@@ -16,6 +16,7 @@ package gcdec_pkg;
 
   // ---------------------------------------------------------------- check-node schedule
   localparam int SLOT_CYCLES = 50;
+  localparam int CHECK_SPACING = 36;
 
   // ---------------------------------------------------------------- CTRL fields
   localparam logic [31:0] CTRL_RESET = 32'h0002_6088;
