@@ -20,6 +20,8 @@ which was given only the requirements and the changed sections and worked
 the cases of those sections through cycle by cycle: VNU reads against CNU
 writes, the message swap at an iteration boundary, decisions and stopping,
 short and invalid lists, and a CTRL write and each reset in mid-iteration.
+The codewords of the ``redecode`` case, named in the last column, run in the
+bench's back-pressure run with case ``outer``.
 
 2 Findings
 ==========
@@ -29,12 +31,12 @@ The table lists every finding with its severity and the test that covers it.
 ====  ========  ==========================================  ==========================================  ===========================
 ID    Severity  Failing case                                Fix                                         Test or run
 ====  ========  ==========================================  ==========================================  ===========================
-R1    high      A row with three strong errors and none on  Ingest writes a summary word per row (S1,    bench ``outer``: row with
+R1    high      A row with three strong errors and none on  Ingest writes a summary word per row (S1,    case ``redecode``: row with
                 its test positions has an empty list; its   S3, S5, first three weak positions) into    three strong errors
                 syndromes were computed 600 cycles earlier  spare hard-plane words 1,152 to 1,279
                 and stored nowhere, so it cannot be
                 re-decoded.
-R2    high      Two test-position and two strong errors     The re-decode runs the same eight patterns  bench ``outer``: four-flip
+R2    high      Two test-position and two strong errors     The re-decode runs the same eight patterns  case ``redecode``: four-flip
                 give a four-flip true candidate ranked      for three errors with the chosen S5 and     true candidate ranked second
                 second; a plain three-error decoder then    keeps the cheapest result
                 sees a weight-4 syndrome.
@@ -44,7 +46,7 @@ R3    high      Four 16-bit entries fill the 64-bit C2V     Costs of entries 1 t
 R4    medium    A V2C list takes two reads of one           Entries 0 to 3 and 4 to 7 are striped over  ``outer_iteration_cycles``
                 single-port SRAM, so an iteration needs     two SRAMs, so a list is one read            figure; sizing record
                 256 cycles at least.
-R5    medium    A row with more than eight weak bits costs  The row decoder keeps the row's 576 flags   bench ``outer``: twelve
+R5    medium    A row with more than eight weak bits costs  The row decoder keeps the row's 576 flags   case ``redecode``: twelve
                 corrected weak positions as strong, so the  and costs every position exactly            weak bits
                 true candidate ranks low.
 R6    high      A divider started by reset runs on even or  ``clk_axi`` is ``clk`` gated by the         bench ``resets``: AXI
@@ -72,16 +74,16 @@ R12   high      Channels of 10 um between SRAM pairs get    The floorplan places
 R13   medium    An 80 ps skew target lets port registers    Port registers balanced to within 30 ps of  sign-off clocks check; own
                 near the clock entry sit 60 ps early,       their clock's mean arrival at both corners  skew script
                 which fails the port-register check.
-S1    high      A converged codeword whose re-decode finds  A failed re-decode makes the codeword       bench ``outer``: converged,
+S1    high      A converged codeword whose re-decode finds  A failed re-decode makes the codeword       case ``redecode``: converged,
                 no solution leaves with a good status.      uncorrectable; all re-decodes end before    re-decode fails
                                                             the output starts
-S2    high      An empty list stored as symbol 0 can match  Cost 63 marks an invalid candidate; a row   bench ``outer``: all-zero
+S2    high      An empty list stored as symbol 0 can match  Cost 63 marks an invalid candidate; a row   case ``redecode``: all-zero
                 the true S5 of an all-zero codeword, which  without a first candidate always fails the  codeword with an empty row
                 then passes as clean.                       first-candidate check and is re-decoded
 S3    high      An asynchronously asserted reset reaches    Both reset edges pass two plain flops; flop bench ``resets``: reset
                 running flops and the neighbours'           resets and port gates come only from their  asserted alone in
                 handshakes in mid-cycle.                    output                                      mid-traffic
-S4    medium    A five-flip true word is discarded by the   Records hold a 3-bit mask of the test       bench ``outer``: five and
+S4    medium    A five-flip true word is discarded by the   Records hold a 3-bit mask of the test       case ``redecode``: five and
                 four-flip rule although both decoders       positions and three other positions; the    six flips
                 found it.                                   four-flip rule is removed
 S5    medium    Summary writes keep stalling the output,    The summary word waits in a register for a  bench ``stream``:

@@ -705,11 +705,14 @@ Run                Content
 workload           sustained mixed workload at full rate, the activity for
                    power
 stream             clean stream, prints ``stream_cycles_per_codeword``
-outer              outer decoding cases (rows R1, R2, R5, S1, S2, S4), prints
-                   ``outer_iteration_cycles``
+outer              eight converged codewords at one to four iterations, each
+                   with the same six re-decoded rows, sent one at a time;
+                   prints ``outer_iteration_cycles`` and
+                   ``outer_average_cycles``
 backpressure       random gaps on ``in_valid`` and ``out_ready``; one run adds
                    codewords built for rich candidate lists, ties and costs
-                   near saturation
+                   near saturation, and one sends the outer case followed by
+                   the re-decode cases (rows R1, R2, R5, S1, S2, S4)
 uncorrectable      codewords that do not converge
 framing            dropped and extra beats, a missing ``in_first``
 registers          register access, CTRL change in mid-codeword
@@ -717,5 +720,13 @@ resets             each reset alone, together, in mid-traffic and at its
                    minimum length, with an access in the first cycle after
 =================  ============================================================
 
+``outer_iteration_cycles`` is the least-squares slope of a codeword's latency
+(its first output beat less its last input beat) over its number of
+iterations, taken over the outer run's converged codewords, which span four
+iteration counts. ``outer_average_cycles`` divides the codewords' cycles
+beyond the clean latency by their iterations, so it also holds the re-decode.
+
 A CNU unit testbench compares every C2V write (address, data, cycle) and
-every decision with the model.
+every decision with the model. It starts the checks of the case back to back,
+36 cycles apart and at longer spacings, and runs whole iterations of 16
+checks.

@@ -286,7 +286,40 @@ def workload_case(rng):
     ]
 
 
+# Six rows with three strong errors and no weak bit leave empty lists, and
+# how they share checks sets the iteration count. Every codeword then
+# re-decodes the same six one-pattern rows, so the re-decode time is equal.
+OUTER_EMPTY_ROWS = (
+    (1, (0, 9, 18, 27, 36, 45)),
+    (1, (7, 14, 21, 28, 35, 42)),
+    (2, (16, 17, 34, 43, 52, 61)),
+    (2, (2, 11, 20, 29, 38, 39)),
+    (3, (0, 1, 9, 10, 36, 45)),
+    (3, (2, 11, 36, 37, 45, 46)),
+    (4, (0, 1, 9, 10, 18, 19)),
+    (4, (0, 8, 9, 17, 18, 26)),
+)
+
+
+def converged_after(count, rows):
+    def want(result, drawn):
+        return (outer_corrected(result, drawn) and result.iterations == count
+                and list(result.redecoded) == sorted(rows)
+                and all(not result.row_states[row].test_positions for row in rows))
+    return want
+
+
 def outer_case(rng):
+    segments = []
+    for n, (count, rows) in enumerate(OUTER_EMPTY_ROWS):
+        note = (f"rows {', '.join(str(row) for row in rows[:-1])} and {rows[-1]} have empty "
+                f"lists, {count} iteration{'s' if count > 1 else ''}")
+        segments.append(make_segment(rng, 0x50 + n, note, rows_with(EMPTY, *rows),
+                                     want=converged_after(count, rows)))
+    return segments
+
+
+def redecode_case(rng):
     return [
         make_segment(rng, 0x40, "row 21 has three strong errors and an empty list",
                      rows_with(EMPTY, 21), want=outer_corrected),
@@ -604,7 +637,8 @@ def lists_case(rng):
 TOP_BUILDERS = {
     "stream": (stream_case, 1),
     "workload": (workload_case, 2),
-    "outer": (outer_case, 3),
+    "outer": (outer_case, 9),
+    "redecode": (redecode_case, 3),
     "uncorrectable": (uncorrectable_case, 4),
     "framing": (framing_case, 5),
     "backpressure": (backpressure_case, 2),
@@ -710,8 +744,62 @@ def cnu_checks(rng):
     return checks
 
 
+def decoder_iterations(rng, count):
+    """Every check of the first iterations of a real outer decoding, in issue order."""
+    for _ in range(400):
+        drawn = draw_codeword(rng, rows_with(MISCORRECTED, 2, 19, 44, 45), LIGHT, False,
+                              DEFAULT.strong_cost)
+        trace = []
+        result = decoder.decode_codeword(drawn.hard, drawn.flags, DEFAULT, trace)
+        if result.iterations < count:
+            continue
+        return [(check, DEFAULT.kappa_offset, lists, f"iteration {iteration} of a decoding")
+                for iteration, check, lists, _, _ in trace if iteration <= count]
+    raise RuntimeError(f"no outer decoding ran {count} iterations")
+
+
+# ---------------------------------------------------------------- check-node sequence
+# The bench starts the case's checks in three parts: every check once in file
+# order at the least spacing, closed back to the first check; every check
+# once in a random order at the spacings below; and the decoding's iterations
+# as the outer controller issues them, a gap between iterations.
+LEAD_CYCLES = 8
+CNU_SPACINGS = (37, 40, 49, 50, 36, 43, 300, 36, 64, 45, 1000, 38)
+ITERATION_GAPS = (200, 64, 50)
+CNU_ITERATIONS = 3
+
+
+def cnu_sequence(rng, total, first_iteration):
+    """(case check, cycles after the previous start) for every check the bench starts."""
+    spacing = schedule.CHECK_SPACING
+    entries = [(n, LEAD_CYCLES if n == 0 else spacing) for n in range(total)]
+    entries.append((0, spacing))
+    for position, n in enumerate(rng.permutation(total)):
+        entries.append((int(n), CNU_SPACINGS[position % len(CNU_SPACINGS)]))
+    for iteration in range(CNU_ITERATIONS):
+        for check in range(outercode.CHECKS):
+            gap = ITERATION_GAPS[iteration] if check == 0 else spacing
+            entries.append((first_iteration + outercode.CHECKS * iteration + check, gap))
+
+    earlier = {entries[s][0] for s in range(len(entries) - 1) if entries[s + 1][1] == spacing}
+    later = {entries[s][0] for s in range(1, len(entries)) if entries[s][1] == spacing}
+    if earlier != set(range(total)) or later != set(range(total)):
+        raise RuntimeError("a check misses a pair at the least spacing")
+    if min(gap for _, gap in entries[1:]) < spacing:
+        raise RuntimeError("two checks start closer than the least spacing")
+    return entries
+
+
 def cnu_case(rng):
     checks = cnu_checks(rng)
+    first_iteration = len(checks)
+    iterations = decoder_iterations(np.random.default_rng([7, CNU_ITERATIONS]), CNU_ITERATIONS)
+    checks += iterations
+    for n, (check, offset, lists, _) in enumerate(iterations):
+        if check != n % outercode.CHECKS:
+            raise RuntimeError("decoding trace out of issue order")
+    sequence = cnu_sequence(rng, len(checks), first_iteration)
+
     check_lines = []
     list_lines = []
     write_lines = []
@@ -720,9 +808,12 @@ def cnu_case(rng):
         list_lines += [vectors.list_line(entries) for entries in lists]
         for cycle, address, word, decision in schedule.check_writes(check, lists, offset):
             write_lines.append(vectors.write_line(cycle, address, word, decision))
-    files = {"counts.hex": [f"{len(checks):x}"], "checks.hex": check_lines,
-             "lists.hex": list_lines, "writes.hex": write_lines}
-    return files, checks
+    files = {"counts.hex": [f"{len(checks):x}", f"{len(sequence):x}"],
+             "checks.hex": check_lines,
+             "lists.hex": list_lines,
+             "writes.hex": write_lines,
+             "sequence.hex": [vectors.sequence_line(n, gap) for n, gap in sequence]}
+    return files, checks, sequence
 
 
 # ---------------------------------------------------------------- case notes
@@ -733,8 +824,24 @@ CASE_TEXT = {
     "workload": "A sustained mixed workload of twelve codewords: clean ones, codewords with "
                 "a strong error in every row, codewords that need the outer code and one "
                 "that does not converge. Every row carries a few weak bits.",
-    "outer": "Codewords that need the outer code. The iteration counts below give the "
-             "bench the number of outer iterations behind each codeword's extra cycles.",
+    "outer": "Codewords for the outer iteration figure, two for each of one to four "
+             "iterations. Each has exactly six rows with three strong errors and no weak "
+             "bit, which leave empty candidate lists, and light rows elsewhere whose first "
+             "candidates are right. Every codeword therefore re-decodes the same six rows "
+             "with one test pattern each, and the re-decode time does not grow with the "
+             "iteration count. The count follows from how the six rows share checks. "
+             "Six rows on six different row checks and six different column checks "
+             "converge in one iteration. Two of them on one check take two iterations, a "
+             "chain of four rows joined alternately by a row check and a column check "
+             "takes three, and a chain of six takes four. The outer run's iteration "
+             "figure is the least-squares slope of latency over iterations of these "
+             "eight codewords.",
+    "redecode": "Codewords that need the outer code and exercise re-decoding: empty lists, "
+                "true candidates ranked second, twelve weak bits, a failing re-decode, an "
+                "all-zero codeword, and five and six flips. The back-pressure run with "
+                "case outer sends them after the outer case. Their re-decode work differs "
+                "from codeword to codeword, so they are kept out of the outer run, whose "
+                "iteration figure would mix re-decode time into the slope.",
     "uncorrectable": "Codewords that do not converge within max_iter iterations, followed "
                      "by a clean codeword. Rows 9, 14, 49 and 54, like rows 0, 1, 8 and 9, "
                      "lie on two row checks and two column checks, so each of these checks "
@@ -778,7 +885,7 @@ def heading(text, mark):
     return [text, mark * len(text), ""]
 
 
-def readme_text(top, early, cnu_checks_used):
+def readme_text(top, early, cnu_checks_used, sequence):
     lines = [".. " + "=" * 76,
              ".. README.rst : generated test cases of gcdec",
              ".. " + "=" * 76, ""]
@@ -825,11 +932,13 @@ def readme_text(top, early, cnu_checks_used):
         "count. ``in_id`` is sampled at the first beat of a codeword only, and the",
         "later beats of a codeword carry its complement.", ""]
     lines += [
-        "The check-node case in ``cnu/`` has the four files below. The eight lists of",
-        "a check are presented on consecutive cycles, list k in cycle k, and the first",
-        "list of check n + 1 follows 50 cycles after that of check n.", ""]
+        "The check-node case in ``cnu/`` has the five files below. The bench starts",
+        "the checks in the order of ``sequence.hex``, which may start a check more than",
+        "once. The eight lists of a check are presented on consecutive cycles, list k",
+        "in cycle k of the check.", ""]
     lines += table(("File", "Line", "Bits", "Content"), [
         ("counts.hex", "1", "", "number of checks N"),
+        ("", "2", "", "number of checks started S"),
         ("checks.hex", "per check", "15:8", "check index c"),
         ("", "", "7:0", "kappa_offset"),
         ("lists.hex", "8n + k", "16j+15:16j", "entry j of the V2C list of edge k of check n"),
@@ -842,6 +951,9 @@ def readme_text(top, early, cnu_checks_used):
         ("", "", "15:12", "1 when the edge has a decision"),
         ("", "", "11:10", "zero"),
         ("", "", "9:0", "decision, check domain, 0 when absent"),
+        ("sequence.hex", "per start", "31:16", "cycles from the previous start, or for the"),
+        ("", "", "", "first from the end of reset"),
+        ("", "", "15:0", "check n started"),
     ])
     lines += ["", "The writes of a check are listed in write order, and each decision",
               "appears one cycle after its write.", ""]
@@ -873,12 +985,33 @@ def readme_text(top, early, cnu_checks_used):
             lines += textwrap.wrap(text, 78) + [""]
 
     lines += heading("4 Check-node case", "=")
-    lines += ["The table lists the checks of ``cnu/`` in order. For a mismatch,",
-              "``python3 -m model.schedule N`` prints the lists of check N, every",
-              "elementary step in its cycle and the writes with their decisions.", ""]
+    total = len(cnu_checks_used)
+    spacing = schedule.CHECK_SPACING
+    iteration_checks = CNU_ITERATIONS * outercode.CHECKS
+    text = (f"The table lists the {total} checks of ``cnu/`` in order. The last "
+            f"{iteration_checks} are the checks of the first {CNU_ITERATIONS} iterations of "
+            "an outer decoding, with the lists that the variable node formed. For a "
+            "mismatch, ``python3 -m model.schedule N`` prints the lists of check N, every "
+            "elementary step in its cycle and the writes with their decisions.")
+    lines += textwrap.wrap(text, 78) + [""]
     rows = [(n, check, offset, note) for n, (check, offset, _, note)
             in enumerate(cnu_checks_used)]
     lines += table(("Check", "c", "kappa_offset", "Lists"), rows)
+    lines += [""]
+    gaps = ", ".join(str(gap) for gap in CNU_SPACINGS)
+    iteration_gaps = ", ".join(str(gap) for gap in ITERATION_GAPS)
+    text = (f"The sequence starts {len(sequence)} checks in three parts, which the table "
+            "gives. A check may start no sooner than "
+            f"{spacing} cycles after the one before, and every check is started at exactly "
+            f"{spacing} cycles both after and before another check.")
+    lines += textwrap.wrap(text, 78) + [""]
+    lines += table(("Starts", "Checks", "Cycles between starts"), [
+        (total + 1, f"0 to {total - 1} in order, then 0", f"{spacing}"),
+        (total, "0 to {} in a random order".format(total - 1), f"{gaps} in turn"),
+        (iteration_checks, f"{total - iteration_checks} to {total - 1} in order, "
+         f"one iteration of {outercode.CHECKS} at a time",
+         f"{spacing}, and {iteration_gaps} before each iteration"),
+    ])
     return "\n".join(lines) + "\n"
 
 
@@ -899,10 +1032,10 @@ def build_all():
             files[f"{name}/{file_name}"] = lines
         top[name] = summaries
         early[name] = early_write_detected(segments)
-    cnu_files, checks = cnu_case(np.random.default_rng(7))
+    cnu_files, checks, sequence = cnu_case(np.random.default_rng(7))
     for file_name, lines in cnu_files.items():
         files[f"cnu/{file_name}"] = lines
-    readme = readme_text(top, early, checks)
+    readme = readme_text(top, early, checks, sequence)
     return files, readme, top
 
 

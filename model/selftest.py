@@ -343,7 +343,7 @@ def check_decoder(inject):
 
 # ---------------------------------------------------------------- generated cases
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-TOP_CASES = ("stream", "workload", "outer", "uncorrectable", "framing", "backpressure",
+TOP_CASES = ("stream", "workload", "outer", "redecode", "uncorrectable", "framing", "backpressure",
              "registers", "lists")
 MASK64 = (1 << 64) - 1
 

@@ -34,3 +34,6 @@ def write_line(cycle, address, word, decision):
     symbol = 0 if decision is None else decision
     return f"{cycle << 88 | address << 80 | word << 16 | present << 12 | symbol:024x}"
 
+
+def sequence_line(check, gap):
+    return f"{gap << 16 | check:08x}"

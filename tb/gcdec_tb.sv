@@ -310,6 +310,8 @@ module gcdec_tb;
   bit     drive_enable;
   int     junk_cycles;
   bit     isolate;
+  int     outer_first;
+  int     outer_end;
   int     in_gap_percent;
   int     offer_index;
   int     ctrl_granted;
@@ -1346,69 +1348,90 @@ module gcdec_tb;
       fail($sformatf("stream takes %0d cycles per codeword, more than %0d", figure, BEATS_PER_CODEWORD));
   endtask
 
-  // Each codeword enters alone, after the one before it has left. Its latency
-  // runs from its last input beat to its first output beat. The figure is the
-  // latency above that of the clean codeword in front, summed over the
-  // codewords that used the outer code and divided by their iterations, so it
-  // also carries each codeword's re-decoding and outer start-up time.
+  // Each codeword enters alone, after the one before it has left, and its
+  // latency runs from its last input beat to its first output beat. The
+  // figure is the least-squares slope of latency over iterations, taken over
+  // the converged codewords of the outer case, whose re-decode work is the
+  // same. The average over iterations, which folds the re-decode and outer
+  // start-up time into each iteration, is printed beside it.
   task automatic report_outer_figure();
+    localparam int MIN_CODEWORDS = 6;
+    localparam int MIN_COUNTS    = 3;
     longint clean;
+    longint latency;
     longint extra;
     int     iterations;
-    longint latency;
-    clean      = t_first_out[0] - t_last_in[0];
-    extra      = 0;
-    iterations = 0;
-    if (cw_status(0)[2] || cw_status(0)[1]) begin
+    int     iteration_sum;
+    int     used;
+    int     distinct;
+    bit     in_figure;
+    string  remark;
+    bit     seen [16];
+    real    count;
+    real    sum_x;
+    real    sum_y;
+    real    sum_xx;
+    real    sum_xy;
+    real    slope;
+    real    intercept;
+
+    clean         = t_first_out[0] - t_last_in[0];
+    extra         = 0;
+    iteration_sum = 0;
+    used          = 0;
+    distinct      = 0;
+    count         = 0.0;
+    sum_x         = 0.0;
+    sum_y         = 0.0;
+    sum_xx        = 0.0;
+    sum_xy        = 0.0;
+    for (int i = 0; i < 16; i++)
+      seen[i] = 1'b0;
+    if (cw_status(0) != 8'h00) begin
       fail("outer figure: the first codeword is not clean");
       return;
     end
-    for (int k = 1; k < seq_left; k++) begin
-      latency = t_first_out[k] - t_last_in[k];
-      $display("outer: codeword %0d status %h iterations %0d latency %0d cycles (clean %0d)",
-               k, cw_status(k), cw_status(k)[7:4], latency, clean);
-      if (cw_status(k)[2] && !cw_status(k)[1]) begin
-        extra      += latency - clean;
-        iterations += int'(cw_status(k)[7:4]);
-      end
-    end
-    if (iterations == 0) begin
-      fail("outer figure: no codeword used the outer code");
+    if (seq_left < outer_end) begin
+      fail($sformatf("outer figure: %0d of the %0d codewords left", seq_left, outer_end));
       return;
     end
-    report_outer_slope();
-    $display("FIGURE outer_iteration_cycles %0d", int'((extra + longint'(iterations / 2)) / longint'(iterations)));
-  endtask
+    $display("outer: clean codeword latency %0d cycles", clean);
 
-  // Least-squares slope of latency over iterations, printed beside the figure
-  // because it leaves out the costs that do not grow with the iterations.
-  task automatic report_outer_slope();
-    real count;
-    real sum_x;
-    real sum_y;
-    real sum_xx;
-    real sum_xy;
-    real x;
-    real y;
-    count  = 0.0;
-    sum_x  = 0.0;
-    sum_y  = 0.0;
-    sum_xx = 0.0;
-    sum_xy = 0.0;
     for (int k = 1; k < seq_left; k++) begin
-      if (!cw_status(k)[2] || cw_status(k)[1])
+      latency    = t_first_out[k] - t_last_in[k];
+      iterations = int'(cw_status(k)[7:4]);
+      in_figure  = k >= outer_first && k < outer_end && cw_status(k)[2] && !cw_status(k)[0];
+      remark     = "";
+      if (!in_figure)
+        remark = ", not in the figure";
+      $display("outer: codeword %0d id %h status %h iterations %0d latency %0d cycles%s",
+               k, cw_id(k), cw_status(k), iterations, latency, remark);
+      if (!in_figure)
         continue;
-      x       = real'(cw_status(k)[7:4]);
-      y       = real'(t_first_out[k] - t_last_in[k]);
-      count  += 1.0;
-      sum_x  += x;
-      sum_y  += y;
-      sum_xx += x * x;
-      sum_xy += x * y;
+      used++;
+      if (!seen[iterations])
+        distinct++;
+      seen[iterations] = 1'b1;
+      extra         += latency - clean;
+      iteration_sum += iterations;
+      count         += 1.0;
+      sum_x         += real'(iterations);
+      sum_y         += real'(latency);
+      sum_xx        += real'(iterations) * real'(iterations);
+      sum_xy        += real'(iterations) * real'(latency);
     end
-    if (count >= 2.0 && count * sum_xx - sum_x * sum_x > 0.0)
-      $display("outer: latency grows by %0.1f cycles per iteration (least squares over %0d codewords)",
-               (count * sum_xy - sum_x * sum_y) / (count * sum_xx - sum_x * sum_x), int'(count));
+    if (used < MIN_CODEWORDS || distinct < MIN_COUNTS) begin
+      fail($sformatf("outer figure: %0d converged codewords at %0d iteration counts, needs %0d at %0d",
+                     used, distinct, MIN_CODEWORDS, MIN_COUNTS));
+      return;
+    end
+
+    slope     = (count * sum_xy - sum_x * sum_y) / (count * sum_xx - sum_x * sum_x);
+    intercept = (sum_y - slope * sum_x) / count;
+    $display("outer: latency %0.1f + %0.1f cycles per iteration, least squares over %0d codewords at %0d iteration counts",
+             intercept, slope, used, distinct);
+    $display("FIGURE outer_iteration_cycles %0d", int'(slope));
+    $display("FIGURE outer_average_cycles %0d", int'((extra + longint'(iteration_sum / 2)) / longint'(iteration_sum)));
   endtask
 
   // ---------------------------------------------------------------- tests
@@ -1437,6 +1460,15 @@ module gcdec_tb;
     report_stream_figure();
   endtask
 
+  // The outer case and then the re-decode case, in one stream, under
+  // back-pressure. The outer run sends the outer case alone.
+  task automatic run_outer_cases(input int poll_every);
+    outer_first = cw_total;
+    load_case("outer");
+    outer_end = cw_total;
+    run_stream_case("redecode", poll_every);
+  endtask
+
   task automatic test_outer();
     load_case("stream");
     beat_total   = BEATS_PER_CODEWORD;
@@ -1444,7 +1476,9 @@ module gcdec_tb;
     cw_total     = 1;
     cw_first_beat[1] = BEATS_PER_CODEWORD;
     isolate      = 1'b1;
+    outer_first  = cw_total;
     run_stream_case("outer", 0);
+    outer_end    = cw_total;
     report_outer_figure();
   endtask
 
@@ -1459,7 +1493,10 @@ module gcdec_tb;
     axi_ready_gap_percent = 40;
     if ($value$plusargs("case=%s", name)) begin
       $display("backpressure: case %s, input gaps %0d%%, output gaps %0d%%", name, in_gap_percent, out_gap_percent);
-      run_stream_case(name, 1000);
+      if (name == "outer")
+        run_outer_cases(1000);
+      else
+        run_stream_case(name, 1000);
     end else begin
       $display("backpressure: cases backpressure and lists, input gaps %0d%%, output gaps %0d%%",
                in_gap_percent, out_gap_percent);
@@ -1984,6 +2021,8 @@ module gcdec_tb;
     drive_enable          = 1'b0;
     junk_cycles           = 0;
     isolate               = 1'b0;
+    outer_first           = 0;
+    outer_end             = 0;
     in_gap_percent        = 0;
     out_mode              = OUT_ALWAYS;
     out_gap_percent       = 0;
