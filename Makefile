@@ -44,7 +44,8 @@ CTS_INPUTS       = $(FLOW_BUILD)/place.sum flow/cts_pre.tcl flow/cts_post.tcl to
 GRT_INPUTS       = $(FLOW_BUILD)/cts.sum flow/route_layers.tcl
 ROUTE_INPUTS     = $(FLOW_BUILD)/grt.sum
 ECO_INPUTS       = $(FLOW_BUILD)/route.sum flow/eco.tcl
-FINISH_INPUTS    = $(FLOW_BUILD)/eco.sum tools/export.tcl
+TRIM_INPUTS      = $(FLOW_BUILD)/eco.sum flow/sram_clock_trim.tcl
+FINISH_INPUTS    = $(FLOW_BUILD)/trim.sum tools/export.tcl
 
 $(FLOW_BUILD)/synth.sum: FORCE
 	$(call content_sum,$(SYNTH_INPUTS))
@@ -60,7 +61,9 @@ $(FLOW_BUILD)/route.sum: $(FLOW_BUILD)/grt.sum FORCE
 	$(call content_sum,$(ROUTE_INPUTS))
 $(FLOW_BUILD)/eco.sum: $(FLOW_BUILD)/route.sum FORCE
 	$(call content_sum,$(ECO_INPUTS))
-$(FLOW_BUILD)/finish.sum: $(FLOW_BUILD)/eco.sum FORCE
+$(FLOW_BUILD)/trim.sum: $(FLOW_BUILD)/eco.sum FORCE
+	$(call content_sum,$(TRIM_INPUTS))
+$(FLOW_BUILD)/finish.sum: $(FLOW_BUILD)/trim.sum FORCE
 	$(call content_sum,$(FINISH_INPUTS))
 
 # ---------------------------------------------------------------- synthesis
@@ -86,11 +89,12 @@ $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/place.sum $(FLOW_BUILD)/floorplan.done
 # ---------------------------------------------------------------- clock tree, routing and ECO
 # Each stage leaves its database in the flow's results folder; the stage's
 # log lines and a timing summary are printed.
-.PHONY: cts grt route eco finish
+.PHONY: cts grt route eco trim finish
 cts: $(FLOW_BUILD)/cts.done
 grt: $(FLOW_BUILD)/grt.done
 route: $(FLOW_BUILD)/route.done
 eco: $(FLOW_BUILD)/eco.done
+trim: $(FLOW_BUILD)/trim.done
 finish: $(FLOW_BUILD)/finish.done
 
 $(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/cts.sum $(FLOW_BUILD)/place.done
@@ -109,12 +113,18 @@ $(FLOW_BUILD)/eco.done: $(FLOW_BUILD)/eco.sum $(FLOW_BUILD)/route.done
 	$(flow_eco)
 	touch $@
 
+# The SRAM clock leads are measured on the routed, extracted layout and
+# trimmed there, after the last timing repair.
+$(FLOW_BUILD)/trim.done: $(FLOW_BUILD)/trim.sum $(FLOW_BUILD)/eco.done
+	$(flow_trim)
+	touch $@
+
 # The final database, DEF, netlist and GDS go where the sign-off
 # configuration expects them.
 FINAL_DEF = $(FLOW_BUILD)/final.def
 FINAL_GDS = $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.sum $(FLOW_BUILD)/eco.done
+$(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.sum $(FLOW_BUILD)/trim.done
 	$(flow_finish)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
@@ -156,14 +166,16 @@ check-slvt: $(FLOW_BUILD)/place.done
 flow-checks: check-layout check-slvt
 
 # ---------------------------------------------------------------- layout picture
-# The picture in runs/ is written by this target from the final DEF.
+# The picture in runs/ is drawn by this target from the final DEF, with the
+# run named in its caption (make picture RUN_NAME=route-5). The script needs
+# a Python with KLayout's modules.
 LAYOUT_PICTURE = $(CURDIR)/runs/gcdec_layout.png
+PYTHON_EXE    ?= python3
 
 .PHONY: picture
 picture: $(FLOW_BUILD)/finish.done
-	LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
-	    || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
+	@test -n "$(RUN_NAME)" || { echo "picture: name the run, as in make picture RUN_NAME=route-5"; exit 1; }
+	LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_PICTURE) RUN_NAME=$(RUN_NAME) $(PYTHON_EXE) scripts/layout_picture.py
 	ls -la $(LAYOUT_PICTURE)
 
 # ---------------------------------------------------------------- checks on the final layout

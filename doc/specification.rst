@@ -640,6 +640,21 @@ registers on ``in_``, ``out_`` and ``s_axi_`` paths are balanced to within
 check needs. The trunk runs from the southwest corner on M6 and M7. The SRAM
 clock pins hang on the register tree.
 
+Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from
+a tap on the register tree, with delay buffers in front of it where the tap
+is early. The clock tree stage chooses the taps on the placement estimate,
+which leaves out the routed wires and their vias, so its leads are only a
+first choice. After the last timing repair the routed layout is extracted and
+the lead of every SRAM (section 10.3) is measured at SS. Where a lead lies
+outside 44 to 52 ps, the SRAM's buffer and its delay buffers are resized or
+given another threshold voltage, aiming at 47 ps. A delay buffer is removed
+or added only where no choice of sizes reaches that band. No SRAM pin may be
+clocked more than 78 ps before the latest register at either corner, which
+keeps 2 ps of the skew limit in hand. The trimmed nets are routed again
+incrementally, the layout is extracted again and the leads are measured
+afresh, for at most three rounds. The clock tree check on the final layout
+judges the window.
+
 10.5 Revision B reserve
 -----------------------
 
@@ -655,22 +670,34 @@ space is left beside the CNUs' write stages.
 11.1 Outline
 ------------
 
-The outline is a rectangle twice as wide as tall, sized for 52% starting
-utilization: the standard-cell area of the synthesized netlist with its scan
-flops plus the macro area, over the core area. The floorplan script derives
-the size from the synthesized area, so the figures below follow the RTL. For
-the frozen RTL they are these.
+The outline is a rectangle twice as wide as tall. It was sized at the RTL
+freeze for 52% starting utilization and is fixed from then on, because the
+die area is a target of the block. The core keeps a margin of 2.16 um (eight
+rows and forty sites) on every side. With A the standard-cell area of the
+synthesized netlist plus the macro area, divided by 0.52, and m twice the
+margin, the die height h solves (2h - m)(h - m) = A, and the core height is
+rounded up to whole rows. The table gives the figures of the frozen netlist.
 
-=================================  ==========================
-Figure                             Value
-=================================  ==========================
-standard cells, with scan flops    8,818.8 um2
-macros (18 SRAMs)                  8,739.4 um2
-starting utilization               51.8%
-core                               262.44 x 129.06 um
-die                                266.76 x 133.38 um
-die area                           35,580 um2
-=================================  ==========================
+=====================================  ===================================
+Figure                                 Value
+=====================================  ===================================
+standard cells, as synthesized         8,818.8 um2
+standard cells, with scan flops        9,738.7 um2
+macros (18 SRAMs)                      8,739.4 um2
+core                                   262.44 x 129.06 um (478 rows)
+die                                    266.76 x 133.38 um
+die area                               35,580 um2
+starting utilization, as sized         51.8%
+starting utilization, with scan flops  54.6%
+=====================================  ===================================
+
+The size was derived from the netlist as synthesized, before the floorplan
+swaps its 12,619 flops for their scan twins, which are 0.073 um2 larger each.
+The figures with scan flops were printed by the floorplan stage on the
+synthesized netlist of run route-3. The floorplan stage prints the starting
+utilization of every netlist with its scan flops, and stops when it exceeds
+the placement density of 62%, since global placement cannot spread such a
+netlist and the taps, the clock tree and repair still add to it.
 
 11.2 Placement
 --------------

@@ -38,10 +38,10 @@ set accept_min 42.0
 set accept_max 50.0
 set ::sram_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
 
-# Every lead below is judged as it is expected on the routed layout. The
-# clock wires there climb to M6, which the placement estimate leaves out, and
-# the routed leads of the first layout fell 1.5 to 3 ps below the estimate
-# with the SRAM's buffer alone and about 3 ps more for each delay buffer.
+# The taps placed here are a first choice only. The routed clock wires climb
+# to M6, which the placement estimate leaves out, so the estimate is lowered
+# by a rough 2.5 ps and 3 ps for each delay buffer. The SRAM clock trim stage
+# measures every lead on the extracted routed layout and trims the buffers.
 set ::route_loss_base   2.5
 set ::route_loss_buffer 3.0
 
@@ -164,8 +164,7 @@ proc sta_pin {iterm} {
 # lead is still outside 43 to 48 ps, is set to the one whose expected lead
 # lies nearest the aim, preferring leads inside that band. The sizes of one
 # buffer leave gaps of up to 8 ps in the lead, so one buffer alone can miss
-# the band. The routed leads of the trimmed layouts lay within 3 ps of the
-# expected ones.
+# the band.
 proc trim_buffers {buffers clock_pins sram_pin chain_length aim} {
     foreach buffer $buffers {
         set best ""
@@ -339,7 +338,7 @@ foreach row $sram_rows {
     set lead [trim_buffers [concat [list $buffer] [lreverse $chain]] $clock_pins $sram_pin [llength $chain] $sram_lead]
     set fast_lead [lead_now $clock_pins $sram_pin fast]
     set note [expr {$lead < $sram_lead_min || $lead > $sram_lead_max ? ", outside the window" : ""}]
-    puts [format "cts_post: %-45s on %-24s %d buffers (%s), %3d I/O registers, lead %5.1f ps slow routed, %5.1f ps fast placed%s" \
+    puts [format "cts_post: %-45s on %-24s %d buffers (%s), %3d I/O registers, lead %5.1f ps slow expected, %5.1f ps fast placed%s" \
         $name $net_name [expr {[llength $chain] + 1}] [[$buffer getMaster] getName] [llength $clock_pins] $lead $fast_lead $note]
 }
 

@@ -1,20 +1,36 @@
 # ============================================================================
-# outline.tcl : die and core derived from the synthesized area
+# outline.tcl : fixed die and core, starting utilization
 # ============================================================================
 
-# The die is twice as wide as tall. The core starts at 52% utilization of the
-# standard cells after synthesis and the macros, inside a margin of 2.16 um,
-# which is eight rows and forty sites.
-set utilization 0.52
+# ---------------------------------------------------------------- outline
+# The outline was sized at the RTL freeze, twice as wide as tall, and is
+# fixed from then on, since it is a target of the block. The core keeps a
+# margin of 2.16 um (eight rows, forty sites) and holds 478 rows of 4,860
+# sites.
+set die_width   266.76
+set die_height  133.38
 set margin      2.16
-set row_height  0.27
-set site_width  0.054
+set core_width  262.44
+set core_height 129.06
 
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# ---------------------------------------------------------------- starting utilization
+# Every flop is counted at the area of its scan twin, which the floorplan
+# swaps in later (DFFHQNxN becomes SDFHxN).
+set db    [ord::get_db]
+set block [ord::get_db_block]
 set cell_area  0.0
 set macro_area 0.0
-set block [ord::get_db_block]
+set scan_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
+        set master [$db findMaster "SDFHx${drive}_ASAP7_75t_${flavour}"]
+        incr scan_flops
+    }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -22,22 +38,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "outline: cells %.1f um2 with %d scan flops, macros %.1f um2" $cell_area $scan_flops $macro_area]
+puts [format "outline: start utilization %.1f%%" $utilization]
 
-# Core (2h - m)(h - m) = A with h the die height and m twice the margin,
-# rounded up to whole rows.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set double_margin [expr {2 * $margin}]
-set die_height [expr {(3 * $double_margin + sqrt($double_margin ** 2 + 8 * $core_target)) / 4}]
-set rows [expr {int(ceil(($die_height - $double_margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + $double_margin}]
-set die_width   [expr {2 * $die_height}]
-set core_width  [expr {$die_width - $double_margin}]
-
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
-set utilization_reached [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization_reached]
+# Global placement cannot spread the cells at a target density below the
+# utilization, and taps, the clock tree and repair still add several points,
+# so a netlist above the placement density does not fit the outline.
+set utilization_limit [expr {100 * $::env(PLACE_DENSITY)}]
+if {$utilization > $utilization_limit} {
+    error [format "outline: the netlist does not fit, start utilization %.1f%% over %.0f%%" \
+        $utilization $utilization_limit]
+}
