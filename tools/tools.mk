@@ -109,6 +109,13 @@ define flow_eco
 	$(ORFS_MAKE) do-5_route.sdc >> $(ORFS_WORK)/eco.log 2>&1
 endef
 
+define flow_trim
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/sram_clock_trim.tcl RUN_LOG_NAME_STEM=5_5_sram_clock_trim \
+	    > $(ORFS_WORK)/trim.log 2>&1 || (tail -20 $(ORFS_WORK)/trim.log; exit 1)
+	grep -h "^sram_clock_trim:" $(ORFS_LOGS)/5_5_sram_clock_trim.log | grep -v "measured in round"
+	cp $(ORFS_RESULTS)/5_5_sram_clock_trim.odb $(ORFS_RESULTS)/5_route.odb
+endef
+
 define flow_finish
 	$(ORFS_MAKE) do-finish > $(ORFS_WORK)/finish.log 2>&1 || (tail -20 $(ORFS_WORK)/finish.log; exit 1)
 	$(ORFS_MAKE) do-gds >> $(ORFS_WORK)/finish.log 2>&1 || (tail -20 $(ORFS_WORK)/finish.log; exit 1)
