@@ -320,7 +320,7 @@ module gcdec_ingest
   logic [9:0]  sum1;
   logic [9:0]  sum3;
   logic [9:0]  sum5;
-  logic [19:0] sum_weak [4];
+  logic [79:0] sum_weak;
 
   always_ff @(posedge clk) begin
     if (reset) sum_valid <= 1'b0;
@@ -335,7 +335,7 @@ module gcdec_ingest
     sum1       <= lane_sum(beat_hard, GF_LANE_POWER1);
     sum3       <= lane_sum(beat_hard, GF_LANE_POWER3);
     sum5       <= lane_sum(beat_hard, GF_LANE_POWER5);
-    sum_weak   <= group_weak;
+    sum_weak   <= {group_weak[3], group_weak[2], group_weak[1], group_weak[0]};
   end
 
   logic [19:0] half_weak [2];
@@ -344,12 +344,11 @@ module gcdec_ingest
   logic [1:0]  weak_count;
   logic [1:0]  weak_count_base;
   logic [2:0]  weak_total;
-  logic [9:0]  weak_position [3];
-  logic [9:0]  weak_position_next [3];
+  logic [29:0] weak_position_next;
 
   always_comb begin
-    half_weak[0] = weak_join(sum_weak[0], weak_offset(sum_weak[1], 6'd16));
-    half_weak[1] = weak_join(sum_weak[2], weak_offset(sum_weak[3], 6'd16));
+    half_weak[0] = weak_join(sum_weak[19:0], weak_offset(sum_weak[39:20], 6'd16));
+    half_weak[1] = weak_join(sum_weak[59:40], weak_offset(sum_weak[79:60], 6'd16));
     beat_weak    = weak_join(half_weak[0], weak_offset(half_weak[1], 6'd32));
 
     for (int i = 0; i < 3; i++) begin
@@ -359,20 +358,20 @@ module gcdec_ingest
     weak_count_base = (sum_number == 4'd0) ? 2'd0 : weak_count;
     weak_total      = {1'b0, weak_count_base} + {1'b0, beat_weak[19:18]};
     case (weak_count_base)
-      2'd0: weak_position_next = beat_position;
-      2'd1: weak_position_next = '{weak_position[0], beat_position[0], beat_position[1]};
-      2'd2: weak_position_next = '{weak_position[0], weak_position[1], beat_position[0]};
-      default: weak_position_next = weak_position;
+      2'd0:    weak_position_next = {beat_position[2], beat_position[1], beat_position[0]};
+      2'd1:    weak_position_next = {beat_position[1], beat_position[0], row_weak_positions[9:0]};
+      2'd2:    weak_position_next = {beat_position[0], row_weak_positions[19:0]};
+      default: weak_position_next = row_weak_positions;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      row_s1        <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP1, row_s1)) ^ sum1;
-      row_s3        <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP3, row_s3)) ^ sum3;
-      row_s5        <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP5, row_s5)) ^ sum5;
-      weak_count    <= (weak_total > 3'd3) ? 2'd3 : weak_total[1:0];
-      weak_position <= weak_position_next;
+      row_s1             <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP1, row_s1)) ^ sum1;
+      row_s3             <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP3, row_s3)) ^ sum3;
+      row_s5             <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP5, row_s5)) ^ sum5;
+      weak_count         <= (weak_total > 3'd3) ? 2'd3 : weak_total[1:0];
+      row_weak_positions <= weak_position_next;
       for (int b = 0; b < 9; b++) begin
         if (sum_number == 4'(b)) row_flags[64*b +: 64] <= sum_rel;
       end
@@ -387,8 +386,6 @@ module gcdec_ingest
     if (reset) row_valid <= 1'b0;
     else       row_valid <= sum_valid & (sum_number == 4'd8);
   end
-
-  assign row_weak_positions = {weak_position[2], weak_position[1], weak_position[0]};
 
   // ---------------------------------------------------------------- summary word
   always_ff @(posedge clk) begin

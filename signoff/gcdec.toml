@@ -108,16 +108,6 @@ names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr
           "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "word-aligned register addresses, and no writable register bit above bit 17 (interface datasheet, section 4)"
 
-# ---------------------------------------------------------------- registers that the RTL check cannot pair
-# The weak positions of the ingest unit are an array register that reaches
-# the unit's port through an assign; the RTL check names it after the port
-# (row_weak_positions) and the netlist after the array (weak_position), so
-# neither it nor the registers that it feeds pair up. The equivalence check
-# of the flow proves the placed netlist equal to the RTL (exit 0).
-[[retimed]]
-registers = ["u_ingest.*", "u_row_decoder.capture_*"]
-reason    = "array register renamed through a port alias; the placed netlist is proved equal to the RTL by the flow's equivalence check"
-
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
