@@ -64,7 +64,7 @@ endef
 # ---------------------------------------------------------------- equivalence
 # The proof runs in a real folder with its inputs one folder below, since the
 # checker refuses links and inputs in its working folder.
-EQUIV_DIR = $(realpath $(BUILD))/flow/equiv
+EQUIV_DIR = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/flow/equiv
 
 define equiv_run
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
