@@ -19,6 +19,73 @@ proc rise_arrival {pin corner} {
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- far leaf buffers
+# The tree builder can hang a cluster of leaf buffers on a buffer 80 um away
+# while a buffer of the same level under the same parent stands beside them.
+# Their long input wire made the CNU's latest registers 30 ps later than the
+# rest of its tree, and that skew left no room for the SRAM clock leads. Such
+# a leaf buffer moves to the nearest buffer of its level when that is at
+# least 30 um nearer than its own.
+set leaf_gain_um 30.0
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+proc distance {first second} {
+    lassign [centre $first] x1 y1
+    lassign [centre $second] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc tree_buffer {inst} { string match clkbuf_* [$inst getName] }
+
+proc buffer_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {$direction eq "input" && [$iterm isInputSignal]} { return $iterm }
+        if {$direction eq "output" && [$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+set moved_leaves 0
+foreach parent [$block getInsts] {
+    if {![tree_buffer $parent]} continue
+    set parent_net [[buffer_pin $parent input] getNet]
+    set siblings {}
+    foreach iterm [$parent_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [tree_buffer $inst] && $inst ne $parent} {
+            lappend siblings $inst
+        }
+    }
+    if {![llength $siblings]} continue
+
+    foreach iterm [[[buffer_pin $parent output] getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![tree_buffer [$iterm getInst]]} continue
+        set leaf [$iterm getInst]
+        set own [distance $parent $leaf]
+        set nearest NULL
+        set nearest_distance $own
+        foreach sibling $siblings {
+            set sibling_distance [distance $sibling $leaf]
+            if {$sibling_distance < $nearest_distance} {
+                set nearest $sibling
+                set nearest_distance $sibling_distance
+            }
+        }
+        if {$nearest ne "NULL" && $own - $nearest_distance >= $leaf_gain_um} {
+            $iterm disconnect
+            $iterm connect [[buffer_pin $nearest output] getNet]
+            incr moved_leaves
+        }
+    }
+}
+puts "cts_post: $moved_leaves leaf buffers moved to a nearer buffer of their level"
+
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- SRAM clock pins
