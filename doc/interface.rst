@@ -220,8 +220,15 @@ Bits     Field           Reset  Function
 9:4      strong_cost     8      cost of flipping a strong bit
 15:10    absent_cost     24     cost of a symbol missing from a candidate list
 17:16    kappa_offset    2      added to a message's last relative cost
-31:28    reserved        0      kept for a later threshold field
+31:28    threshold       15     a C2V entry whose relative cost exceeds this
+                                value is written invalid (revision B only)
 =======  ==============  =====  ================================================
+
+The threshold field exists in revision B only. In revision A, bits 31:28 read
+0 and ignore writes, and CTRL resets to 0x0002_6088. In revision B they read
+back as written, and CTRL resets to 0xF002_6088, so software can tell the two
+revisions apart by the reset value of CTRL. The threshold is copied and takes
+effect like every other CTRL field.
 
 CTRL is copied into the codeword's buffer slot when its first beat enters
 the slot, two or more ``clk`` cycles after the beat's transfer, and every unit
