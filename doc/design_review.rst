@@ -31,14 +31,14 @@ The table lists every finding with its severity and the test that covers it.
 ====  ========  ==========================================  ==========================================  ===========================
 ID    Severity  Failing case                                Fix                                         Test or run
 ====  ========  ==========================================  ==========================================  ===========================
-R1    high      A row with three strong errors and none on  Ingest writes a summary word per row (S1,    case ``redecode``: row with
+R1    high      A row with three strong errors and none on  Ingest writes a summary word per row (S1,   case ``redecode``: row with
                 its test positions has an empty list; its   S3, S5, first three weak positions) into    three strong errors
                 syndromes were computed 600 cycles earlier  spare hard-plane words 1,152 to 1,279
                 and stored nowhere, so it cannot be
                 re-decoded.
-R2    high      Two test-position and two strong errors     The re-decode runs the same eight patterns  case ``redecode``: four-flip
-                give a four-flip true candidate ranked      for three errors with the chosen S5 and     true candidate ranked second
-                second; a plain three-error decoder then    keeps the cheapest result
+R2    high      Two test-position and two strong errors     The re-decode runs the same eight patterns  case ``redecode``:
+                give a four-flip true candidate ranked      for three errors with the chosen S5 and     four-flip true candidate
+                second; a plain three-error decoder then    keeps the cheapest result                   ranked second
                 sees a weight-4 syndrome.
 R3    high      Four 16-bit entries fill the 64-bit C2V     Costs of entries 1 to 3 are relative to     CNU unit bench, every
                 word and leave no room for a compensation   entry 0, with a 6-bit compensation value;   message word, short lists
@@ -74,21 +74,21 @@ R12   high      Channels of 10 um between SRAM pairs get    The floorplan places
 R13   medium    An 80 ps skew target lets port registers    Port registers balanced to within 30 ps of  sign-off clocks check; own
                 near the clock entry sit 60 ps early,       their clock's mean arrival at both corners  skew script
                 which fails the port-register check.
-S1    high      A converged codeword whose re-decode finds  A failed re-decode makes the codeword       case ``redecode``: converged,
-                no solution leaves with a good status.      uncorrectable; all re-decodes end before    re-decode fails
+S1    high      A converged codeword whose re-decode finds  A failed re-decode makes the codeword       case ``redecode``:
+                no solution leaves with a good status.      uncorrectable; all re-decodes end before    converged, re-decode fails
                                                             the output starts
 S2    high      An empty list stored as symbol 0 can match  Cost 63 marks an invalid candidate; a row   case ``redecode``: all-zero
                 the true S5 of an all-zero codeword, which  without a first candidate always fails the  codeword with an empty row
                 then passes as clean.                       first-candidate check and is re-decoded
-S3    high      An asynchronously asserted reset reaches    Both reset edges pass two plain flops; flop bench ``resets``: reset
-                running flops and the neighbours'           resets and port gates come only from their  asserted alone in
-                handshakes in mid-cycle.                    output                                      mid-traffic
+S3    high      An asynchronously asserted reset reaches    Both reset edges pass two plain flops;      bench ``resets``: reset
+                running flops and the neighbours'           flop resets and port gates come only from   asserted alone in
+                handshakes in mid-cycle.                    their output                                mid-traffic
 S4    medium    A five-flip true word is discarded by the   Records hold a 3-bit mask of the test       case ``redecode``: five and
                 four-flip rule although both decoders       positions and three other positions; the    six flips
                 found it.                                   four-flip rule is removed
 S5    medium    Summary writes keep stalling the output,    The summary word waits in a register for a  bench ``stream``:
-                so a clean stream needs about 608 cycles    cycle in which its bank is free             ``stream_cycles_per_codeword``
-                a codeword.
+                so a clean stream needs about 608 cycles a  cycle in which its bank is free             ``stream_cycles_per_codeword``
+                codeword.
 C1    low       With two or three CNUs the 50-cycle slots   None: NUM_CNU = 1 is built; the slots of    sizing record (not the
                 give about 426 and 310 cycles an            the sizing settings stay as they were       built setting)
                 iteration, against about 320 and 220 in

@@ -42,23 +42,22 @@ the centre. ``clk``, ``axi_phase``, ``rst_n`` and ``axi_rst_n`` sit at the
 southwest corner, and the scan pins on the south edge at its west end. The
 pin order file gives the exact order, written by the pin placement script.
 
-Signals route on M2 to M7. The supplies VDD and VSS are the block's M7
-straps, which the parent grid must join from above. The block's own static
-drop is 0.60% of the supply at the sign-off workload, so the parent may use
-the rest of the 3% budget.
+Signals route on M2 to M7. The supplies VDD and VSS are the block's M7 straps,
+which the parent grid must join from above. The block's own static drop is
+0.66% of the supply at the sign-off workload (run route-7), so the parent may
+use the rest of the 3% budget.
 
 3 Clocks and resets
 ===================
 
 ``clk`` must reach the block with the channel data path's tree: the block's
-insertion delay is 307 ps at SS (at most 350 ps) and its skew 78 ps (at most
-80 ps). When ``axi_phase`` is sampled high at a rising edge of ``clk``,
-``clk_axi`` rises at the next one, so ``axi_phase`` must be high in every
-cycle that ends one ``clk`` edge before a rising edge of the fabric's 450 MHz
-clock. The block makes ``clk_axi``
-itself and never resets it, so the phase holds through both resets. The
-parent must time the AXI4-Lite port against its own 450 MHz clock with the
-same phase.
+insertion delay is 316 ps at SS (at most 350 ps) and its skew 71 ps (at most
+80 ps), in run route-7. When ``axi_phase`` is sampled high at a rising edge of
+``clk``, ``clk_axi`` rises at the next one, so ``axi_phase`` must be high in
+every cycle that ends one ``clk`` edge before a rising edge of the fabric's
+450 MHz clock. The block makes ``clk_axi`` itself and never resets it, so the
+phase holds through both resets. The parent must time the AXI4-Lite port
+against its own 450 MHz clock with the same phase.
 
 The resets are asynchronous at the pins and act two or three edges of their
 clock after they change. Their minimum lengths are in the interface
@@ -75,7 +74,7 @@ and outputs for 4 fF.
 5 Test
 ======
 
-Scan is full and mux-D in eight chains of 1,577 or 1,578 flops, from
+Scan is full and mux-D in eight chains of 1,643 or 1,644 flops, from
 ``scan_in[i]`` to ``scan_out[i]``, with lockup latches where a chain passes
 between the ``clk`` and ``clk_axi`` trees. Chains with an odd number of
 inversions come out inverted; the scan shift simulation writes a chain report

@@ -269,20 +269,29 @@ repeats the comparison with the model in the repository.
 8 Routed result
 ===============
 
-The block's routed layout of run route-3 (one CNU) was timed at SS with its
-extracted parasitics and the functional constraints. The table gives the
-worst path from a register of each ECS unit back to a register of the same
-unit, which is the one-cycle loop (a column register to a successor-sum
-register in every case).
+The block's routed layout of run route-7 (one CNU, overlapped check schedule)
+was timed at SS with its extracted parasitics and the functional
+constraints. The table gives the worst path from a register of each ECS unit
+back to a register of the same unit, which is the one-cycle loop, next to
+the figures of route-3, the layout before the schedule changed.
 
-======================  =========================  ==============
-ECS unit                Worst loop path            Slack at SS
-======================  =========================  ==============
-E0 (forward)            column to successor sum    +75.9 ps
-E1 (backward)           column to successor sum    +81.5 ps
-E2 (output, low)        column to successor sum    +153.0 ps
-E3 (output, high)       column to successor sum    +131.6 ps
-======================  =========================  ==============
+======================  ===========================  ===============  ===============
+ECS unit                Worst loop path, route-7     Slack, route-7   Slack, route-3
+======================  ===========================  ===============  ===============
+E0 (forward)            kept entry to kept entry     +96.9 ps         +75.9 ps
+E1 (backward)           kept entry to entry count    +83.9 ps         +81.5 ps
+E2 (output, low)        column to successor sum      +109.1 ps        +153.0 ps
+E3 (output, high)       column to successor sum      +118.2 ps        +131.6 ps
+======================  ===========================  ===============  ===============
 
-The C2V write stage has 427.7 ps of slack at SS in the same run, against the
-350 ps that revision B needs.
+The C2V write stage has 428.8 ps of slack at SS in route-7, against the 350
+ps that revision B needs.
+
+The overlapped schedule (specification, section 7.2) leaves the ECS units
+and their loops as they were. Round 6 reads lists 0, 1, 6 and 7 from their
+tail copies, which take the place of the originals in the same AND-OR
+operand selection, so no multiplexer level is added in front of the loops.
+In the block's synthesis of route-7 the CNU has 18,490 cells, 3,492 of them
+registers, against 16,856 and 2,965 at the RTL freeze. The difference is
+the 512 bits of tail lists with their enables, the tail counter and the
+decode of both counters.

@@ -603,10 +603,11 @@ Ports                          Clock       Input      Output     Source
 ``s_axi_*``                    clk_axi     1,200 ps   1,200 ps   requirement
 ``axi_phase``                  clk         450 ps                chosen
 ``scan_*``                     clk         450 ps     450 ps     chosen
-``rst_n``, ``axi_rst_n``       none        asynchronous, bounded to one
-                                           ``clk`` period into the first
-                                           synchronizer stage
+``rst_n``, ``axi_rst_n``       none        bounded               chosen
 =============================  ==========  =========  =========  ===========
+
+The reset inputs are asynchronous, and their path into the first
+synchronizer stage is bounded to one ``clk`` period.
 
 In shift mode every clock runs at 10 ns. ``scan_in`` and ``scan_en`` have an
 input delay and ``scan_out`` an output delay of 2 ns (20% of the period),

@@ -21,10 +21,16 @@ route-1      sign-off      +51.2 ps   0      +12.2 ps  0         0      10,649 u
 route-2      sign-off      +23.5 ps   0      +10.7 ps  0         0      10,708 um2    route_signoff.rst
 route-3      sign-off      +64.2 ps   0      +7.4 ps   0         0      10,669 um2    route_signoff.rst
 route-4      sign-off      +49.8 ps   0      +10.2 ps  0         0      10,692 um2    route_signoff.rst
+route-5      sign-off      +78.9 ps   0      +13.9 ps  1         0      11,023 um2    closure_revision_a.rst
+route-6      SRAM trim     +33.0 ps   0      +15.2 ps  0         0      n/a           closure_revision_a.rst
+route-7      sign-off      +58.1 ps   0      +15.2 ps  0         0      10,981 um2    closure_revision_a.rst
 ===========  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
 before NUM_CNU was set to 1 (synthesis at 11,217 um2 of cells then). The
-size-trial row gives the synthesized cell area with one unit. route-4 is the
-run whose figures the README quotes; ``runs/signoff.csv`` holds its recorded
-sign-off figures.
+size-trial row gives the synthesized cell area with one unit. Runs route-5
+to route-7 carry the overlapped CNU at the fixed outline; route-6 stopped at
+the SRAM clock trim, and its figures are those of its routed layout.
+route-7 signs off revision A, and ``runs/signoff.csv`` holds its recorded
+sign-off figures. The overflow of route-5 was one track on one global-route
+edge, which detailed routing cleared.
