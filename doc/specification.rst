@@ -758,3 +758,30 @@ A CNU unit testbench compares every C2V write (address, data, cycle) and
 every decision with the model. It starts the checks of the case back to back,
 36 cycles apart and at longer spacings, and runs whole iterations of 16
 checks.
+
+The sign-off command's mutant run of route-7 left five mutants alive, three
+of the 30 over all modules and two of the 20 in control logic. The table
+gives each with the reason. The mutant run uses the top-level testbench
+only.
+
+=======  ====================================  ==================================
+Mutant   Change                                Reason it survives
+=======  ====================================  ==================================
+7        ECS E1: one bit of the column     A six-step round never takes
+         compare of the sum two columns on     bubble 2 onto this path
+12       ECS E1: entry validity inverted for   Same path of bubble 2
+         the sum two columns on
+14       re-decode power table: reset value    The index is loaded before every
+         of the bit index                      use, so its reset value is
+                                               never read
+91       ECS E0: the count test of the         Needs a candidate of symbol 0
+         duplicate compare stuck at 1          while fewer than three entries
+                                               are kept, which no top-level
+                                               case reaches. The CNU unit
+                                               testbench kills it (20
+                                               mismatches, first at check 35)
+96       ingest clock enable stuck at 1        Changes power only
+=======  ====================================  ==================================
+
+The overlapped schedule leaves the ECS units unchanged, so mutants 7 and 12
+are no more reachable than before.
