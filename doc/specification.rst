@@ -764,24 +764,23 @@ of the 30 over all modules and two of the 20 in control logic. The table
 gives each with the reason. The mutant run uses the top-level testbench
 only.
 
-=======  ====================================  ==================================
+=======  ====================================  ====================================
 Mutant   Change                                Reason it survives
-=======  ====================================  ==================================
-7        ECS E1: one bit of the column     A six-step round never takes
-         compare of the sum two columns on     bubble 2 onto this path
+=======  ====================================  ====================================
+7        ECS E1: one bit of the column         A six-step round never takes bubble
+         compare of the sum two columns on     2 onto this path
 12       ECS E1: entry validity inverted for   Same path of bubble 2
          the sum two columns on
 14       re-decode power table: reset value    The index is loaded before every
-         of the bit index                      use, so its reset value is
-                                               never read
-91       ECS E0: the count test of the         Needs a candidate of symbol 0
-         duplicate compare stuck at 1          while fewer than three entries
-                                               are kept, which no top-level
-                                               case reaches. The CNU unit
-                                               testbench kills it (20
+         of the bit index                      use, so its reset value is never
+                                               read
+91       ECS E0: the count test of the         Needs a candidate of symbol 0 while
+         duplicate compare stuck at 1          fewer than three entries are kept,
+                                               which no top-level case reaches. The
+                                               CNU unit testbench kills it (20
                                                mismatches, first at check 35)
 96       ingest clock enable stuck at 1        Changes power only
-=======  ====================================  ==================================
+=======  ====================================  ====================================
 
 The overlapped schedule leaves the ECS units unchanged, so mutants 7 and 12
 are no more reachable than before.
