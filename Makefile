@@ -121,23 +121,25 @@ $(FLOW_BUILD)/trim.done: $(FLOW_BUILD)/trim.sum $(FLOW_BUILD)/eco.done
 
 # The final database, DEF, netlist and GDS go where the sign-off
 # configuration expects them.
-FINAL_DEF = $(FLOW_BUILD)/final.def
-FINAL_GDS = $(FLOW_BUILD)/final.gds
+FINAL_DEF     = $(FLOW_BUILD)/final.def
+FINAL_GDS     = $(FLOW_BUILD)/final.gds
+FINAL_NETLIST = $(FLOW_BUILD)/final.v
 
 $(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.sum $(FLOW_BUILD)/trim.done
 	$(flow_finish)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
-	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_NETLIST)
 	touch $@
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF abstract, Liberty and SPEF for each corner, netlist, and the
-# constraints of each mode as the routed block reads them.
+# constraints of each mode as the routed block reads them, for revision A
+# here and for revision B in its own flow folder (eco/layout.mk).
 VIEW_DIR = $(FLOW_BUILD)/views
 
 .PHONY: views
-views: $(FLOW_BUILD)/views.done
+views: $(FLOW_BUILD)/views.done revb-views
 
 $(FLOW_BUILD)/views.done: $(FLOW_BUILD)/finish.done flow/views.tcl flow/views_shift.tcl \
                           constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
@@ -185,10 +187,17 @@ picture: $(FLOW_BUILD)/finish.done
 CHECK_DIR = $(FLOW_BUILD)/checks
 OPENROAD  = openroad -exit -no_init -threads $(FLOW_THREADS)
 
+# The checked layout and views are revision A's unless a caller names
+# another revision's (the ECO make include does). The C2V write stage keeps
+# its reserve for revision B's threshold logic.
+CHECKED_LAYOUT ?= $(FLOW_BUILD)/finish.done
+CHECKED_VIEWS  ?= $(FLOW_BUILD)/views.done
+C2V_REQUIRED   ?= 350
+
 .PHONY: final-checks check-clocks check-c2v check-final-layout check-final-slvt
 final-checks: check-clocks check-c2v check-final-layout check-final-slvt
 
-check-clocks: $(FLOW_BUILD)/views.done
+check-clocks: $(CHECKED_VIEWS)
 	@mkdir -p $(CHECK_DIR)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	    CORNER=$$corner MODE=$$mode SDC=constraints/gcdec_$$mode.sdc LAYOUT_DEF=$(FINAL_DEF) \
@@ -198,26 +207,27 @@ check-clocks: $(FLOW_BUILD)/views.done
 	        || { echo "FAIL clock_tree: $$mode $$corner printed no result"; status=1; }; \
 	done; done; exit $$status
 
-check-c2v: $(FLOW_BUILD)/views.done
+check-c2v: $(CHECKED_VIEWS)
 	@mkdir -p $(CHECK_DIR)
-	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(FINAL_DEF) SPEF=$(VIEW_DIR)/gcdec_slow.spef \
+	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(FINAL_DEF) SPEF=$(VIEW_DIR)/gcdec_slow.spef C2V_REQUIRED=$(C2V_REQUIRED) \
 	    $(OPENROAD) scripts/c2v_slack.tcl > $(CHECK_DIR)/c2v_slack.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|c2v_slack)" $(CHECK_DIR)/c2v_slack.log || status=1; exit $$status
 
-check-final-layout: $(FLOW_BUILD)/finish.done
+check-final-layout: $(CHECKED_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_layout.tcl \
 	    > $(CHECK_DIR)/check_layout.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|check_layout)" $(CHECK_DIR)/check_layout.log || status=1; exit $$status
 
-check-final-slvt: $(FLOW_BUILD)/finish.done
-	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/final.v
+check-final-slvt: $(CHECKED_LAYOUT)
+	tclsh scripts/slvt_share.tcl $(FINAL_NETLIST)
 
 # ---------------------------------------------------------------- sign-off
 # Rebuilds every stage that is out of date (from a clean checkout, all of
 # them), runs the sign-off command whole, then the project's own checks, the
-# scan shift simulation and the four-state check. Every part runs even when
-# an earlier one fails, and the target fails if any did.
+# scan shift simulation and the four-state check, and then the same for
+# revision B. Every part runs even when an earlier one fails, and the target
+# fails if any did.
 SIGNOFF_OUT  = $(BUILD)/signoff/gcdec
 SIGNOFF_JOBS = 8
 
@@ -225,9 +235,19 @@ SIGNOFF_JOBS = 8
 signoff: $(FLOW_BUILD)/views.done
 	status=0; \
 	signoff run signoff/gcdec.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
-	for target in final-checks scan-sim bench-fourstate; do \
+	for target in final-checks scan-sim bench-fourstate revb-signoff; do \
 	    $(MAKE) --no-print-directory -k $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- release
+# The release bars of the sign-off command for both revisions, one run after
+# the other: every check, and nothing may stand open.
+.PHONY: release
+release: $(FLOW_BUILD)/views.done revb-views
+	status=0; \
+	signoff run signoff/gcdec.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_release || status=1; \
+	signoff run signoff/gcdec_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_eco_release || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- bad inputs of the own checks
@@ -303,3 +323,10 @@ size-trial: $(foreach count,1 2 3,$(SIZE_BUILD)/cnu$(count)/gcdec_synth.v)
 report-ecs-loop: $(FLOW_BUILD)/views.done
 	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(FINAL_DEF) SPEF=$(VIEW_DIR)/gcdec_slow.spef \
 	    $(OPENROAD) scripts/ecs_loop_slack.tcl 2>&1 | grep "^ecs_loop"
+
+# ---------------------------------------------------------------- revision B
+# The threshold ECO: the patched sources and their bench runs, then the
+# synthesis of the patched RTL, the ECO stage on revision A's routed
+# database, its views and checks, and its sign-off.
+include eco/source.mk
+include eco/layout.mk

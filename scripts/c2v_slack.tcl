@@ -2,14 +2,15 @@
 # c2v_slack.tcl : slack of the C2V write stage at the slow corner
 # ============================================================================
 
-# Usage: SDC=FILE (LAYOUT_DEF=DEF [SPEF=FILE] | NETLIST=V)
+# Usage: SDC=FILE (LAYOUT_DEF=DEF [SPEF=FILE] | NETLIST=V) [C2V_REQUIRED=PS]
 #        openroad -exit -no_init scripts/c2v_slack.tcl
 # The paths run from the output registers of each CNU's elementary check
 # steps (list entries, count and last cost) to its C2V write registers. The
-# specification asks at least 350 ps of slack for them at SS on the routed
-# layout, for the revision B threshold logic. Exits 1 below that, or when no
-# such path is found.
-set required 350.0
+# specification asks at least 350 ps of slack for them at SS on revision A's
+# routed layout, for the revision B threshold logic; revision B's layout
+# holds that logic and is checked against 0. Exits 1 below the requirement,
+# or when no such path is found.
+set required [expr {[info exists ::env(C2V_REQUIRED)] ? double($::env(C2V_REQUIRED)) : 350.0}]
 
 # ---------------------------------------------------------------- design
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,0 +1,145 @@
+# ============================================================================
+# layout.mk : revision B synthesis, ECO stage, views and checks
+# ============================================================================
+
+# ---------------------------------------------------------------- folders
+REVB_BUILD         ?= $(BUILD)/revb
+REVB_SRC           ?= $(REVB_BUILD)/src
+REVB_FLOW           = $(REVB_BUILD)/flow
+REVB_SYNTH_DIR      = $(REVB_FLOW)/synth
+REVB_SYNTH_NETLIST  = $(REVB_SYNTH_DIR)/gcdec_synth.v
+REVB_ORFS_WORK      = $(REVB_FLOW)/orfs
+REVB_RESULTS        = $(REVB_ORFS_WORK)/results/asap7/gcdec/base
+REVB_LOGS           = $(REVB_ORFS_WORK)/logs/asap7/gcdec/base
+REVB_REPORTS        = $(REVB_ORFS_WORK)/reports/asap7/gcdec/base
+REVB_FINAL_DEF      = $(REVB_FLOW)/final.def
+REVB_FINAL_GDS      = $(REVB_FLOW)/final.gds
+REVB_VIEW_DIR       = $(REVB_FLOW)/views
+
+# The sources of revision B are the ones that its own design.json lists.
+REVB_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVB_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+# ---------------------------------------------------------------- revision A
+# The ECO starts from revision A's routed database. These point at the
+# project's own build unless a copy of an earlier run is named instead, in
+# which case REVA_DONE is set empty so that revision A is not rebuilt.
+REVA_FLOW          ?= $(FLOW_BUILD)
+REVA_RESULTS       ?= $(REVA_FLOW)/orfs/results/asap7/gcdec/base
+REVA_SYNTH_NETLIST ?= $(REVA_FLOW)/synth/gcdec_synth.v
+REVA_FINAL_DEF     ?= $(REVA_FLOW)/final.def
+REVA_PIN_ORDER     ?= $(REVA_FLOW)/views/gcdec_pin_order.txt
+REVA_DONE          ?= $(FLOW_BUILD)/views.done
+
+include tools/eco.mk
+
+# ---------------------------------------------------------------- synthesis
+.PHONY: revb-synth
+revb-synth: $(REVB_SYNTH_NETLIST)
+
+$(REVB_SYNTH_NETLIST): $(REVB_SRC)/design.json $(REVB_DESIGN_FILES) constraints/gcdec_func.sdc tools/synth.tcl
+	test -n "$(REVB_DESIGN_FILES)" || (echo "no sources in $(REVB_SRC)/design.json"; exit 1)
+	$(call synth_run,$(REVB_SYNTH_DIR),$(REVB_DESIGN_FILES))
+
+# ---------------------------------------------------------------- changed registers
+# Registers, clock gates, macros and output ports whose fan-in differs
+# between revision A's synthesized netlist and revision B's, and the new ones.
+REVB_ECO_DIR  = $(REVB_FLOW)/eco
+REVB_ECO_LIST = $(REVB_ECO_DIR)/changed.txt
+
+$(REVB_ECO_LIST): $(REVB_SYNTH_NETLIST) $(REVA_DONE) flow/eco_revb_compare.tcl flow/eco_revb_netlist.tcl
+	mkdir -p $(REVB_ECO_DIR)
+	tclsh flow/eco_revb_compare.tcl $(REVA_SYNTH_NETLIST) $(REVB_SYNTH_NETLIST) $@ $(SYNTH_LIBS) \
+	    > $(REVB_ECO_DIR)/compare.log 2>&1 || (tail -20 $(REVB_ECO_DIR)/compare.log; exit 1)
+	cat $(REVB_ECO_DIR)/compare.log
+
+# ---------------------------------------------------------------- ECO stage
+# Revision A's final database is the start: 6_final.odb is the routed and
+# filled database that revision A's finish wrote its DEF, netlist and GDS
+# from, the layout that its sign-off judged.
+REVB_ECO_VARIABLES = ECO_START_DB=$(abspath $(REVA_RESULTS))/6_final.odb \
+                     ECO_NETLIST=$(abspath $(REVB_SYNTH_NETLIST)) \
+                     ECO_LIST=$(abspath $(REVB_ECO_LIST)) ECO_DIR=$(abspath $(REVB_ECO_DIR)) \
+                     ECO_TOOL_SETTINGS=$(REVB_ECO_SETTINGS)
+
+.PHONY: revb-eco
+revb-eco: $(REVB_FLOW)/eco.done
+
+$(REVB_FLOW)/eco.done: $(REVB_ECO_LIST) flow/eco_revb.tcl flow/eco_revb_netlist.tcl $(REVB_ECO_SETTINGS)
+	$(call revb_flow_script,flow/eco_revb.tcl,5_4_eco_revb,$(REVB_ECO_VARIABLES))
+	grep "^eco_revb:" $(REVB_LOGS)/5_4_eco_revb.log
+	touch $@
+
+# ---------------------------------------------------------------- finish
+# The flow's finish and GDS steps run in revision B's own work folder.
+.PHONY: revb-finish
+revb-finish: $(REVB_FLOW)/finish.done
+
+$(REVB_FLOW)/finish.done: private ORFS_WORK = $(REVB_ORFS_WORK)
+$(REVB_FLOW)/finish.done: $(REVB_FLOW)/eco.done
+	$(flow_finish)
+	cp $(REVB_RESULTS)/6_final.def $(REVB_FINAL_DEF)
+	cp $(REVB_RESULTS)/6_final.gds $(REVB_FINAL_GDS)
+	cp $(REVB_RESULTS)/6_final.v $(REVB_FLOW)/final.v
+	touch $@
+
+# ---------------------------------------------------------------- equivalence
+.PHONY: revb-equiv
+revb-equiv: $(REVB_FLOW)/finish.done
+	$(revb_equiv_run)
+
+# ---------------------------------------------------------------- hand-off views
+# The same views as revision A's. The pins are frozen, so the pin order file
+# is revision A's.
+.PHONY: revb-views
+revb-views: $(REVB_FLOW)/views.done
+
+$(REVB_FLOW)/views.done: private ORFS_WORK = $(REVB_ORFS_WORK)
+$(REVB_FLOW)/views.done: private VIEW_DIR = $(REVB_VIEW_DIR)
+$(REVB_FLOW)/views.done: $(REVB_FLOW)/finish.done flow/views.tcl flow/views_shift.tcl \
+                         constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
+	$(flow_views)
+	cp $(REVB_FINAL_GDS) $(REVB_VIEW_DIR)/gcdec.gds
+	cp $(REVA_PIN_ORDER) $(REVB_VIEW_DIR)/gcdec_pin_order.txt
+	ls $(REVB_VIEW_DIR)
+	touch $@
+
+# ---------------------------------------------------------------- checks on revision B's layout
+# The final-layout checks of revision A on revision B's files, the macro
+# places against revision A, the scan shift and the four-state bench. The
+# C2V write stage kept 350 ps in revision A for the threshold logic, which
+# revision B now holds, so its paths need only meet the clock there.
+REVB_CHECK_VARIABLES = FINAL_DEF=$(REVB_FINAL_DEF) FINAL_NETLIST=$(REVB_FLOW)/final.v \
+                       VIEW_DIR=$(REVB_VIEW_DIR) CHECK_DIR=$(REVB_FLOW)/checks \
+                       CHECKED_LAYOUT=$(REVB_FLOW)/finish.done CHECKED_VIEWS=$(REVB_FLOW)/views.done \
+                       C2V_REQUIRED=0 REVA_DONE=
+
+.PHONY: revb-checks revb-macros revb-test-checks
+revb-checks: $(REVB_FLOW)/views.done
+	status=0; \
+	for target in final-checks revb-macros revb-scan-sim revb-bench-fourstate; do \
+	    $(MAKE) --no-print-directory -k $$target $(REVB_CHECK_VARIABLES) || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+revb-macros: $(REVB_FLOW)/finish.done
+	tclsh flow/eco_revb_macros.tcl $(REVA_FINAL_DEF) $(REVB_FINAL_DEF)
+
+# The macro check must fail on a copy of the final DEF with one macro moved
+# by one placement site.
+revb-test-checks: $(REVB_FLOW)/finish.done
+	@mkdir -p $(REVB_FLOW)/checks
+	awk '!moved && $$3 ~ /^fakeram/ && $$5 == "FIXED" { $$7 += 54; moved = 1 } { print }' $(REVB_FINAL_DEF) \
+	    > $(REVB_FLOW)/checks/macro_moved.def
+	tclsh flow/eco_revb_macros.tcl $(REVA_FINAL_DEF) $(REVB_FLOW)/checks/macro_moved.def; test $$? -eq 1
+
+# ---------------------------------------------------------------- sign-off
+# The sign-off command on revision B's configuration, which writes its
+# figures under the configuration's own name, then the checks above.
+REVB_SIGNOFF_OUT = $(BUILD)/signoff/gcdec_eco
+
+.PHONY: revb-signoff
+revb-signoff: $(REVB_FLOW)/views.done
+	status=0; \
+	signoff run signoff/gcdec_eco.toml -j $(SIGNOFF_JOBS) --record --out $(REVB_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory revb-checks || status=1; \
+	exit $$status
