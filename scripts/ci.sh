@@ -31,6 +31,9 @@ step cases-current  python3 -m model.gen_cases --check
 step signoff-function signoff run signoff/gcdec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 step bench-cnu make bench-cnu
 
+# ---------------------------------------------------------------- revision B function
+step revision-b make revb-src revb-model revb-bench revb-bench-cnu
+
 # ---------------------------------------------------------------- flow through placement
 step place        make place
 step equivalence  make equiv
