@@ -101,7 +101,8 @@ proc value_key {value support} {
 
 # Nets of the database by value and support, leaving out the nearly
 # constant ones. A repeater's output ranks behind the net that it copies,
-# which has the driver of revision A.
+# which has the driver of revision A, and an input port's own net ranks
+# last, since logic must hang on the port's buffer.
 set by_value {}
 foreach key [array names netlist::driver db,*] {
     set name [string range $key 3 end]
@@ -111,9 +112,15 @@ foreach key [array names netlist::driver db,*] {
     if {![netlist::informative $value]} continue
     set value [value_key $value $support]
     set inst [lindex $netlist::driver(db,$name) 0]
-    set repeater [expr {$inst ne "" && [regexp {^(BUF|HB|CKBUF)} $netlist::cell(db,$inst)]}]
-    if {![dict exists $by_value $value] || (!$repeater && [lindex [dict get $by_value $value] 1])} {
-        dict set by_value $value [list $name $repeater]
+    if {$inst eq ""} {
+        set rank 2
+    } elseif {[regexp {^(BUF|HB|CKBUF)} $netlist::cell(db,$inst)]} {
+        set rank 1
+    } else {
+        set rank 0
+    }
+    if {![dict exists $by_value $value] || $rank < [lindex [dict get $by_value $value] 1]} {
+        dict set by_value $value [list $name $rank]
     }
 }
 puts "eco_revb: [dict size $by_value] nets of the database valued ([elapsed] s)"
@@ -147,7 +154,11 @@ proc new_net {} {
 proc new_inst {master name} {
     set master_object [[ord::get_db] findMaster $master]
     if {$master_object eq "NULL"} { error "eco_revb: no cell $master" }
-    set inst [odb::dbInst_create [ord::get_db_block] $master_object $name]
+    # Brackets in a name are escaped as in the cells that came from the
+    # netlist of revision A, or the netlist and the parasitics written from
+    # the database name the cell differently (a bit of a bus).
+    set escaped [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] $master_object $escaped]
     lappend ::new_cells $inst
     dict set ::is_new $inst 1
     dict set ::insts $name $inst
@@ -172,6 +183,34 @@ foreach end $new_ends {
     }
 }
 
+# ---------------------------------------------------------------- input ports
+# Logic hangs on the output of a port's input buffer, never on the port's
+# own net. A port that revision A did not read gets a buffer of its own.
+proc port_input {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "eco_revb: no port $port in the database" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [new_net]
+        $bterm connect $net
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+            }
+        }
+    }
+    set buffer [new_inst BUFx2_ASAP7_75t_R "eco_input_[incr ::count]"]
+    set output [new_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    puts "eco_revb: input buffer [$buffer getName] added on port $port"
+    return $output
+}
+
 # ---------------------------------------------------------------- cone copy
 # A net of revision B maps to a net of the database: a register, macro or
 # port output by name, a net of equal value and support (or of the opposite
@@ -183,9 +222,7 @@ proc map_net {b_net} {
     lassign $netlist::driver(b,$b_net) inst pin
 
     if {$inst eq ""} {
-        set bterm [[ord::get_db_block] findBTerm $pin]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco_revb: no port $pin in the database" }
-        return [set mapped(b,$b_net) [$bterm getNet]]
+        return [set mapped(b,$b_net) [port_input $pin]]
     }
     if {![netlist::combinational $netlist::cell(b,$inst)]} {
         if {![dict exists $insts $inst]} { error "eco_revb: no cell $inst in the database" }
@@ -699,13 +736,16 @@ puts "eco_revb: [llength $new_cells] cells added, [llength $removed_cells] remov
 
 # ---------------------------------------------------------------- repair before routing
 # Sizes and buffers on placement estimates, while the new cells can still
-# find their places, then legal places again.
+# find their places, then legal places again. Hold is repaired to the 20 ps
+# margin of revision A's flow: with 5 ps, a new scan connection passed here
+# at 7.5 ps and missed by 1.5 ps at sign-off, whose extraction and derate
+# differ.
 proc repair_step {args} {
     global block new_cells is_new resized
     set masters {}
     foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
     repair_design
-    repair_timing -setup -hold -setup_margin 5 -hold_margin 5 {*}$args
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 20 {*}$args
     set changed_cells {}
     foreach inst [$block getInsts] {
         if {![dict exists $masters $inst]} {
