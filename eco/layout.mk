@@ -105,7 +105,8 @@ $(REVB_FLOW)/views.done: $(REVB_FLOW)/finish.done flow/views.tcl flow/views_shif
 
 # ---------------------------------------------------------------- checks on revision B's layout
 # The final-layout checks of revision A on revision B's files, the macro
-# places against revision A, the scan shift and the four-state bench. The
+# places against revision A, the scan shift, the four-state bench and the
+# equivalence proof of the routed netlist against the patched RTL. The
 # C2V write stage kept 350 ps in revision A for the threshold logic, which
 # revision B now holds, so its paths need only meet the clock there.
 REVB_CHECK_VARIABLES = FINAL_DEF=$(REVB_FINAL_DEF) FINAL_NETLIST=$(REVB_FLOW)/final.v \
@@ -116,7 +117,7 @@ REVB_CHECK_VARIABLES = FINAL_DEF=$(REVB_FINAL_DEF) FINAL_NETLIST=$(REVB_FLOW)/fi
 .PHONY: revb-checks revb-macros revb-test-checks
 revb-checks: $(REVB_FLOW)/views.done
 	status=0; \
-	for target in final-checks revb-macros revb-scan-sim revb-bench-fourstate; do \
+	for target in final-checks revb-macros revb-scan-sim revb-bench-fourstate revb-equiv; do \
 	    $(MAKE) --no-print-directory -k $$target $(REVB_CHECK_VARIABLES) || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
