@@ -21,7 +21,8 @@ the cases of those sections through cycle by cycle: VNU reads against CNU
 writes, the message swap at an iteration boundary, decisions and stopping,
 short and invalid lists, and a CTRL write and each reset in mid-iteration.
 The codewords of the ``redecode`` case, named in the last column, run in the
-bench's back-pressure run with case ``outer``.
+bench's back-pressure run with case ``outer``. Row E1 was found by the
+revision B ECO stage.
 
 2 Findings
 ==========
@@ -109,4 +110,12 @@ C6    low       The read cycles of the decision unit were   Section 7.2 states t
                 not stated, although list 2 is written by   the message source of each decision         back checks at 36 cycles
                 the next check in the cycle of its last
                 read.
+E1    medium    The revision B compare also lies on the     The ECO stage repairs the fan-in cones of   revision B routed timing
+                decision lookup, which reads the            every changed register, the decision        and sign-off slack, run
+                formatting logic for the first message of   registers included; section 13.4 names the  eco-1
+                a round; the 350 ps reserve of R11 covers   path
+                only the C2V write register. In a trial of
+                the ECO stage on an earlier layout these
+                paths missed the clock by up to 820 ps
+                before repair.
 ====  ========  ==========================================  ==========================================  ===========================

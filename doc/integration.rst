@@ -9,8 +9,13 @@ Ashgabat-GCD decoder: integration notes
 1 Deliverables
 ==============
 
-``make views`` writes the hand-off views of the routed block into the flow's
-views folder. The table lists them.
+The block ships in two revisions. Revision A is the routed block of run
+route-7. Revision B adds the C2V threshold (section 6) by an ECO on revision
+A's routed database, run eco-2, with the same outline, pins, macros and
+clock tree. ``make views`` writes the hand-off views of both: revision A's
+into ``build/flow/views`` and revision B's into ``build/revb/flow/views``.
+The table lists the files of each. The loop restructuring record is part of
+the hand-off.
 
 ==========================  ===================================================
 File                        Content
@@ -24,7 +29,8 @@ gcdec_slow.spef             parasitics of the slow corner
 gcdec_fast.spef             parasitics of the fast corner
 gcdec_func.sdc              functional constraints as the block reads them
 gcdec_shift.sdc             shift-mode constraints
-gcdec_pin_order.txt         every pin with its edge, order and position
+gcdec_pin_order.txt         every pin with its edge, order and position, the
+                            same file for both revisions
 ==========================  ===================================================
 
 The timing views are written from constraints without a driving cell on the
@@ -80,3 +86,35 @@ between the ``clk`` and ``clk_axi`` trees. Chains with an odd number of
 inversions come out inverted; the scan shift simulation writes a chain report
 with each chain's order and polarity. In shift mode ``scan_en`` is 1 and
 ``clk`` runs at 100 MHz; ``axi_phase`` may toggle or be held.
+
+6 Revisions
+===========
+
+The two revisions have the same ports, pin order, outline, macros, clock
+tree and scan ports, and the same timing constraints. A parent that is
+built for one takes the other unchanged. They differ only in the CTRL
+register and the messages of the check-node unit.
+
+============================  ==========================  ==========================
+Item                          Revision A                  Revision B
+============================  ==========================  ==========================
+CTRL bits 31:28               reserved, read 0, writes    threshold, read and
+                              ignored                     written, reset 15
+CTRL reset value              0x0002_6088                 0xF002_6088
+C2V entry above threshold     kept                        written invalid
+``s_axi_wdata[31:28]``,       not read                    read (threshold)
+``s_axi_wstrb[3]``
+layout run                    route-7                     eco-2
+clock insertion, SS           316.4 ps                    318.2 ps
+clock skew, SS                70.7 ps                     72.0 ps
+setup / hold WNS              +58.1 / +15.2 ps            +69.1 / +14.8 ps
+static IR drop                0.66%                       0.66%
+power, sign-off workload      54.2 mW                     54.2 mW
+============================  ==========================  ==========================
+
+Software can tell the revisions apart by the reset value of CTRL. With the
+threshold at its reset value, revision B writes every C2V entry whose cost
+lies 16 or more above the list's first entry as invalid, so its decoding
+differs from revision A's for such messages. No threshold value reproduces
+revision A exactly. The interface datasheet gives the field, and the
+specification's revision B section its function.

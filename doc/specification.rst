@@ -663,7 +663,8 @@ Revision A keeps the C2V write as a pipeline stage of its own. The paths from
 the ECS output register to the C2V write register must keep at least 350 ps
 of slack at SS on the routed layout, hold buffers counted, because the
 revision B threshold compare and forcing take 210 to 340 ps there. White
-space is left beside the CNUs' write stages.
+space is left beside the CNUs' write stages. Revision B places its threshold compare in this
+stage (section 13.4).
 
 11 Floorplan
 ============
@@ -784,3 +785,119 @@ Mutant   Change                                Reason it survives
 
 The overlapped schedule leaves the ECS units unchanged, so mutants 7 and 12
 are no more reachable than before.
+
+Revision B's runs are the same, on revision B's sources and cases (section
+13.5).
+
+13 Revision B
+=============
+
+13.1 Function
+-------------
+
+Revision B adds a 4-bit threshold T to the message formation of section 4.5.
+T is the CTRL field threshold (bits 31:28, interface datasheet, section 4).
+In the message of edge k, an entry m from 1 to 3 that is valid by section 4.5
+and whose relative cost r_m = O[m].cost - O[0].cost exceeds T is written
+invalid, with r_m = 63. Its symbol field keeps O[m].symbol. Entry 0 is never
+forced.
+
+kappa does not change. It is computed as in section 4.5 from the last of the
+p entries of Ok, forced entries included. Because Ok is sorted, the forced
+entries are always the last entries of the message, and kappa is at least
+the relative cost of each of them, so a symbol of a forced entry costs kappa
+instead of its own relative cost.
+
+Every reader takes the message as written. The VNU (section 4.3) treats a
+forced entry as invalid, so its symbol joins Q only from the candidate list
+and costs kappa there. The decisions of section 4.6 use the written message,
+with the forced entries invalid. The iterations and the stopping rule are
+unchanged.
+
+13.2 Reset value
+----------------
+
+T resets to 15. After reset, entries with a relative cost of 16 or more are
+written invalid, and entries with relative costs of 0 to 15 are kept. With
+T = 0 only entries of the same cost as entry 0 are kept. Relative costs reach
+62, so no value of T gives revision A's messages.
+
+13.3 Taking effect
+------------------
+
+T is copied with the rest of CTRL into the codeword's buffer slot at its
+first beat (section 7.1). The outer controller takes it from the slot with
+max_iter and kappa_offset when the codeword's outer decoding starts, and the
+CNU holds it for each check with kappa_offset, in the check's register and
+its tail copy (section 7.2). A write therefore acts from the first codeword
+whose first beat enters its slot after the write, as for every CTRL field.
+
+13.4 Pipeline and cost
+----------------------
+
+The forcing is part of the message formatting of the CNU, in the cycle after
+a round ends and before the C2V write register loads (section 7.2). This is
+the stage that revision A keeps for it (section 10.5). The formatting feeds
+both the C2V write register and the decision lookup, which reads it directly
+for the first message of a round, so the written word and the decision
+always agree. No pipeline stage is added, and the write and decision cycles
+of section 7.2 are unchanged.
+
+Each of the four message formatters compares its three relative costs with T
+and selects 63 where a cost is higher. The compare follows the subtraction
+that forms the relative cost, so the path from the ECS output registers to
+the C2V write register grows by a 6-bit compare and a select, which section
+10.5 estimates at 210 to 340 ps at SS. In run eco-2 the C2V write stage
+kept 132.6 ps of slack at SS, against 428.8 ps in revision A's run route-7.
+The decision lookup of the first message of a round reads the same
+formatting logic, so the compare lies on the decision paths as well, which
+the reserve of section 10.5 did not cover. The ECO stage's repair of the
+changed cones closed them (design review, row E1).
+
+The table lists the registers that revision B adds.
+
+==============================  =====  ============================  ===========
+Register                        Bits   Unit                          Clock
+==============================  =====  ============================  ===========
+threshold_q                     4      register block                clk_axi
+slot_config bits 31:28          8      outer control, both slots     clk
+cnu_threshold                   4      outer control, engine         clk
+threshold, tail_threshold       8      CNU                           clk
+==============================  =====  ============================  ===========
+
+The C2V message registers, the decision lookup registers and the read data
+register of the AXI4-Lite port keep their names and widths but change their
+function, so their input cones change with the new registers.
+
+13.5 Verification
+-----------------
+
+The reference model forms revision B's messages, and revision B's test cases
+are written by the same generator, changed with the model, into the copy of
+the sources that the build makes. The testbench runs of section 12 run
+unchanged on revision B with these cases. The table lists the tests that
+concern the threshold.
+
+=================================================  ============================
+Test                                               Case or run
+=================================================  ============================
+relative costs below, at and above T, for T = 7    CNU case, checks 39 to 41
+and 15, and at and above T = 0
+the same lists under T = 0, 15, 4 and 9            CNU case, checks 42 to 45
+a random T for every random check                  CNU case, checks 0 to 9
+T = 0 and T = 6 written in mid-codeword, acting    registers run
+from the next codeword, then 15 written back
+CTRL bits 31:28 read back, alone and with          registers run
+other bytes, and reset to 15
+reset value 15 in outer decoding                   every other run, with
+                                                   CTRL not written
+a codeword that needs 6 iterations where           redecode case, tag 0x49
+revision A needs 5
+a codeword whose result changes when entries at    redecode case, tag 0x4A
+T are forced or entries one above T are kept
+=================================================  ============================
+
+The CNU unit testbench compares every C2V write of revision B, forced entries
+included, and every decision with the model, to the cycle. Its start sequence
+sets checks 36 cycles apart with different thresholds, so a check's last
+messages are formatted with its tail copy of T while the next check runs.

@@ -24,6 +24,8 @@ route-4      sign-off      +49.8 ps   0      +10.2 ps  0         0      10,692 u
 route-5      sign-off      +78.9 ps   0      +13.9 ps  1         0      11,023 um2    closure_revision_a.rst
 route-6      SRAM trim     +33.0 ps   0      +15.2 ps  0         0      n/a           closure_revision_a.rst
 route-7      sign-off      +58.1 ps   0      +15.2 ps  0         0      10,981 um2    closure_revision_a.rst
+eco-1        sign-off      n/a        0      -1.5 ps   0         0      n/a           eco_revision_b.rst
+eco-2        sign-off      +69.1 ps   0      +14.8 ps  0         0      11,063 um2    eco_revision_b.rst
 ===========  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -31,6 +33,8 @@ before NUM_CNU was set to 1 (synthesis at 11,217 um2 of cells then). The
 size-trial row gives the synthesized cell area with one unit. Runs route-5
 to route-7 carry the overlapped CNU at the fixed outline; route-6 stopped at
 the SRAM clock trim, and its figures are those of its routed layout.
-route-7 signs off revision A, and ``runs/signoff.csv`` holds its recorded
-sign-off figures. The overflow of route-5 was one track on one global-route
+route-7 signs off revision A. eco-1 and eco-2 are revision B, made by the
+ECO stage on route-7's routed database; eco-2 signs it off. ``runs/signoff.csv``
+holds the recorded sign-off figures of route-7 (rows ``gcdec``) and eco-2
+(rows ``gcdec_eco``). The overflow of route-5 was one track on one global-route
 edge, which detailed routing cleared.

@@ -111,6 +111,14 @@ revision A.
    PASS c2v_slack: CNU 0: worst slack 428.8 ps at SS
    check_layout: 15 passed, 0 failed
 
+The release bars (``signoff run --release``) on the same layout, with
+nothing open and the record compared:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gcdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The registers span 267.8 to 316.4 ps at SS after the trim, and the trim
 resized buffers only. The ECS loop slack at SS is +96.9 ps (E0), +83.9 ps
 (E1), +109.1 ps (E2) and +118.2 ps (E3). The three thin margins of route-4
