@@ -77,6 +77,12 @@ patched RTL:
    PASS c2v_slack: CNU 0: worst slack 132.6 ps at SS
    Verdict: EQUIVALENT (exit 0)
 
+The release bars (``signoff run --release``) on the same layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcdec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The threshold compare took 296 ps of the C2V write stage's 428.8 ps at SS,
 inside the 210 to 340 ps that the reserve was sized for. The new cells also
 lie on the decision lookup, which the reserve did not cover (design review,
