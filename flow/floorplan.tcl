@@ -129,7 +129,7 @@ set cnu_left  [expr {$c2v_right + 2.0}]
 set cnu_right [expr {$record_left - 2.0}]
 set cnu_top   $core_top
 set cnu_count 0
-while {[$block findInst "gen_cnu\[$cnu_count\].u_gate_cnu.u_icg"] ne "NULL"} {
+while {[$block findInst "gen_cnu\[$cnu_count\].u_cnu.u_gate_unit.u_icg"] ne "NULL"} {
     incr cnu_count
 }
 

@@ -79,7 +79,7 @@ module gcdec #(
   logic redecode_clock_enable, redecode_clk;
   logic output_clock_enable, output_clk;
   logic csr_clock_enable, csr_clk;
-  logic [NUM_CNU-1:0] cnu_clock_enable, cnu_clk;
+  logic [NUM_CNU-1:0] cnu_clock_enable;
 
   gcdec_clock_gate u_gate_ingest      (.clk(clk), .enable(ingest_clock_enable),      .test_enable(scan_en), .gated_clk(ingest_clk));
   gcdec_clock_gate u_gate_cwbuf       (.clk(clk), .enable(cwbuf_clock_enable),       .test_enable(scan_en), .gated_clk(cwbuf_clk));
@@ -218,6 +218,8 @@ module gcdec #(
 
   // ---------------------------------------------------------------- units
   gcdec_csr u_csr (
+    .root_clk           (clk),
+    .scan_en            (scan_en),
     .clk_axi            (clk_axi),
     .axi_reset          (axi_reset),
     .clk                (csr_clk),
@@ -250,6 +252,8 @@ module gcdec #(
   );
 
   gcdec_ingest u_ingest (
+    .root_clk                   (clk),
+    .scan_en                    (scan_en),
     .clk                        (ingest_clk),
     .reset                      (core_reset),
     .clock_enable               (ingest_clock_enable),
@@ -289,6 +293,8 @@ module gcdec #(
   );
 
   gcdec_cwbuf u_cwbuf (
+    .root_clk              (clk),
+    .scan_en               (scan_en),
     .clk                   (cwbuf_clk),
     .reset                 (core_reset),
     .clock_enable          (cwbuf_clock_enable),
@@ -313,6 +319,8 @@ module gcdec #(
   );
 
   gcdec_row_decoder u_row_decoder (
+    .root_clk            (clk),
+    .scan_en             (scan_en),
     .clk                 (row_decoder_clk),
     .reset               (core_reset),
     .clock_enable        (row_decoder_clock_enable),
@@ -346,6 +354,8 @@ module gcdec #(
   gcdec_outer_ctrl #(
     .NUM_CNU (NUM_CNU)
   ) u_outer_ctrl (
+    .root_clk                   (clk),
+    .scan_en                    (scan_en),
     .clk                        (outer_ctrl_clk),
     .reset                      (core_reset),
     .clock_enable               (outer_ctrl_clock_enable),
@@ -426,15 +436,9 @@ module gcdec #(
   );
 
   for (genvar unit = 0; unit < NUM_CNU; unit++) begin : gen_cnu
-    gcdec_clock_gate u_gate_cnu (
-      .clk         (clk),
-      .enable      (cnu_clock_enable[unit]),
-      .test_enable (scan_en),
-      .gated_clk   (cnu_clk[unit])
-    );
-
     gcdec_cnu u_cnu (
-      .clk              (cnu_clk[unit]),
+      .scan_en          (scan_en),
+      .clk              (clk),
       .reset            (core_reset),
       .clock_enable     (cnu_clock_enable[unit]),
       .kappa_offset     (cnu_kappa_offset),
@@ -453,6 +457,8 @@ module gcdec #(
   end
 
   gcdec_redecode u_redecode (
+    .root_clk              (clk),
+    .scan_en               (scan_en),
     .clk                   (redecode_clk),
     .reset                 (core_reset),
     .clock_enable          (redecode_clock_enable),
@@ -481,6 +487,8 @@ module gcdec #(
   );
 
   gcdec_output u_output (
+    .root_clk                (clk),
+    .scan_en                 (scan_en),
     .clk                     (output_clk),
     .reset                   (core_reset),
     .clock_enable            (output_clock_enable),

@@ -4,6 +4,7 @@
 
 module gcdec_cnu (
   input  logic         clk,
+  input  logic         scan_en = 1'b0,
   input  logic         reset,            // synchronous, active high
   output logic         clock_enable,     // request for this unit's clock gate
   input  logic [1:0]   kappa_offset,     // CTRL field of the codeword being decoded

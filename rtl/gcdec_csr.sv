@@ -8,6 +8,8 @@ module gcdec_csr
   input  logic        clk_axi,
   input  logic        axi_reset,
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        scan_en,
   input  logic        core_reset,
   output logic        clock_enable,
 

@@ -7,6 +7,8 @@ module gcdec_ingest
   import gcdec_gf_pkg::*;
 (
   input  logic         clk,
+  input  logic         root_clk,
+  input  logic         scan_en,
   input  logic         reset,
   output logic         clock_enable,
 

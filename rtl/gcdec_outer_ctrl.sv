@@ -8,6 +8,8 @@ module gcdec_outer_ctrl
   parameter int NUM_CNU = 2
 ) (
   input  logic                   clk,
+  input  logic                   root_clk,
+  input  logic                   scan_en,
   input  logic                   reset,
   output logic                   clock_enable,
   input  logic [31:0]            ctrl_value,

@@ -4,6 +4,8 @@
 
 module gcdec_output (
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        scan_en,
   input  logic        reset,
   output logic        clock_enable,
 

@@ -4,6 +4,8 @@
 
 module gcdec_redecode (
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        scan_en,
   input  logic        reset,
   output logic        clock_enable,
   input  logic [31:0] config_slot0,

@@ -7,6 +7,8 @@ module gcdec_row_decoder
   import gcdec_gf_pkg::*;
 (
   input  logic         clk,
+  input  logic         root_clk,
+  input  logic         scan_en,
   input  logic         reset,
   output logic         clock_enable,
   input  logic [31:0]  config_slot0,
