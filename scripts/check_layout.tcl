@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 verdict utilization [expr {$utilization >= 50 && $utilization <= 70}] \
-    [format "%.1f%% of the core (started at 52%%, at most 70%% to route)" $utilization]
+    [format "%.1f%% of the core (at most 70%% to route)" $utilization]
 
 # ---------------------------------------------------------------- macros
 set expected {
