@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gcdec_cnu (
-  input  logic         clk,
+  input  logic         clk,              // block clock ahead of the unit gate
   input  logic         scan_en = 1'b0,
   input  logic         reset,            // synchronous, active high
   output logic         clock_enable,     // request for this unit's clock gate
@@ -42,6 +42,16 @@ module gcdec_cnu (
   localparam int WRITE_UNIT  [WRITES] = '{ 2,  3,  2,  3,  1,  2,  3,  0};
   localparam bit WRITE_FIRST [WRITES] = '{ 1,  0,  1,  0,  1,  0,  0,  0};
 
+  // ---------------------------------------------------------------- unit clock gate
+  logic unit_clk;
+
+  gcdec_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // ---------------------------------------------------------------- cycle counters
   // A check's cycles 1 to 36 run on the head counter and cycles 37 to 49 on
   // the tail counter, so the next check can start in cycle 36 while the tail
@@ -79,7 +89,7 @@ module gcdec_cnu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       cycle      <= 6'd0;
       tail_cycle <= 6'd0;
@@ -189,7 +199,7 @@ module gcdec_cnu (
   logic [7:0]      prepare_edge;
   logic [3:0]      write_unit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       round         <= '{default: '0};
       first_f       <= 1'b0;
@@ -229,6 +239,37 @@ module gcdec_cnu (
     end
   end
 
+  // ---------------------------------------------------------------- list clock gates
+  // One gate for each list register, the first also clocking the check
+  // number and kappa_offset. The enables leave out clock_enable, because
+  // v2c_valid turns the unit clock on by itself.
+  logic [7:0] list_load;
+  logic [7:0] list_clk;
+
+  for (genvar k = 0; k < 8; k++) begin : gen_list_gate
+    assign list_load[k] = v2c_valid & (v2c_position == 3'(k));
+
+    gcdec_clock_gate u_gate_list (
+      .clk         (clk),
+      .enable      (list_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (list_clk[k])
+    );
+  end
+
+  // ---------------------------------------------------------------- tail clock gate
+  logic tail_load;
+  logic tail_clk;
+
+  assign tail_load = clock_enable & copy_tail;
+
+  gcdec_clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
   // ---------------------------------------------------------------- check registers
   // From cycle 37 on, a check reads its number, kappa_offset and lists 0, 1,
   // 6 and 7 from the tail copies, because the next check may overwrite the
@@ -238,21 +279,17 @@ module gcdec_cnu (
   logic [3:0] tail_check;
   logic [1:0] tail_offset;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      check  <= v2c_check;
-      offset <= kappa_offset;
-    end
+  always_ff @(posedge list_clk[0]) begin
+    check  <= v2c_check;
+    offset <= kappa_offset;
   end
 
-  always_ff @(posedge clk) begin
-    if (copy_tail) begin
-      tail_check  <= check;
-      tail_offset <= offset;
-    end
+  always_ff @(posedge tail_clk) begin
+    tail_check  <= check;
+    tail_offset <= offset;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (head_next.write) begin
       c2v_address <= {check, head_next.write_edge};
     end else if (tail_next.write) begin
@@ -264,17 +301,17 @@ module gcdec_cnu (
   logic [127:0] lists [8];
   logic [127:0] tail_lists [4];
 
-  always_ff @(posedge clk) begin
-    if (v2c_valid) lists[v2c_position] <= v2c_list;
+  for (genvar k = 0; k < 8; k++) begin : gen_list
+    always_ff @(posedge list_clk[k]) begin
+      lists[k] <= v2c_list;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (copy_tail) begin
-      tail_lists[0] <= lists[0];
-      tail_lists[1] <= lists[1];
-      tail_lists[2] <= lists[6];
-      tail_lists[3] <= lists[7];
-    end
+  always_ff @(posedge tail_clk) begin
+    tail_lists[0] <= lists[0];
+    tail_lists[1] <= lists[1];
+    tail_lists[2] <= lists[6];
+    tail_lists[3] <= lists[7];
   end
 
   // ---------------------------------------------------------------- ECS units
@@ -298,7 +335,7 @@ module gcdec_cnu (
   // outputs O4, O5, O6 in rounds 4 to 6. Forward lists are only ever the U
   // operand, which reads entries 0 to 3, so E0 keeps four entries.
   gcdec_ecs #(.ENTRIES(4)) u_ecs_forward (
-    .clk           (clk),
+    .clk           (unit_clk),
     .reset         (reset),
     .step_next     (step_chain_next),
     .first_next    (first_next),
@@ -311,7 +348,7 @@ module gcdec_cnu (
   );
 
   gcdec_ecs #(.ENTRIES(5)) u_ecs_backward (
-    .clk           (clk),
+    .clk           (unit_clk),
     .reset         (reset),
     .step_next     (step_chain_next),
     .first_next    (first_next),
@@ -324,7 +361,7 @@ module gcdec_cnu (
   );
 
   gcdec_ecs #(.ENTRIES(4)) u_ecs_output_low (
-    .clk           (clk),
+    .clk           (unit_clk),
     .reset         (reset),
     .step_next     (step_output_next),
     .first_next    (first_next),
@@ -337,7 +374,7 @@ module gcdec_cnu (
   );
 
   gcdec_ecs #(.ENTRIES(4)) u_ecs_output_high (
-    .clk           (clk),
+    .clk           (unit_clk),
     .reset         (reset),
     .step_next     (step_output_next),
     .first_next    (first_next),
@@ -347,6 +384,39 @@ module gcdec_cnu (
     .out_list      (output_high),
     .out_count     (count_high),
     .out_last_cost (last_high)
+  );
+
+  // ---------------------------------------------------------------- copy clock gates
+  logic head_load;
+  logic second_load;
+  logic third_load;
+  logic head_clk;
+  logic second_clk;
+  logic third_clk;
+
+  assign head_load   = clock_enable & copy_head;
+  assign second_load = clock_enable & copy_second;
+  assign third_load  = clock_enable & copy_third;
+
+  gcdec_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  gcdec_clock_gate u_gate_second (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  gcdec_clock_gate u_gate_third (
+    .clk         (clk),
+    .enable      (third_load),
+    .test_enable (scan_en),
+    .gated_clk   (third_clk)
   );
 
   // ---------------------------------------------------------------- intermediate lists
@@ -360,19 +430,19 @@ module gcdec_cnu (
   logic [79:0] kept_b6;
   logic [79:0] kept_b5;
 
-  always_ff @(posedge clk) begin
-    if (copy_head) begin
-      head_f <= chain_f;
-      head_b <= chain_b;
-    end
-    if (copy_second) begin
-      kept_f2 <= chain_f;
-      kept_b6 <= chain_b;
-    end
-    if (copy_third) begin
-      kept_f3 <= chain_f;
-      kept_b5 <= chain_b;
-    end
+  always_ff @(posedge head_clk) begin
+    head_f <= chain_f;
+    head_b <= chain_b;
+  end
+
+  always_ff @(posedge second_clk) begin
+    kept_f2 <= chain_f;
+    kept_b6 <= chain_b;
+  end
+
+  always_ff @(posedge third_clk) begin
+    kept_f3 <= chain_f;
+    kept_b5 <= chain_b;
   end
 
   logic [63:0]  previous_f;
@@ -426,7 +496,7 @@ module gcdec_cnu (
     formatted[3] = format_message(output_high,     count_high, last_high, format_offset);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (format_chain) begin
       message[0] <= formatted[0];
       message[1] <= formatted[1];
@@ -480,8 +550,11 @@ module gcdec_cnu (
   assign lookup_check = prepare_late ? tail_check : check;
 
   gcdec_cnu_decision u_decision (
-    .clk              (clk),
+    .root_clk         (clk),
+    .scan_en          (scan_en),
+    .clk              (unit_clk),
     .reset            (reset),
+    .clock_enable     (clock_enable),
     .prepare          (prepare),
     .prepare_edge     ({lookup_check, lookup_edge}),
     .message          (lookup_message),
@@ -494,7 +567,7 @@ module gcdec_cnu (
 
   // ---------------------------------------------------------------- input checks
   // A check starts 36 cycles or more after the previous one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!reset) begin
       if (cycle >= 6'd1 && cycle <= 6'd7) begin
         assert (v2c_valid && v2c_position == cycle[2:0] && v2c_check == check)
@@ -507,7 +580,7 @@ module gcdec_cnu (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!reset && v2c_valid) begin
       for (int j = 1; j < 8; j++) begin
         assert (entry_cost(v2c_list[16*j +: 16]) >= entry_cost(v2c_list[16*(j-1) +: 16]))

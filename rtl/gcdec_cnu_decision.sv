@@ -6,8 +6,11 @@ module gcdec_cnu_decision
   import gcdec_pkg::*;
   import gcdec_cnu_pkg::*;
 (
+  input  logic         root_clk,
+  input  logic         scan_en = 1'b0,
   input  logic         clk,
   input  logic         reset,
+  input  logic         clock_enable,
   input  logic         prepare,
   input  logic [6:0]   prepare_edge,
   input  logic [64:0]  message,
@@ -121,12 +124,22 @@ module gcdec_cnu_decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (held) begin
-      decision_edge    <= held_edge;
-      decision_present <= (|listed) | held_present;
-      decision_symbol  <= least_symbol;
-    end
+  logic decision_load;
+  logic decision_clk;
+
+  assign decision_load = clock_enable & held;
+
+  gcdec_clock_gate u_gate_decision (
+    .clk         (root_clk),
+    .enable      (decision_load),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    decision_edge    <= held_edge;
+    decision_present <= (|listed) | held_present;
+    decision_symbol  <= least_symbol;
   end
 
 endmodule

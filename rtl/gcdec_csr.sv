@@ -137,33 +137,78 @@ module gcdec_csr
     end
   end
 
+  // ---------------------------------------------------------------- write address clock gate
+  logic write_address_clk;
+
+  gcdec_clock_gate u_gate_write_address (
+    .clk         (clk_axi),
+    .enable      (address_accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    write_word_q <= s_axi_awaddr[11:2];
+  end
+
+  // ---------------------------------------------------------------- write data clock gate
+  logic write_data_clk;
+
+  gcdec_clock_gate u_gate_write_data (
+    .clk         (clk_axi),
+    .enable      (data_accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q   <= s_axi_wdata;
+    write_strobe_q <= s_axi_wstrb;
+  end
+
   always_ff @(posedge clk_axi) begin
-    if (address_accept) write_word_q <= s_axi_awaddr[11:2];
-    if (data_accept) begin
-      write_data_q   <= s_axi_wdata;
-      write_strobe_q <= s_axi_wstrb;
-    end
     if (write_now) s_axi_bresp <= write_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;
   end
 
-  // ---------------------------------------------------------------- CTRL and core requests
+  // ---------------------------------------------------------------- core requests
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
-      ctrl_q                  <= CTRL_RESET[CTRL_BITS-1:0];
       counter_clear_request_q <= 1'b0;
       framing_clear_request_q <= 1'b0;
     end else begin
-      if (write_now && write_word_q == WORD_CTRL) begin
-        for (int byte_index = 0; byte_index < 3; byte_index++) begin
-          for (int bit_index = 8 * byte_index; bit_index < 8 * byte_index + 8; bit_index++) begin
-            if (bit_index < CTRL_BITS && write_strobe_q[byte_index]) begin
-              ctrl_q[bit_index] <= write_data_q[bit_index];
-            end
+      counter_clear_request_q <= write_now && write_word_q == WORD_COUNTER_CLEAR && clear_bit_written;
+      framing_clear_request_q <= write_now && write_word_q == WORD_STATUS && clear_bit_written;
+    end
+  end
+
+  // ---------------------------------------------------------------- CTRL clock gate
+  // One gate serves every byte lane of CTRL, including byte 3 that has no
+  // flops yet, and the strobes still select the bytes inside.
+  logic ctrl_write;
+  logic ctrl_load;
+  logic ctrl_clk;
+
+  assign ctrl_write = write_now && write_word_q == WORD_CTRL;
+  assign ctrl_load  = axi_reset | (ctrl_write & (|write_strobe_q));
+
+  gcdec_clock_gate u_gate_ctrl (
+    .clk         (clk_axi),
+    .enable      (ctrl_load),
+    .test_enable (scan_en),
+    .gated_clk   (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
+    if (axi_reset) begin
+      ctrl_q <= CTRL_RESET[CTRL_BITS-1:0];
+    end else begin
+      for (int byte_index = 0; byte_index < 3; byte_index++) begin
+        for (int bit_index = 8 * byte_index; bit_index < 8 * byte_index + 8; bit_index++) begin
+          if (bit_index < CTRL_BITS && write_strobe_q[byte_index]) begin
+            ctrl_q[bit_index] <= write_data_q[bit_index];
           end
         end
       end
-      counter_clear_request_q <= write_now && write_word_q == WORD_COUNTER_CLEAR && clear_bit_written;
-      framing_clear_request_q <= write_now && write_word_q == WORD_STATUS && clear_bit_written;
     end
   end
 
@@ -208,17 +253,38 @@ module gcdec_csr
     else            event_valid_q <= event_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      event_id_q           <= event_id;
-      event_status_q       <= event_status;
-      event_weak_flips_q   <= event_weak_flips;
-      event_strong_flips_q <= event_strong_flips;
-    end
+  // ---------------------------------------------------------------- event clock gate
+  // event_valid raises clock_enable by itself, so the gate needs no AND.
+  logic event_clk;
+
+  gcdec_clock_gate u_gate_event (
+    .clk         (root_clk),
+    .enable      (event_valid),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_id_q           <= event_id;
+    event_status_q       <= event_status;
+    event_weak_flips_q   <= event_weak_flips;
+    event_strong_flips_q <= event_strong_flips;
   end
 
-  // ---------------------------------------------------------------- counters and status
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------- counter clock gate
+  logic counters_load;
+  logic counters_clk;
+
+  assign counters_load = clock_enable & (core_reset | counter_clear | event_valid_q);
+
+  gcdec_clock_gate u_gate_counters (
+    .clk         (root_clk),
+    .enable      (counters_load),
+    .test_enable (scan_en),
+    .gated_clk   (counters_clk)
+  );
+
+  always_ff @(posedge counters_clk) begin
     if (core_reset || counter_clear) begin
       cw_count_q     <= '0;
       uncorr_count_q <= '0;
@@ -227,7 +293,7 @@ module gcdec_csr
       iter_count_q   <= '0;
       weak_flips_q   <= '0;
       strong_flips_q <= '0;
-    end else if (event_valid_q) begin
+    end else begin
       cw_count_q     <= cw_count_q + 32'd1;
       uncorr_count_q <= uncorr_count_q + 32'(event_status_q[STATUS_UNCORRECTABLE]);
       frame_count_q  <= frame_count_q + 32'(event_status_q[STATUS_FRAMING]);
@@ -238,15 +304,32 @@ module gcdec_csr
     end
   end
 
+  // ---------------------------------------------------------------- status
   always_ff @(posedge clk) begin
     if (core_reset) begin
       framing_error_q <= 1'b0;
-      last_status_q   <= '0;
-    end else begin
-      if (event_valid_q && event_status_q[STATUS_FRAMING]) framing_error_q <= 1'b1;
-      else if (framing_clear)                              framing_error_q <= 1'b0;
-      if (event_valid_q) last_status_q <= {event_status_q, event_id_q};
+    end else if (event_valid_q && event_status_q[STATUS_FRAMING]) begin
+      framing_error_q <= 1'b1;
+    end else if (framing_clear) begin
+      framing_error_q <= 1'b0;
     end
+  end
+
+  logic last_status_load;
+  logic last_status_clk;
+
+  assign last_status_load = clock_enable & (core_reset | event_valid_q);
+
+  gcdec_clock_gate u_gate_last_status (
+    .clk         (root_clk),
+    .enable      (last_status_load),
+    .test_enable (scan_en),
+    .gated_clk   (last_status_clk)
+  );
+
+  always_ff @(posedge last_status_clk) begin
+    if (core_reset) last_status_q <= '0;
+    else            last_status_q <= {event_status_q, event_id_q};
   end
 
   assign clock_enable = core_reset || event_valid || event_valid_q || counter_clear_request_q
@@ -283,11 +366,19 @@ module gcdec_csr
     if (read_word == WORD_STATUS) read_value[1] = core_reset;
   end
 
-  always_ff @(posedge clk_axi) begin
-    if (read_accept) begin
-      s_axi_rdata <= read_value;
-      s_axi_rresp <= (read_word <= WORD_LAST_STATUS) ? RESPONSE_OKAY : RESPONSE_SLVERR;
-    end
+  // ---------------------------------------------------------------- read data clock gate
+  logic read_data_clk;
+
+  gcdec_clock_gate u_gate_read_data (
+    .clk         (clk_axi),
+    .enable      (read_accept),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    s_axi_rdata <= read_value;
+    s_axi_rresp <= (read_word <= WORD_LAST_STATUS) ? RESPONSE_OKAY : RESPONSE_SLVERR;
   end
 
 endmodule

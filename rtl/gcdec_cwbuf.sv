@@ -149,17 +149,50 @@ module gcdec_cwbuf (
       rel_write_q  <= write_hit;
 
       if (write_hit) begin
-        address_q   <= write_bank_address;
-        hard_data_q <= buffer_write_hard;
-        rel_data_q  <= buffer_write_rel;
+        address_q <= write_bank_address;
       end else if (output_hit) begin
-        address_q   <= output_bank_address;
+        address_q <= output_bank_address;
       end else if (summary_hit) begin
-        address_q   <= summary_bank_address;
-        hard_data_q <= summary_data;
+        address_q <= summary_bank_address;
       end else begin
-        address_q   <= redecode_bank_address;
+        address_q <= redecode_bank_address;
       end
+    end
+
+    // hard write data clock gate
+    logic hard_data_load;
+    logic hard_data_clk;
+
+    assign hard_data_load = clock_enable & (write_hit | summary_grant_bank[bank]);
+
+    gcdec_clock_gate u_gate_hard_data (
+      .clk         (root_clk),
+      .enable      (hard_data_load),
+      .test_enable (scan_en),
+      .gated_clk   (hard_data_clk)
+    );
+
+    always_ff @(posedge hard_data_clk) begin
+      if (write_hit) hard_data_q <= buffer_write_hard;
+      else           hard_data_q <= summary_data;
+    end
+
+    // reliability write data clock gate
+    logic rel_data_load;
+    logic rel_data_clk;
+
+    // write_hit holds buffer_write, which requests the unit clock
+    assign rel_data_load = write_hit;
+
+    gcdec_clock_gate u_gate_rel_data (
+      .clk         (root_clk),
+      .enable      (rel_data_load),
+      .test_enable (scan_en),
+      .gated_clk   (rel_data_clk)
+    );
+
+    always_ff @(posedge rel_data_clk) begin
+      rel_data_q <= buffer_write_rel;
     end
 
     gcdec_sram_256x64 u_hard_ram (
@@ -191,9 +224,35 @@ module gcdec_cwbuf (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hard_pending_q) hard_captured_q <= hard_read_data;
-      if (rel_pending_q)  rel_captured_q  <= rel_read_data;
+    // read data capture clock gates
+    logic hard_capture_load;
+    logic hard_capture_clk;
+    logic rel_capture_load;
+    logic rel_capture_clk;
+
+    assign hard_capture_load = clock_enable & hard_pending_q;
+    assign rel_capture_load  = clock_enable & rel_pending_q;
+
+    gcdec_clock_gate u_gate_hard_capture (
+      .clk         (root_clk),
+      .enable      (hard_capture_load),
+      .test_enable (scan_en),
+      .gated_clk   (hard_capture_clk)
+    );
+
+    gcdec_clock_gate u_gate_rel_capture (
+      .clk         (root_clk),
+      .enable      (rel_capture_load),
+      .test_enable (scan_en),
+      .gated_clk   (rel_capture_clk)
+    );
+
+    always_ff @(posedge hard_capture_clk) begin
+      hard_captured_q <= hard_read_data;
+    end
+
+    always_ff @(posedge rel_capture_clk) begin
+      rel_captured_q <= rel_read_data;
     end
 
     assign hard_captured[bank] = hard_captured_q;

@@ -138,19 +138,40 @@ module gcdec_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_first <= skid_valid ? skid_first : in_first;
-      head_id    <= skid_valid ? skid_id : in_id;
-      head_hard  <= skid_valid ? skid_hard : in_hard;
-      head_rel   <= skid_valid ? skid_rel : in_rel;
-    end
-    if (push) begin
-      skid_first <= in_first;
-      skid_id    <= in_id;
-      skid_hard  <= in_hard;
-      skid_rel   <= in_rel;
-    end
+  // ---------------------------------------------------------------- input buffer clock gates
+  // push contains in_valid, a term of clock_enable.
+  logic head_clock_load;
+  logic head_clk;
+  logic skid_clk;
+
+  assign head_clock_load = clock_enable & head_load;
+
+  gcdec_clock_gate u_gate_head (
+    .clk         (root_clk),
+    .enable      (head_clock_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  gcdec_clock_gate u_gate_skid (
+    .clk         (root_clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_first <= skid_valid ? skid_first : in_first;
+    head_id    <= skid_valid ? skid_id : in_id;
+    head_hard  <= skid_valid ? skid_hard : in_hard;
+    head_rel   <= skid_valid ? skid_rel : in_rel;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_first <= in_first;
+    skid_id    <= in_id;
+    skid_hard  <= in_hard;
+    skid_rel   <= in_rel;
   end
 
   // ---------------------------------------------------------------- framing
@@ -214,12 +235,45 @@ module gcdec_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------- framing clock gates
+  logic count_load;
+  logic count_clk;
+  logic codeword_start_load;
+  logic codeword_start_clk;
+  logic codeword_end_load;
+  logic codeword_end_clk;
+
+  assign count_load          = clock_enable & (reset | take);
+  assign codeword_start_load = clock_enable & take & !codeword_open;
+  assign codeword_end_load   = clock_enable & (cut | (take & codeword_complete));
+
+  gcdec_clock_gate u_gate_count (
+    .clk         (root_clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  gcdec_clock_gate u_gate_codeword_start (
+    .clk         (root_clk),
+    .enable      (codeword_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (codeword_start_clk)
+  );
+
+  gcdec_clock_gate u_gate_codeword_end (
+    .clk         (root_clk),
+    .enable      (codeword_end_load),
+    .test_enable (scan_en),
+    .gated_clk   (codeword_end_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (reset) begin
       beat_count  <= '0;
       row_count   <= '0;
       beat_in_row <= '0;
-    end else if (take) begin
+    end else begin
       if (!codeword_open) begin
         beat_count  <= 10'd1;
         row_count   <= 6'd0;
@@ -232,11 +286,9 @@ module gcdec_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && !codeword_open) begin
-      current_slot    <= next_slot;
-      codeword_marked <= head_first;
-    end
+  always_ff @(posedge codeword_start_clk) begin
+    current_slot    <= next_slot;
+    codeword_marked <= head_first;
   end
 
   // ---------------------------------------------------------------- outer control events
@@ -250,16 +302,15 @@ module gcdec_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && !codeword_open) begin
-      codeword_start_slot <= next_slot;
-      codeword_start_id   <= head_id;
-    end
-    if (cut || (take && codeword_complete)) begin
-      codeword_end_slot          <= current_slot;
-      codeword_end_beats         <= cut ? beat_count : 10'd576;
-      codeword_end_framing_error <= cut | ~codeword_marked;
-    end
+  always_ff @(posedge codeword_start_clk) begin
+    codeword_start_slot <= next_slot;
+    codeword_start_id   <= head_id;
+  end
+
+  always_ff @(posedge codeword_end_clk) begin
+    codeword_end_slot          <= current_slot;
+    codeword_end_beats         <= cut ? beat_count : 10'd576;
+    codeword_end_framing_error <= cut | ~codeword_marked;
   end
 
   // ---------------------------------------------------------------- stage 1: buffer write
@@ -346,7 +397,7 @@ module gcdec_ingest
   logic [1:0]  weak_count;
   logic [1:0]  weak_count_base;
   logic [2:0]  weak_total;
-  logic [29:0] weak_position_next;
+  logic [9:0]  weak_position_next [3];
 
   always_comb begin
     half_weak[0] = weak_join(sum_weak[19:0], weak_offset(sum_weak[39:20], 6'd16));
@@ -359,25 +410,80 @@ module gcdec_ingest
 
     weak_count_base = (sum_number == 4'd0) ? 2'd0 : weak_count;
     weak_total      = {1'b0, weak_count_base} + {1'b0, beat_weak[19:18]};
+
+    // Positions already in the list are held by their clock gates.
+    weak_position_next[0] = beat_position[0];
+    weak_position_next[1] = (weak_count_base == 2'd0) ? beat_position[1] : beat_position[0];
     case (weak_count_base)
-      2'd0:    weak_position_next = {beat_position[2], beat_position[1], beat_position[0]};
-      2'd1:    weak_position_next = {beat_position[1], beat_position[0], row_weak_positions[9:0]};
-      2'd2:    weak_position_next = {beat_position[0], row_weak_positions[19:0]};
-      default: weak_position_next = row_weak_positions;
+      2'd0:    weak_position_next[2] = beat_position[2];
+      2'd1:    weak_position_next[2] = beat_position[1];
+      default: weak_position_next[2] = beat_position[0];
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      row_s1             <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP1, row_s1)) ^ sum1;
-      row_s3             <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP3, row_s3)) ^ sum3;
-      row_s5             <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP5, row_s5)) ^ sum5;
-      weak_count         <= (weak_total > 3'd3) ? 2'd3 : weak_total[1:0];
-      row_weak_positions <= weak_position_next;
-      for (int b = 0; b < 9; b++) begin
-        if (sum_number == 4'(b)) row_flags[64*b +: 64] <= sum_rel;
-      end
-      if (sum_number == 4'd8) begin
+  // ---------------------------------------------------------------- row clock gates
+  // sum_valid is a term of clock_enable.
+  logic syndrome_clk;
+
+  gcdec_clock_gate u_gate_syndrome (
+    .clk         (root_clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clk)
+  );
+
+  always_ff @(posedge syndrome_clk) begin
+    row_s1     <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP1, row_s1)) ^ sum1;
+    row_s3     <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP3, row_s3)) ^ sum3;
+    row_s5     <= ((sum_number == 4'd0) ? 10'd0 : gf_linear(GF_BEAT_STEP5, row_s5)) ^ sum5;
+    weak_count <= (weak_total > 3'd3) ? 2'd3 : weak_total[1:0];
+  end
+
+  // Position k of the list loads while at most k positions are held.
+  for (genvar position = 0; position < 3; position++) begin : gen_weak_position
+    logic       weak_position_load;
+    logic       weak_position_clk;
+    logic [9:0] held_position;
+
+    assign weak_position_load = sum_valid & (weak_count_base <= 2'(position));
+
+    gcdec_clock_gate u_gate_weak_position (
+      .clk         (root_clk),
+      .enable      (weak_position_load),
+      .test_enable (scan_en),
+      .gated_clk   (weak_position_clk)
+    );
+
+    always_ff @(posedge weak_position_clk) begin
+      held_position <= weak_position_next[position];
+    end
+
+    assign row_weak_positions[10*position +: 10] = held_position;
+  end
+
+  // The last beat's gate also loads the row slot and index.
+  for (genvar beat = 0; beat < 9; beat++) begin : gen_flags
+    logic        flags_load;
+    logic        flags_clk;
+    logic [63:0] beat_flags;
+
+    assign flags_load = sum_valid & (sum_number == 4'(beat));
+
+    gcdec_clock_gate u_gate_flags (
+      .clk         (root_clk),
+      .enable      (flags_load),
+      .test_enable (scan_en),
+      .gated_clk   (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk) begin
+      beat_flags <= sum_rel;
+    end
+
+    assign row_flags[64*beat +: 64] = beat_flags;
+
+    if (beat == 8) begin : gen_row
+      always_ff @(posedge flags_clk) begin
         row_slot  <= sum_slot;
         row_index <= sum_row;
       end
@@ -400,11 +506,19 @@ module gcdec_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      summary_address <= {4'b1001, row_slot, row_index};
-      summary_data    <= {4'b0000, row_weak_positions, row_s5, row_s3, row_s1};
-    end
+  // row_valid is a term of clock_enable.
+  logic summary_clk;
+
+  gcdec_clock_gate u_gate_summary (
+    .clk         (root_clk),
+    .enable      (row_valid),
+    .test_enable (scan_en),
+    .gated_clk   (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    summary_address <= {4'b1001, row_slot, row_index};
+    summary_data    <= {4'b0000, row_weak_positions, row_s5, row_s3, row_s1};
   end
 
   // ---------------------------------------------------------------- clock request

@@ -80,12 +80,26 @@ module gcdec_outer_ctrl
   // ---------------------------------------------------------------- slot configuration
   logic [1:0][31:0] slot_config;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_config <= {2{CTRL_RESET}};
-    end else if (codeword_start) begin
-      slot_config[codeword_start_slot] <= ctrl_value;
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_slot_config
+    logic        slot_config_load;
+    logic        slot_config_clk;
+    logic [31:0] config_copy;
+
+    assign slot_config_load = clock_enable & (reset | (codeword_start & (codeword_start_slot == slot[0])));
+
+    gcdec_clock_gate u_gate_slot_config (
+      .clk         (root_clk),
+      .enable      (slot_config_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_config_clk)
+    );
+
+    always_ff @(posedge slot_config_clk) begin
+      if (reset) config_copy <= CTRL_RESET;
+      else       config_copy <= ctrl_value;
     end
+
+    assign slot_config[slot] = config_copy;
   end
 
   assign config_slot0 = slot_config[0];
@@ -172,18 +186,46 @@ module gcdec_outer_ctrl
   assign column_check_total = (term_row[5:3] == 3'd0) ? term_column_check
                                                       : column_check_sum[term_row[2:0]] ^ term_column_check;
 
-  always_ff @(posedge clk) begin
-    if (term_valid) begin
-      row_check_sum                    <= row_check_total;
-      column_check_sum[term_row[2:0]]  <= column_check_total;
-      if (term_row == 6'd0) begin
-        first_parity_failed <= 1'b0;
-      end
-      if ((term_row[2:0] == 3'd7 && row_check_total != 10'd0)
-          || (term_row[5:3] == 3'd7 && column_check_total != 10'd0)) begin
-        first_parity_failed <= 1'b1;
-      end
+  // term_valid raises clock_enable by itself, so these gates need no AND.
+  logic check_sum_clk;
+
+  gcdec_clock_gate u_gate_check_sum (
+    .clk         (root_clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_sum_clk)
+  );
+
+  always_ff @(posedge check_sum_clk) begin
+    row_check_sum <= row_check_total;
+    if (term_row == 6'd0) begin
+      first_parity_failed <= 1'b0;
     end
+    if ((term_row[2:0] == 3'd7 && row_check_total != 10'd0)
+        || (term_row[5:3] == 3'd7 && column_check_total != 10'd0)) begin
+      first_parity_failed <= 1'b1;
+    end
+  end
+
+  for (genvar column = 0; column < 8; column++) begin : gen_column_check
+    logic       column_check_load;
+    logic       column_check_clk;
+    logic [9:0] column_sum;
+
+    assign column_check_load = term_valid & (term_row[2:0] == 3'(column));
+
+    gcdec_clock_gate u_gate_column_check (
+      .clk         (root_clk),
+      .enable      (column_check_load),
+      .test_enable (scan_en),
+      .gated_clk   (column_check_clk)
+    );
+
+    always_ff @(posedge column_check_clk) begin
+      column_sum <= column_check_total;
+    end
+
+    assign column_check_sum[column] = column_sum;
   end
 
   always_ff @(posedge clk) begin
@@ -249,17 +291,54 @@ module gcdec_outer_ctrl
     end
   end
 
+  // codeword_start and codeword_end raise clock_enable by themselves, so the
+  // gates that load on them need no AND.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_slot_record
+    logic       slot_id_load;
+    logic       slot_id_clk;
+    logic       slot_end_load;
+    logic       slot_end_clk;
+    logic [7:0] id;
+    logic [9:0] beats;
+    logic       framing;
+
+    assign slot_id_load  = codeword_start & (codeword_start_slot == slot[0]);
+    assign slot_end_load = codeword_end & (codeword_end_slot == slot[0]);
+
+    gcdec_clock_gate u_gate_slot_id (
+      .clk         (root_clk),
+      .enable      (slot_id_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_id_clk)
+    );
+
+    gcdec_clock_gate u_gate_slot_end (
+      .clk         (root_clk),
+      .enable      (slot_end_load),
+      .test_enable (scan_en),
+      .gated_clk   (slot_end_clk)
+    );
+
+    always_ff @(posedge slot_id_clk) begin
+      id <= codeword_start_id;
+    end
+
+    always_ff @(posedge slot_end_clk) begin
+      beats   <= codeword_end_beats;
+      framing <= codeword_end_framing_error;
+    end
+
+    assign slot_id[slot]      = id;
+    assign slot_beats[slot]   = beats;
+    assign slot_framing[slot] = framing;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (codeword_start && codeword_start_slot == slot[0]) begin
-        slot_id[slot]      <= codeword_start_id;
         slot_missing[slot] <= 1'b0;
       end else if (term_valid && term_slot == slot[0] && !term_present) begin
         slot_missing[slot] <= 1'b1;
-      end
-      if (codeword_end && codeword_end_slot == slot[0]) begin
-        slot_beats[slot]   <= codeword_end_beats;
-        slot_framing[slot] <= codeword_end_framing_error;
       end
       if (first_final && first_final_slot == slot[0]) begin
         slot_clean[slot] <= ~slot_missing[slot] & ~first_parity_failed;
@@ -357,10 +436,26 @@ module gcdec_outer_ctrl
 
   assign decided_row = edge_row(decided_edge[6:3], decided_edge[2:0]);
 
-  always_ff @(posedge clk) begin
-    if (decided_valid && !decided_edge[6]) begin
-      row_symbol[decided_row] <= decided_variable_symbol;
+  // decided_valid raises clock_enable by itself, so its gates need no AND.
+  for (genvar word = 0; word < ROWS; word++) begin : gen_row_symbol
+    logic       row_symbol_load;
+    logic       row_symbol_clk;
+    logic [9:0] symbol;
+
+    assign row_symbol_load = decided_valid & ~decided_edge[6] & (decided_row == 6'(word));
+
+    gcdec_clock_gate u_gate_row_symbol (
+      .clk         (root_clk),
+      .enable      (row_symbol_load),
+      .test_enable (scan_en),
+      .gated_clk   (row_symbol_clk)
+    );
+
+    always_ff @(posedge row_symbol_clk) begin
+      symbol <= decided_variable_symbol;
     end
+
+    assign row_symbol[word] = symbol;
   end
 
   // ---------------------------------------------------------------- iteration engine
@@ -436,18 +531,31 @@ module gcdec_outer_ctrl
                           & (schedule_cycle_next < 6'd48) & ~schedule_cycle_next[3]
                           & ({1'b0, schedule_unit} < 3'(NUM_CNU)) & (schedule_check < 5'(CHECKS));
 
-  always_ff @(posedge clk) begin
+  logic schedule_load;
+  logic schedule_clk;
+
+  assign schedule_load = clock_enable & (reset | iteration_start | (engine_state == ENGINE_ITERATE));
+
+  gcdec_clock_gate u_gate_schedule (
+    .clk         (root_clk),
+    .enable      (schedule_load),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
     if (reset) begin
       schedule_cycle <= '0;
       schedule_base  <= 5'(CHECKS);
-      list_request   <= 1'b0;
     end else begin
-      if (iteration_start || engine_state == ENGINE_ITERATE) begin
-        schedule_cycle <= schedule_cycle_next;
-        schedule_base  <= (schedule_base_next < 5'(CHECKS)) ? schedule_base_next : 5'(CHECKS);
-      end
-      list_request <= schedule_request;
+      schedule_cycle <= schedule_cycle_next;
+      schedule_base  <= (schedule_base_next < 5'(CHECKS)) ? schedule_base_next : 5'(CHECKS);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) list_request <= 1'b0;
+    else       list_request <= schedule_request;
   end
 
   always_ff @(posedge clk) begin
@@ -464,13 +572,25 @@ module gcdec_outer_ctrl
   assign decision_check_total = (decision_count[2:0] == 3'd0) ? decided_check_symbol
                                                                : decision_check_sum ^ decided_check_symbol;
 
-  always_ff @(posedge clk) begin
+  logic decision_count_load;
+  logic decision_count_clk;
+
+  assign decision_count_load = clock_enable & (reset | iteration_start | decided_valid);
+
+  gcdec_clock_gate u_gate_decision_count (
+    .clk         (root_clk),
+    .enable      (decision_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (decision_count_clk)
+  );
+
+  always_ff @(posedge decision_count_clk) begin
     if (reset || iteration_start) begin
       decision_count         <= '0;
       decision_missing       <= 1'b0;
       decision_mismatch      <= 1'b0;
       decision_parity_failed <= 1'b0;
-    end else if (decided_valid) begin
+    end else begin
       decision_count <= decision_count + 8'd1;
       if (!decided_present) begin
         decision_missing <= 1'b1;
@@ -484,11 +604,18 @@ module gcdec_outer_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decided_valid) begin
-      decision_check_sum <= decision_check_total;
-      decision_group     <= decided_edge[6:3];
-    end
+  logic decision_sum_clk;
+
+  gcdec_clock_gate u_gate_decision_sum (
+    .clk         (root_clk),
+    .enable      (decided_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decision_sum_clk)
+  );
+
+  always_ff @(posedge decision_sum_clk) begin
+    decision_check_sum <= decision_check_total;
+    decision_group     <= decided_edge[6:3];
   end
 
   // ---------------------------------------------------------------- engine control
@@ -563,13 +690,24 @@ module gcdec_outer_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_issue) begin
-      output_start_slot   <= output_next_slot;
-      output_start_id     <= slot_id[output_next_slot];
-      output_start_status <= slot_status[output_next_slot];
-      output_start_beats  <= slot_beats[output_next_slot];
-    end
+  // ---------------------------------------------------------------- output start clock gate
+  logic output_start_load;
+  logic output_start_clk;
+
+  assign output_start_load = clock_enable & output_issue;
+
+  gcdec_clock_gate u_gate_output_start (
+    .clk         (root_clk),
+    .enable      (output_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_start_clk)
+  );
+
+  always_ff @(posedge output_start_clk) begin
+    output_start_slot   <= output_next_slot;
+    output_start_id     <= slot_id[output_next_slot];
+    output_start_status <= slot_status[output_next_slot];
+    output_start_beats  <= slot_beats[output_next_slot];
   end
 
   // ---------------------------------------------------------------- slot states

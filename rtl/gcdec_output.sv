@@ -187,13 +187,36 @@ module gcdec_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_start) begin
-      descriptor_slot[push_index_q]   <= output_start_slot;
-      descriptor_beats[push_index_q]  <= output_start_beats;
-      descriptor_id[push_index_q]     <= output_start_id;
-      descriptor_status[push_index_q] <= output_start_status;
+  // ---------------------------------------------------------------- descriptor clock gates
+  // output_start is a term of clock_enable.
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_descriptor
+    logic       descriptor_load;
+    logic       descriptor_clk;
+    logic       entry_slot;
+    logic [9:0] entry_beats;
+    logic [7:0] entry_id;
+    logic [7:0] entry_status;
+
+    assign descriptor_load = output_start & (push_index_q == 1'(entry));
+
+    gcdec_clock_gate u_gate_descriptor (
+      .clk         (root_clk),
+      .enable      (descriptor_load),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      entry_slot   <= output_start_slot;
+      entry_beats  <= output_start_beats;
+      entry_id     <= output_start_id;
+      entry_status <= output_start_status;
     end
+
+    assign descriptor_slot[entry]   = entry_slot;
+    assign descriptor_beats[entry]  = entry_beats;
+    assign descriptor_id[entry]     = entry_id;
+    assign descriptor_status[entry] = entry_status;
   end
 
   // ================================================================ record SRAMs
@@ -240,12 +263,27 @@ module gcdec_output (
       if (output_hit) begin
         address_q <= read_row_q[5:1];
       end else if (row_hit) begin
-        address_q    <= row_record_row[5:1];
-        write_data_q <= row_record_data;
+        address_q <= row_record_row[5:1];
       end else if (redecode_hit) begin
-        address_q    <= redecode_record_row[5:1];
-        write_data_q <= redecode_record_data;
+        address_q <= redecode_record_row[5:1];
       end
+    end
+
+    // write data clock gate
+    logic write_data_load;
+    logic write_data_clk;
+
+    assign write_data_load = clock_enable & !output_hit & (row_hit | redecode_hit);
+
+    gcdec_clock_gate u_gate_write_data (
+      .clk         (root_clk),
+      .enable      (write_data_load),
+      .test_enable (scan_en),
+      .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
+      write_data_q <= row_hit ? row_record_data : redecode_record_data;
     end
 
     gcdec_sram_32x46 u_record_ram (
@@ -257,8 +295,21 @@ module gcdec_output (
       .read_data    (read_data)
     );
 
-    always_ff @(posedge clk) begin
-      if (pending_q) captured_q <= read_data[32:0];
+    // captured record clock gate
+    logic captured_load;
+    logic captured_clk;
+
+    assign captured_load = clock_enable & pending_q;
+
+    gcdec_clock_gate u_gate_captured (
+      .clk         (root_clk),
+      .enable      (captured_load),
+      .test_enable (scan_en),
+      .gated_clk   (captured_clk)
+    );
+
+    always_ff @(posedge captured_clk) begin
+      captured_q <= read_data[32:0];
     end
 
     assign record_captured[index] = captured_q;
@@ -320,17 +371,28 @@ module gcdec_output (
     else       word_valid_q <= tag_valid_q[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid_q[3]) begin
-      word_hard_q   <= read_hard;
-      word_rel_q    <= read_rel;
-      word_record_q <= tag_record_q[3];
-      word_beat_q   <= tag_beat_q[3];
-      word_raw_q    <= tag_raw_q[3];
-      word_zero_q   <= tag_zero_q[3];
-      word_first_q  <= tag_first_q[3];
-      word_last_q   <= tag_last_q[3];
-    end
+  // tag_valid_q[3] is a term of clock_enable.
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = tag_valid_q[3];
+
+  gcdec_clock_gate u_gate_word (
+    .clk         (root_clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_hard_q   <= read_hard;
+    word_rel_q    <= read_rel;
+    word_record_q <= tag_record_q[3];
+    word_beat_q   <= tag_beat_q[3];
+    word_raw_q    <= tag_raw_q[3];
+    word_zero_q   <= tag_zero_q[3];
+    word_first_q  <= tag_first_q[3];
+    word_last_q   <= tag_last_q[3];
   end
 
   // ---------------------------------------------------------------- corrections
@@ -354,8 +416,22 @@ module gcdec_output (
     .strong_flips (strong_flips)
   );
 
-  always_ff @(posedge clk) begin
-    if (word_valid_q) weak_before_q <= weak_after;
+  // ---------------------------------------------------------------- increment clock gate
+  // word_valid_q is a term of clock_enable.
+  logic increment_load;
+  logic increment_clk;
+
+  assign increment_load = word_valid_q;
+
+  gcdec_clock_gate u_gate_increment (
+    .clk         (root_clk),
+    .enable      (increment_load),
+    .test_enable (scan_en),
+    .gated_clk   (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
+    weak_before_q <= weak_after;
   end
 
   // ---------------------------------------------------------------- flip counts
@@ -374,27 +450,48 @@ module gcdec_output (
     else       flips_valid_q <= word_valid_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid_q) begin
-      flips_first_q      <= word_first_q;
-      flips_last_q       <= word_last_q;
-      weak_increment_q   <= weak_flips;
-      strong_increment_q <= strong_flips;
-    end
+  always_ff @(posedge increment_clk) begin
+    flips_first_q      <= word_first_q;
+    flips_last_q       <= word_last_q;
+    weak_increment_q   <= weak_flips;
+    strong_increment_q <= strong_flips;
   end
 
   assign weak_sum   = (flips_first_q ? 16'd0 : weak_total_q) + 16'(weak_increment_q);
   assign strong_sum = (flips_first_q ? 16'd0 : strong_total_q) + 16'(strong_increment_q);
 
-  always_ff @(posedge clk) begin
-    if (flips_valid_q) begin
-      weak_total_q   <= weak_sum;
-      strong_total_q <= strong_sum;
-      if (flips_last_q) begin
-        event_weak_flips   <= weak_sum;
-        event_strong_flips <= strong_sum;
-      end
-    end
+  // ---------------------------------------------------------------- flip total clock gates
+  // flips_valid_q is a term of clock_enable.
+  logic flip_total_load;
+  logic flip_total_clk;
+  logic flip_event_load;
+  logic flip_event_clk;
+
+  assign flip_total_load = flips_valid_q;
+  assign flip_event_load = flips_valid_q & flips_last_q;
+
+  gcdec_clock_gate u_gate_flip_total (
+    .clk         (root_clk),
+    .enable      (flip_total_load),
+    .test_enable (scan_en),
+    .gated_clk   (flip_total_clk)
+  );
+
+  gcdec_clock_gate u_gate_flip_event (
+    .clk         (root_clk),
+    .enable      (flip_event_load),
+    .test_enable (scan_en),
+    .gated_clk   (flip_event_clk)
+  );
+
+  always_ff @(posedge flip_total_clk) begin
+    weak_total_q   <= weak_sum;
+    strong_total_q <= strong_sum;
+  end
+
+  always_ff @(posedge flip_event_clk) begin
+    event_weak_flips   <= weak_sum;
+    event_strong_flips <= strong_sum;
   end
 
   // ================================================================ word buffer
@@ -405,12 +502,33 @@ module gcdec_output (
   logic [2:0]  buffer_read_q;
   logic [2:0]  buffer_count_q;
 
-  always_ff @(posedge clk) begin
-    if (word_valid_q) begin
-      buffer_data[buffer_write_q]  <= corrected_data;
-      buffer_first[buffer_write_q] <= word_first_q;
-      buffer_last[buffer_write_q]  <= word_last_q;
+  // ---------------------------------------------------------------- buffer entry clock gates
+  // word_valid_q is a term of clock_enable.
+  for (genvar entry = 0; entry < BUFFER_WORDS; entry++) begin : gen_buffer
+    logic        buffer_load;
+    logic        buffer_clk;
+    logic [63:0] entry_data;
+    logic        entry_first;
+    logic        entry_last;
+
+    assign buffer_load = word_valid_q & (buffer_write_q == 3'(entry));
+
+    gcdec_clock_gate u_gate_buffer (
+      .clk         (root_clk),
+      .enable      (buffer_load),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      entry_data  <= corrected_data;
+      entry_first <= word_first_q;
+      entry_last  <= word_last_q;
     end
+
+    assign buffer_data[entry]  = entry_data;
+    assign buffer_first[entry] = entry_first;
+    assign buffer_last[entry]  = entry_last;
   end
 
   // A codeword's first word waits for a second one. The margin then stays in
@@ -484,23 +602,49 @@ module gcdec_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_free && skid_valid_q) begin
+  // ---------------------------------------------------------------- port and skid clock gates
+  // out_ready is a late input and enters both enables in their last terms.
+  // The skid enable contains out_valid_q, a term of clock_enable.
+  logic port_load;
+  logic port_clk;
+  logic skid_load;
+  logic skid_clk;
+
+  assign port_load = clock_enable & port_free & (skid_valid_q | pop);
+  assign skid_load = out_valid_q & !out_ready & pop;
+
+  gcdec_clock_gate u_gate_port (
+    .clk         (root_clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  gcdec_clock_gate u_gate_skid (
+    .clk         (root_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (skid_valid_q) begin
       out_data   <= skid_data_q;
       out_id     <= skid_id_q;
       out_status <= skid_status_q;
-    end else if (port_free && pop) begin
+    end else begin
       out_data   <= pop_data;
       out_id     <= descriptor_id[head_index_q];
       out_status <= descriptor_status[head_index_q];
     end
-    if (!port_free && pop) begin
-      skid_data_q   <= pop_data;
-      skid_first_q  <= pop_first;
-      skid_last_q   <= pop_last_word;
-      skid_id_q     <= descriptor_id[head_index_q];
-      skid_status_q <= descriptor_status[head_index_q];
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q   <= pop_data;
+    skid_first_q  <= pop_first;
+    skid_last_q   <= pop_last_word;
+    skid_id_q     <= descriptor_id[head_index_q];
+    skid_status_q <= descriptor_status[head_index_q];
   end
 
   // ---------------------------------------------------------------- codeword done
@@ -514,11 +658,22 @@ module gcdec_output (
   assign output_done = taken_last_q;
   assign event_valid = taken_last_q;
 
-  always_ff @(posedge clk) begin
-    if (take && out_last) begin
-      event_id     <= out_id;
-      event_status <= out_status;
-    end
+  // out_valid_q is a term of clock_enable.
+  logic event_load;
+  logic event_clk;
+
+  assign event_load = out_valid_q & !reset & out_ready & out_last;
+
+  gcdec_clock_gate u_gate_event (
+    .clk         (root_clk),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_id     <= out_id;
+    event_status <= out_status;
   end
 
   // ================================================================ clock request

@@ -123,14 +123,17 @@ module gcdec_redecode (
   logic [29:0] power5;
 
   gcdec_redecode_powers u_powers (
-    .clk       (clk),
-    .reset     (reset),
-    .start     (powers_start),
-    .positions (test_positions),
-    .done      (powers_done),
-    .power1    (power1),
-    .power3    (power3),
-    .power5    (power5)
+    .clk          (clk),
+    .root_clk     (root_clk),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable),
+    .reset        (reset),
+    .start        (powers_start),
+    .positions    (test_positions),
+    .done         (powers_done),
+    .power1       (power1),
+    .power3       (power3),
+    .power5       (power5)
   );
 
   // ---------------------------------------------------------------- pattern syndromes
@@ -193,6 +196,9 @@ module gcdec_redecode (
 
   gcdec_redecode_chien u_chien (
     .clk              (clk),
+    .root_clk         (root_clk),
+    .scan_en          (scan_en),
+    .clock_enable     (clock_enable),
     .reset            (reset),
     .start            (search_start),
     .coefficient3     (coefficient3),
@@ -424,86 +430,8 @@ module gcdec_redecode (
       strong_cost <= redecode_slot ? ctrl_strong_cost(config_slot1) : ctrl_strong_cost(config_slot0);
     end
 
-    if (state == STATE_CAND_REQUEST || state == STATE_CAND_WAIT) begin
-      chosen <= chosen_symbol;
-    end
-
-    // summary word
-    if (state == STATE_SUMMARY_WAIT && read_ready) begin
-      syndrome1        <= read_data[9:0];
-      syndrome3        <= read_data[19:10];
-      syndrome5_target <= read_data[29:20] ^ chosen;
-      test_positions   <= read_data[59:30];
-      if (read_data[39:30] == POSITION_NONE) begin
-        weak_count <= 2'd0;
-      end else if (read_data[49:40] == POSITION_NONE) begin
-        weak_count <= 2'd1;
-      end else if (read_data[59:50] == POSITION_NONE) begin
-        weak_count <= 2'd2;
-      end else begin
-        weak_count <= 2'd3;
-      end
-    end
-
-    // syndromes after the test flips
-    if (state == STATE_SYNDROMES) begin
-      syn1        <= syndrome1 ^ flip1;
-      syn1_square <= square(syndrome1 ^ flip1);
-      syn3        <= syndrome3 ^ flip3;
-      syn5        <= syndrome5_target ^ flip5;
-    end
-
-    if (state == STATE_PRODUCTS) begin
-      discriminant <= syn3 ^ gf_mul(syn1_square, syn1);
-      numerator    <= syn5 ^ gf_mul(syn1_square, syn3);
-    end
-
     if (state == STATE_LOCATOR) begin
       single_root <= discriminant_zero;
-    end
-
-    // roots in ascending order
-    if (state == STATE_SYNDROMES) begin
-      root_count       <= '0;
-      matched          <= '0;
-      stored_count     <= '0;
-      stored_positions <= {3{POSITION_NONE}};
-      flag_cost        <= '0;
-    end else if (state == STATE_SEARCH && root_valid) begin
-      if (root_count != 3'd7) begin
-        root_count <= root_count + 3'd1;
-      end
-      if (root_match != 3'd0) begin
-        matched <= matched | root_match;
-      end else if (stored_count != 2'd3) begin
-        stored_count <= stored_count + 2'd1;
-        unique case (stored_count)
-          2'd0:    stored_positions[9:0]   <= root_position;
-          2'd1:    stored_positions[19:10] <= root_position;
-          default: stored_positions[29:20] <= root_position;
-        endcase
-      end
-    end else if (state == STATE_FLAG_ADD) begin
-      flag_cost <= flag_cost_next;
-    end
-
-    // flag reads of the stored positions
-    if (state == STATE_ROOTS) begin
-      flag_index   <= 2'd0;
-      flag_offset  <= stored_positions[5:0];
-      read_address <= row_base + 11'(stored_positions[9:6]);
-      read_plane   <= 1'b1;
-    end else if (state == STATE_FLAG_ADD) begin
-      flag_index   <= flag_index + 2'd1;
-      flag_offset  <= flag_following[5:0];
-      read_address <= row_base + 11'(flag_following[9:6]);
-    end else if (state == STATE_CAND_WAIT) begin
-      read_address <= {4'b1001, slot, row};
-      read_plane   <= 1'b0;
-    end
-
-    if (state == STATE_FLAG_WAIT) begin
-      flag_following <= (flag_index == 2'd0) ? stored_positions[19:10] : stored_positions[29:20];
     end
 
     if (state == STATE_FLAG_WAIT && read_ready) begin
@@ -513,16 +441,252 @@ module gcdec_redecode (
     if (state == STATE_COST) begin
       pattern_cost <= (cost_sum > 8'(COST_LIMIT)) ? COST_LIMIT : cost_sum[5:0];
     end
+  end
 
-    if (better) begin
-      best_mask      <= pattern_mask;
-      best_positions <= stored_positions;
-      best_cost      <= pattern_cost;
+  // ---------------------------------------------------------------- chosen symbol clock gate
+  logic chosen_load;
+  logic chosen_clk;
+
+  assign chosen_load = clock_enable & ((state == STATE_CAND_REQUEST) | (state == STATE_CAND_WAIT));
+
+  gcdec_clock_gate u_gate_chosen (
+    .clk         (root_clk),
+    .enable      (chosen_load),
+    .test_enable (scan_en),
+    .gated_clk   (chosen_clk)
+  );
+
+  always_ff @(posedge chosen_clk) begin
+    chosen <= chosen_symbol;
+  end
+
+  // ---------------------------------------------------------------- row base clock gate
+  logic row_base_load;
+  logic row_base_clk;
+
+  assign row_base_load = clock_enable & (state == STATE_CAND_WAIT);
+
+  gcdec_clock_gate u_gate_row_base (
+    .clk         (root_clk),
+    .enable      (row_base_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_base_clk)
+  );
+
+  always_ff @(posedge row_base_clk) begin
+    row_base <= (slot ? 11'd576 : 11'd0) + 11'({row, 3'b000}) + 11'(row);
+  end
+
+  // ---------------------------------------------------------------- summary word clock gate
+  logic summary_load;
+  logic summary_clk;
+
+  assign summary_load = clock_enable & (state == STATE_SUMMARY_WAIT) & read_ready;
+
+  gcdec_clock_gate u_gate_summary (
+    .clk         (root_clk),
+    .enable      (summary_load),
+    .test_enable (scan_en),
+    .gated_clk   (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    syndrome1        <= read_data[9:0];
+    syndrome3        <= read_data[19:10];
+    syndrome5_target <= read_data[29:20] ^ chosen;
+    test_positions   <= read_data[59:30];
+    if (read_data[39:30] == POSITION_NONE) begin
+      weak_count <= 2'd0;
+    end else if (read_data[49:40] == POSITION_NONE) begin
+      weak_count <= 2'd1;
+    end else if (read_data[59:50] == POSITION_NONE) begin
+      weak_count <= 2'd2;
+    end else begin
+      weak_count <= 2'd3;
+    end
+  end
+
+  // ---------------------------------------------------------------- syndrome clock gate
+  logic syndromes_load;
+  logic syndromes_clk;
+
+  assign syndromes_load = clock_enable & (state == STATE_SYNDROMES);
+
+  gcdec_clock_gate u_gate_syndromes (
+    .clk         (root_clk),
+    .enable      (syndromes_load),
+    .test_enable (scan_en),
+    .gated_clk   (syndromes_clk)
+  );
+
+  always_ff @(posedge syndromes_clk) begin
+    syn1        <= syndrome1 ^ flip1;
+    syn1_square <= square(syndrome1 ^ flip1);
+    syn3        <= syndrome3 ^ flip3;
+    syn5        <= syndrome5_target ^ flip5;
+  end
+
+  // ---------------------------------------------------------------- product clock gate
+  logic products_load;
+  logic products_clk;
+
+  assign products_load = clock_enable & (state == STATE_PRODUCTS);
+
+  gcdec_clock_gate u_gate_products (
+    .clk         (root_clk),
+    .enable      (products_load),
+    .test_enable (scan_en),
+    .gated_clk   (products_clk)
+  );
+
+  always_ff @(posedge products_clk) begin
+    discriminant <= syn3 ^ gf_mul(syn1_square, syn1);
+    numerator    <= syn5 ^ gf_mul(syn1_square, syn3);
+  end
+
+  // ---------------------------------------------------------------- root count clock gate
+  // roots in ascending order
+  logic root_taken;
+  logic roots_load;
+  logic roots_clk;
+
+  assign root_taken = (state == STATE_SEARCH) & root_valid;
+  assign roots_load = clock_enable & ((state == STATE_SYNDROMES) | root_taken);
+
+  gcdec_clock_gate u_gate_roots (
+    .clk         (root_clk),
+    .enable      (roots_load),
+    .test_enable (scan_en),
+    .gated_clk   (roots_clk)
+  );
+
+  always_ff @(posedge roots_clk) begin
+    if (state == STATE_SYNDROMES) begin
+      root_count   <= '0;
+      matched      <= '0;
+      stored_count <= '0;
+    end else begin
+      if (root_count != 3'd7) begin
+        root_count <= root_count + 3'd1;
+      end
+      if (root_match != 3'd0) begin
+        matched <= matched | root_match;
+      end else if (stored_count != 2'd3) begin
+        stored_count <= stored_count + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- stored position clock gates
+  logic root_stored;
+
+  assign root_stored = root_taken & (root_match == 3'd0) & (stored_count != 2'd3);
+
+  for (genvar index = 0; index < 3; index++) begin : gen_stored_position
+    logic       stored_position_load;
+    logic       stored_position_clk;
+    logic [9:0] position;
+
+    assign stored_position_load = clock_enable & ((state == STATE_SYNDROMES)
+                                                  | (root_stored & (stored_count == 2'(index))));
+
+    gcdec_clock_gate u_gate_stored_position (
+      .clk         (root_clk),
+      .enable      (stored_position_load),
+      .test_enable (scan_en),
+      .gated_clk   (stored_position_clk)
+    );
+
+    always_ff @(posedge stored_position_clk) begin
+      if (state == STATE_SYNDROMES) position <= POSITION_NONE;
+      else                          position <= root_position;
     end
 
-    if (state == STATE_CAND_WAIT) begin
-      row_base <= (slot ? 11'd576 : 11'd0) + 11'({row, 3'b000}) + 11'(row);
+    assign stored_positions[10 * index +: 10] = position;
+  end
+
+  // ---------------------------------------------------------------- flag cost clock gate
+  logic flag_cost_load;
+  logic flag_cost_clk;
+
+  assign flag_cost_load = clock_enable & ((state == STATE_SYNDROMES) | (state == STATE_FLAG_ADD));
+
+  gcdec_clock_gate u_gate_flag_cost (
+    .clk         (root_clk),
+    .enable      (flag_cost_load),
+    .test_enable (scan_en),
+    .gated_clk   (flag_cost_clk)
+  );
+
+  always_ff @(posedge flag_cost_clk) begin
+    if (state == STATE_SYNDROMES) flag_cost <= '0;
+    else                          flag_cost <= flag_cost_next;
+  end
+
+  // ---------------------------------------------------------------- flag read clock gate
+  logic flag_read_load;
+  logic flag_read_clk;
+
+  assign flag_read_load = clock_enable & ((state == STATE_ROOTS) | (state == STATE_FLAG_ADD)
+                                          | (state == STATE_CAND_WAIT));
+
+  gcdec_clock_gate u_gate_flag_read (
+    .clk         (root_clk),
+    .enable      (flag_read_load),
+    .test_enable (scan_en),
+    .gated_clk   (flag_read_clk)
+  );
+
+  always_ff @(posedge flag_read_clk) begin
+    if (state == STATE_ROOTS) begin
+      flag_index   <= 2'd0;
+      flag_offset  <= stored_positions[5:0];
+      read_address <= row_base + 11'(stored_positions[9:6]);
+      read_plane   <= 1'b1;
+    end else if (state == STATE_FLAG_ADD) begin
+      flag_index   <= flag_index + 2'd1;
+      flag_offset  <= flag_following[5:0];
+      read_address <= row_base + 11'(flag_following[9:6]);
+    end else begin
+      read_address <= {4'b1001, slot, row};
+      read_plane   <= 1'b0;
     end
+  end
+
+  // ---------------------------------------------------------------- flag position clock gate
+  logic flag_following_load;
+  logic flag_following_clk;
+
+  assign flag_following_load = clock_enable & (state == STATE_FLAG_WAIT);
+
+  gcdec_clock_gate u_gate_flag_following (
+    .clk         (root_clk),
+    .enable      (flag_following_load),
+    .test_enable (scan_en),
+    .gated_clk   (flag_following_clk)
+  );
+
+  always_ff @(posedge flag_following_clk) begin
+    flag_following <= (flag_index == 2'd0) ? stored_positions[19:10] : stored_positions[29:20];
+  end
+
+  // ---------------------------------------------------------------- best pattern clock gate
+  logic best_load;
+  logic best_clk;
+
+  assign best_load = clock_enable & better;
+
+  gcdec_clock_gate u_gate_best (
+    .clk         (root_clk),
+    .enable      (best_load),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_mask      <= pattern_mask;
+    best_positions <= stored_positions;
+    best_cost      <= pattern_cost;
   end
 
   // ---------------------------------------------------------------- clock request

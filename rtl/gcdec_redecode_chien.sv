@@ -4,6 +4,9 @@
 
 module gcdec_redecode_chien (
   input  logic       clk,
+  input  logic       root_clk,
+  input  logic       scan_en,
+  input  logic       clock_enable,
   input  logic       reset,
   input  logic       start,
   input  logic [9:0] coefficient3,
@@ -102,17 +105,46 @@ module gcdec_redecode_chien (
   // ---------------------------------------------------------------- datapath
   always_ff @(posedge clk) begin
     root_position <= {hits_step, lowest_lane};
+  end
+
+  // ---------------------------------------------------------------- term clock gates
+  logic terms_load;
+  logic terms_clk;
+  logic constant_load;
+  logic constant_clk;
+
+  assign terms_load    = clock_enable & (start | evaluate);
+  assign constant_load = clock_enable & start;
+
+  gcdec_clock_gate u_gate_terms (
+    .clk         (root_clk),
+    .enable      (terms_load),
+    .test_enable (scan_en),
+    .gated_clk   (terms_clk)
+  );
+
+  gcdec_clock_gate u_gate_constant (
+    .clk         (root_clk),
+    .enable      (constant_load),
+    .test_enable (scan_en),
+    .gated_clk   (constant_clk)
+  );
+
+  always_ff @(posedge terms_clk) begin
     if (start) begin
-      term3    <= coefficient3;
-      term2    <= coefficient2;
-      term1    <= coefficient1;
-      constant <= coefficient0;
-    end else if (evaluate) begin
+      term3 <= coefficient3;
+      term2 <= coefficient2;
+      term1 <= coefficient1;
+    end else begin
       term3     <= gf_mul(term3, STEP3);
       term2     <= gf_mul(term2, STEP2);
       term1     <= gf_mul(term1, STEP1);
       hits_step <= step;
     end
+  end
+
+  always_ff @(posedge constant_clk) begin
+    constant <= coefficient0;
   end
 
 endmodule

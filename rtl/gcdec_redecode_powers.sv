@@ -4,6 +4,9 @@
 
 module gcdec_redecode_powers (
   input  logic        clk,
+  input  logic        root_clk,
+  input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic        reset,
   input  logic        start,
   input  logic [29:0] positions,
@@ -45,6 +48,18 @@ module gcdec_redecode_powers (
   end
 
   // ---------------------------------------------------------------- square and multiply
+  logic values_load;
+  logic values_clk;
+
+  assign values_load = clock_enable & (start | busy);
+
+  gcdec_clock_gate u_gate_values (
+    .clk         (root_clk),
+    .enable      (values_load),
+    .test_enable (scan_en),
+    .gated_clk   (values_clk)
+  );
+
   // Horner's rule over the position bits, most significant first, gives
   // alpha^(m p) for m = 1, 3 and 5 after ten steps.
   for (genvar position = 0; position < 3; position++) begin : gen_position
@@ -57,12 +72,12 @@ module gcdec_redecode_powers (
     assign position_value = {6'd0, positions[10 * position +: 10]};
     assign position_bit   = position_value[bit_index];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge values_clk) begin
       if (start) begin
         value1 <= 10'd1;
         value3 <= 10'd1;
         value5 <= 10'd1;
-      end else if (busy) begin
+      end else begin
         value1 <= position_bit ? gf_mul(square(value1), ALPHA1) : square(value1);
         value3 <= position_bit ? gf_mul(square(value3), ALPHA3) : square(value3);
         value5 <= position_bit ? gf_mul(square(value5), ALPHA5) : square(value5);

@@ -70,21 +70,31 @@ module gcdec_row_decoder
   logic [2:0]   capture_present;
   logic [5:0]   capture_strong_cost;
   logic [575:0] capture_flags;
+  logic         capture_load;
+  logic         capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      capture_slot        <= row_slot;
-      capture_row         <= row_index;
-      capture_s1          <= row_s1;
-      capture_s3          <= row_s3;
-      capture_s5          <= row_s5;
-      capture_strong_cost <= ctrl_strong_cost(row_slot ? config_slot1 : config_slot0);
-      capture_flags       <= row_flags;
-      for (int i = 0; i < 3; i++) begin
-        capture_low[i]     <= GF_ALPHA_LOW[10*row_weak_positions[10*i +: 5] +: 10];
-        capture_high[i]    <= GF_ALPHA_HIGH[10*row_weak_positions[10*i+5 +: 5] +: 10];
-        capture_present[i] <= row_weak_positions[10*i +: 10] != POSITION_NONE;
-      end
+  // row_valid requests the unit clock itself
+  assign capture_load = row_valid;
+
+  gcdec_clock_gate u_gate_capture (
+    .clk         (root_clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_slot        <= row_slot;
+    capture_row         <= row_index;
+    capture_s1          <= row_s1;
+    capture_s3          <= row_s3;
+    capture_s5          <= row_s5;
+    capture_strong_cost <= ctrl_strong_cost(row_slot ? config_slot1 : config_slot0);
+    capture_flags       <= row_flags;
+    for (int i = 0; i < 3; i++) begin
+      capture_low[i]     <= GF_ALPHA_LOW[10*row_weak_positions[10*i +: 5] +: 10];
+      capture_high[i]    <= GF_ALPHA_HIGH[10*row_weak_positions[10*i+5 +: 5] +: 10];
+      capture_present[i] <= row_weak_positions[10*i +: 10] != POSITION_NONE;
     end
   end
 
@@ -97,16 +107,37 @@ module gcdec_row_decoder
   logic [9:0] power3 [3];
   logic [9:0] power5 [3];
   logic [1:0] power_select;
+  logic [9:0] power_cube;
+  logic [9:0] power_fifth;
 
   assign power_select = phase[0] ? 2'd0 : phase[1] ? 2'd1 : 2'd2;
 
   always_ff @(posedge clk) begin
     power_base  <= gf_mul(capture_low[power_select], capture_high[power_select]);
     power_index <= power_select;
-    if (phase[1] || phase[2] || phase[3]) begin
-      power1[power_index] <= power_base;
-      power3[power_index] <= gf_mul(gf_linear(GF_SQUARE, power_base), power_base);
-      power5[power_index] <= gf_mul(gf_linear(GF_POWER4, power_base), power_base);
+  end
+
+  assign power_cube  = gf_mul(gf_linear(GF_SQUARE, power_base), power_base);
+  assign power_fifth = gf_mul(gf_linear(GF_POWER4, power_base), power_base);
+
+  // one gate per test position
+  for (genvar i = 0; i < 3; i++) begin : gen_power
+    logic power_load;
+    logic power_clk;
+
+    assign power_load = clock_enable & (phase[1] | phase[2] | phase[3]) & (power_index == 2'(i));
+
+    gcdec_clock_gate u_gate_power (
+      .clk         (root_clk),
+      .enable      (power_load),
+      .test_enable (scan_en),
+      .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+      power1[i] <= power_base;
+      power3[i] <= power_cube;
+      power5[i] <= power_fifth;
     end
   end
 
@@ -237,16 +268,25 @@ module gcdec_row_decoder
   logic [2:0]   cost_present;
   logic [9:0]   cost_power1 [3];
   logic [575:0] cost_flags;
+  logic         cost_load;
+  logic         cost_clk;
 
-  always_ff @(posedge clk) begin
-    if (phase[5]) begin
-      cost_slot        <= capture_slot;
-      cost_row         <= capture_row;
-      cost_strong_cost <= capture_strong_cost;
-      cost_present     <= capture_present;
-      cost_power1      <= power1;
-      cost_flags       <= capture_flags;
-    end
+  assign cost_load = clock_enable & phase[5];
+
+  gcdec_clock_gate u_gate_cost (
+    .clk         (root_clk),
+    .enable      (cost_load),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    cost_slot        <= capture_slot;
+    cost_row         <= capture_row;
+    cost_strong_cost <= capture_strong_cost;
+    cost_present     <= capture_present;
+    cost_power1      <= power1;
+    cost_flags       <= capture_flags;
   end
 
   // Flags indexed by the field element alpha^j instead of the position j.
@@ -390,10 +430,28 @@ module gcdec_row_decoder
     end
   end
 
+  // ---------------------------------------------------------------- list clock gate
+  logic list_load;
+  logic list_clk;
+
+  assign list_load = clock_enable & insert_active;
+
+  gcdec_clock_gate u_gate_list (
+    .clk         (root_clk),
+    .enable      (list_load),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    list_cost   <= next_cost;
+    list_symbol <= next_symbol;
+  end
+
+  // The head registers stay on the unit clock, because their load condition
+  // runs through the insertion compares and is kept off the gate enables.
   always_ff @(posedge clk) begin
     if (insert_active) begin
-      list_cost   <= next_cost;
-      list_symbol <= next_symbol;
       if (!drop && insert_at[0]) begin
         head_mask     <= p8_mask;
         head_stored   <= p8_stored;
@@ -434,18 +492,29 @@ module gcdec_row_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_last) begin
-      cand_write_address <= {list_slot, list_row};
-      for (int m = 0; m < 4; m++) begin
-        cand_write_low[16*m +: 16]  <= {next_cost[m], next_symbol[m]};
-        cand_write_high[16*m +: 16] <= {next_cost[m+4], next_symbol[m+4]};
-      end
-      first_slot    <= list_slot;
-      first_row     <= list_row;
-      first_present <= next_cost[0] != COST_INVALID;
-      first_symbol  <= next_symbol[0];
+  // ---------------------------------------------------------------- list result clock gate
+  logic list_result_load;
+  logic list_result_clk;
+
+  assign list_result_load = clock_enable & insert_last;
+
+  gcdec_clock_gate u_gate_list_result (
+    .clk         (root_clk),
+    .enable      (list_result_load),
+    .test_enable (scan_en),
+    .gated_clk   (list_result_clk)
+  );
+
+  always_ff @(posedge list_result_clk) begin
+    cand_write_address <= {list_slot, list_row};
+    for (int m = 0; m < 4; m++) begin
+      cand_write_low[16*m +: 16]  <= {next_cost[m], next_symbol[m]};
+      cand_write_high[16*m +: 16] <= {next_cost[m+4], next_symbol[m+4]};
     end
+    first_slot    <= list_slot;
+    first_row     <= list_row;
+    first_present <= next_cost[0] != COST_INVALID;
+    first_symbol  <= next_symbol[0];
   end
 
   // ---------------------------------------------------------------- record of entry 0
@@ -462,22 +531,20 @@ module gcdec_row_decoder
   logic [9:0] position_low;
   logic [9:0] position_high;
 
-  always_ff @(posedge clk) begin
-    if (insert_last) begin
-      record_stage_slot     <= list_slot;
-      record_stage_row      <= list_row;
-      record_stage_cost     <= next_cost[0];
-      if (!drop && insert_at[0]) begin
-        record_stage_mask     <= p8_mask;
-        record_stage_stored   <= p8_stored;
-        record_stage_locator1 <= p8_locator1;
-        record_stage_locator2 <= p8_locator2;
-      end else begin
-        record_stage_mask     <= head_mask;
-        record_stage_stored   <= head_stored;
-        record_stage_locator1 <= head_locator1;
-        record_stage_locator2 <= head_locator2;
-      end
+  always_ff @(posedge list_result_clk) begin
+    record_stage_slot <= list_slot;
+    record_stage_row  <= list_row;
+    record_stage_cost <= next_cost[0];
+    if (!drop && insert_at[0]) begin
+      record_stage_mask     <= p8_mask;
+      record_stage_stored   <= p8_stored;
+      record_stage_locator1 <= p8_locator1;
+      record_stage_locator2 <= p8_locator2;
+    end else begin
+      record_stage_mask     <= head_mask;
+      record_stage_stored   <= head_stored;
+      record_stage_locator1 <= head_locator1;
+      record_stage_locator2 <= head_locator2;
     end
   end
 
@@ -486,8 +553,21 @@ module gcdec_row_decoder
     .position (locator_position)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase[16]) position1 <= record_stage_stored[0] ? locator_position : POSITION_NONE;
+  // ---------------------------------------------------------------- position clock gate
+  logic position_load;
+  logic position_clk;
+
+  assign position_load = clock_enable & phase[16];
+
+  gcdec_clock_gate u_gate_position (
+    .clk         (root_clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    position1 <= record_stage_stored[0] ? locator_position : POSITION_NONE;
   end
 
   always_comb begin
@@ -509,12 +589,23 @@ module gcdec_row_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[17]) begin
-      record_slot <= record_stage_slot;
-      record_row  <= record_stage_row;
-      record_data <= {7'd0, record_stage_cost, POSITION_NONE, position_high, position_low, record_stage_mask};
-    end
+  // ---------------------------------------------------------------- record clock gate
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = clock_enable & phase[17];
+
+  gcdec_clock_gate u_gate_record (
+    .clk         (root_clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_slot <= record_stage_slot;
+    record_row  <= record_stage_row;
+    record_data <= {7'd0, record_stage_cost, POSITION_NONE, position_high, position_low, record_stage_mask};
   end
 
   // ---------------------------------------------------------------- clock request
