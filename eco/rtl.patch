@@ -8,7 +8,7 @@
  
    logic [NUM_CNU-1:0]      c2v_write;
    logic [7*NUM_CNU-1:0]    c2v_address;
-@@ -373,6 +374,7 @@
+@@ -383,6 +384,7 @@
      .list_iteration_odd         (list_iteration_odd),
      .list_first_iteration       (list_first_iteration),
      .cnu_kappa_offset           (cnu_kappa_offset),
@@ -16,7 +16,7 @@
      .decision_valid             (decision_valid),
      .decision_edge              (decision_edge),
      .decision_present           (decision_present),
-@@ -438,6 +440,7 @@
+@@ -442,6 +444,7 @@
        .reset            (core_reset),
        .clock_enable     (cnu_clock_enable[unit]),
        .kappa_offset     (cnu_kappa_offset),
@@ -26,7 +26,7 @@
        .v2c_check        (v2c_check),
 --- a/rtl/gcdec_cnu.sv
 +++ b/rtl/gcdec_cnu.sv
-@@ -7,6 +7,7 @@
+@@ -8,6 +8,7 @@
    input  logic         reset,            // synchronous, active high
    output logic         clock_enable,     // request for this unit's clock gate
    input  logic [1:0]   kappa_offset,     // CTRL field of the codeword being decoded
@@ -34,8 +34,8 @@
    input  logic         v2c_valid,        // list of edge v2c_position of check v2c_check
    input  logic [127:0] v2c_list,
    input  logic [3:0]   v2c_check,
-@@ -229,25 +230,29 @@
-   end
+@@ -271,22 +272,26 @@
+   );
  
    // ---------------------------------------------------------------- check registers
 -  // From cycle 37 on, a check reads its number, kappa_offset and lists 0, 1,
@@ -51,27 +51,24 @@
    logic [1:0] tail_offset;
 +  logic [3:0] tail_threshold;
  
-   always_ff @(posedge clk) begin
-     if (start) begin
--      check  <= v2c_check;
--      offset <= kappa_offset;
-+      check     <= v2c_check;
-+      offset    <= kappa_offset;
-+      threshold <= cost_threshold;
-     end
+   always_ff @(posedge list_clk[0]) begin
+-    check  <= v2c_check;
+-    offset <= kappa_offset;
++    check     <= v2c_check;
++    offset    <= kappa_offset;
++    threshold <= cost_threshold;
    end
  
-   always_ff @(posedge clk) begin
-     if (copy_tail) begin
--      tail_check  <= check;
--      tail_offset <= offset;
-+      tail_check     <= check;
-+      tail_offset    <= offset;
-+      tail_threshold <= threshold;
-     end
+   always_ff @(posedge tail_clk) begin
+-    tail_check  <= check;
+-    tail_offset <= offset;
++    tail_check     <= check;
++    tail_offset    <= offset;
++    tail_threshold <= threshold;
    end
  
-@@ -410,19 +415,26 @@
+   always_ff @(posedge unit_clk) begin
+@@ -481,19 +486,26 @@
    end
  
    // ---------------------------------------------------------------- message formatting
@@ -103,7 +100,7 @@
 +                                  format_threshold);
    end
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge unit_clk) begin
 --- a/rtl/gcdec_cnu_pkg.sv
 +++ b/rtl/gcdec_cnu_pkg.sv
 @@ -43,13 +43,17 @@
@@ -143,7 +140,7 @@
      spread = {1'b0, last_cost} + {5'd0, kappa_offset} - {1'b0, base};
 --- a/rtl/gcdec_csr.sv
 +++ b/rtl/gcdec_csr.sv
-@@ -76,6 +76,7 @@
+@@ -78,6 +78,7 @@
    logic [31:0]          write_data_q;
    logic [3:0]           write_strobe_q;
    logic [CTRL_BITS-1:0] ctrl_q;
@@ -151,22 +148,21 @@
    logic                 counter_clear_request_q;
    logic                 framing_clear_request_q;
  
-@@ -148,6 +149,7 @@
-   always_ff @(posedge clk_axi) begin
+@@ -200,7 +201,8 @@
+ 
+   always_ff @(posedge ctrl_clk) begin
      if (axi_reset) begin
-       ctrl_q                  <= CTRL_RESET[CTRL_BITS-1:0];
-+      threshold_q             <= CTRL_RESET[31:28];
-       counter_clear_request_q <= 1'b0;
-       framing_clear_request_q <= 1'b0;
+-      ctrl_q <= CTRL_RESET[CTRL_BITS-1:0];
++      ctrl_q      <= CTRL_RESET[CTRL_BITS-1:0];
++      threshold_q <= CTRL_RESET[31:28];
      end else begin
-@@ -159,13 +161,14 @@
-             end
+       for (int byte_index = 0; byte_index < 3; byte_index++) begin
+         for (int bit_index = 8 * byte_index; bit_index < 8 * byte_index + 8; bit_index++) begin
+@@ -209,10 +211,11 @@
            end
          end
-+        if (write_strobe_q[3]) threshold_q <= write_data_q[31:28];
        end
-       counter_clear_request_q <= write_now && write_word_q == WORD_COUNTER_CLEAR && clear_bit_written;
-       framing_clear_request_q <= write_now && write_word_q == WORD_STATUS && clear_bit_written;
++      if (write_strobe_q[3]) threshold_q <= write_data_q[31:28];
      end
    end
  
@@ -177,7 +173,7 @@
    // A request from the AXI side stays high for one clk_axi cycle, which spans
 --- a/rtl/gcdec_outer_ctrl.sv
 +++ b/rtl/gcdec_outer_ctrl.sv
-@@ -34,6 +34,7 @@
+@@ -36,6 +36,7 @@
    output logic                   list_iteration_odd,
    output logic                   list_first_iteration,
    output logic [1:0]             cnu_kappa_offset,
@@ -185,7 +181,7 @@
    input  logic [NUM_CNU-1:0]     decision_valid,
    input  logic [7*NUM_CNU-1:0]   decision_edge,
    input  logic [NUM_CNU-1:0]     decision_present,
-@@ -508,6 +509,7 @@
+@@ -637,6 +638,7 @@
        engine_max_iter    <= 4'd1;
        redecode_start     <= 1'b0;
        cnu_kappa_offset   <= '0;
@@ -193,7 +189,7 @@
      end else begin
        redecode_start <= 1'b0;
        if (engine_take) begin
-@@ -516,6 +518,7 @@
+@@ -645,6 +647,7 @@
          engine_iteration <= 4'd1;
          engine_max_iter  <= ctrl_max_iter(slot_config[engine_take_slot]);
          cnu_kappa_offset <= ctrl_kappa_offset(slot_config[engine_take_slot]);
