@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sum constraints/gcdec_func.sdc flow/confi
                    $(addprefix flow/,outline.tcl pins.tcl floorplan.tcl scan_swap.tcl taps.tcl pdn.tcl check_floorplan.tcl \
                    route_layers.tcl)
 PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.sum flow/scan_stitch.tcl flow/report_place.tcl tools/export.tcl
-CTS_INPUTS       = $(FLOW_BUILD)/place.sum flow/cts_pre.tcl flow/cts_post.tcl tools/flow_options.mk
+CTS_INPUTS       = $(FLOW_BUILD)/place.sum flow/cts_pre.tcl flow/clock_gates.tcl flow/cts_post.tcl tools/flow_options.mk
 GRT_INPUTS       = $(FLOW_BUILD)/cts.sum flow/route_layers.tcl
 ROUTE_INPUTS     = $(FLOW_BUILD)/grt.sum
 ECO_INPUTS       = $(FLOW_BUILD)/route.sum flow/eco.tcl
@@ -323,6 +323,24 @@ size-trial: $(foreach count,1 2 3,$(SIZE_BUILD)/cnu$(count)/gcdec_synth.v)
 report-ecs-loop: $(FLOW_BUILD)/views.done
 	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(FINAL_DEF) SPEF=$(VIEW_DIR)/gcdec_slow.spef \
 	    $(OPENROAD) scripts/ecs_loop_slack.tcl 2>&1 | grep "^ecs_loop"
+
+# ---------------------------------------------------------------- clock gate activity
+# The workload run with a probe bound into every clock gate, and the flops
+# behind each gate in the synthesized netlist.
+ACTIVITY_BUILD = $(BUILD)/activity
+
+$(ACTIVITY_BUILD)/gcdec_tb: $(TB_TOP_FILES) scripts/gate_activity/gate_activity.sv
+	@mkdir -p $(ACTIVITY_BUILD)
+	verilator $(TB_VERILATOR_FLAGS) --top-module gcdec_tb -Mdir $(ACTIVITY_BUILD)/obj -o ../gcdec_tb \
+	    $(TB_TOP_FILES) scripts/gate_activity/gate_activity.sv > $(ACTIVITY_BUILD)/build.log 2>&1 \
+	    || (tail -30 $(ACTIVITY_BUILD)/build.log; exit 1)
+
+.PHONY: gate-activity
+gate-activity: $(ACTIVITY_BUILD)/gcdec_tb $(SYNTH_NETLIST)
+	$(ACTIVITY_BUILD)/gcdec_tb +test=workload +period_ns=$(TB_PERIOD_NS) > $(ACTIVITY_BUILD)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(ACTIVITY_BUILD)/workload.log
+	python3 scripts/gate_activity/gate_report.py $(SYNTH_NETLIST) $(ACTIVITY_BUILD)/workload.log \
+	    | tee $(ACTIVITY_BUILD)/gates.txt
 
 # ---------------------------------------------------------------- revision B
 # The threshold ECO: the patched sources and their bench runs, then the
