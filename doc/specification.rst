@@ -576,6 +576,60 @@ stitched by placement after global placement, with a buffered ``scan_en``
 tree. A chain that crosses between the ``clk`` and ``clk_axi`` trees gets a
 lockup latch, and no chain ends on a synchronizer's first stage.
 
+9.4 Register-group clock gates
+------------------------------
+
+Below the unit gates, every group of eight or more flops that loads under one
+condition has a clock gate of its own. ASAP7 has no enable flop, so an
+ungated group carries a recirculation multiplexer on each flop (AO32x1, 0.117
+um2). A gate (ICGx1, 0.262 um2) and the AND of its enable cost about three
+such multiplexers, so a group pays for itself in area from three flops. The
+limit is set at eight because every gate is also a sink of the tree and its
+clock pin toggles in every cycle of its unit.
+Smaller groups, registers that load in every cycle and registers whose
+condition is a long compare (the row decoder's insertion head, the output
+unit's read address) keep their multiplexers.
+
+A group gate takes the root clock ``clk`` and an enable that includes its
+unit's clock enable, so a gated flop loads in exactly the cycles in which it
+loaded behind the unit gate alone, and reset (which opens every unit gate)
+also opens every gate whose group has a reset value. Where the condition is
+a conjunction that contains a term of the unit's clock enable, that AND is
+left out. The CNU holds its unit gate inside, so that its unit bench, which
+clocks it directly, sees the same structure. Gates in the register block take
+``clk_axi`` and nest behind its divider gate. Every gate is an instance of
+the clock-gate wrapper with ``scan_en`` as its test enable, so shift clocks
+every flop.
+
+The table gives the gates of each unit, the flops behind them and the share
+of cycles in which their enable is high, flop-weighted, on the ``workload``
+run (``make gate-activity``; register-block gates count ``clk_axi`` cycles).
+
+===================  ===========  ============  ===========  ============
+Unit                 Group gates  Gated flops   Enabled      Unit gate
+                                                             flops left
+===================  ===========  ============  ===========  ============
+CNU                  13           1,998         1.9%         1,494
+row decoder          9            1,776         6.8%         351
+codeword buffer      20           1,280         8.3%         91
+output               23           1,156         11.7%        133
+ingest               19           1,037         16.2%        345
+outer controller     83           864           1.1%         214
+re-decode            16           394           0.9%         84
+register block       7            372           0.3%         4
+VNU                  0            0             none         1,538
+===================  ===========  ============  ===========  ============
+
+In all, 190 group gates clock 8,877 of the 13,147 flops, from 8 to 682 flops
+a gate (median 11), and the unit gates keep the rest. The VNU's registers load
+in every cycle of its work. The flop-weighted enable share of all gates is
+20.7%, against 51.5% with the unit gates alone.
+
+The clock tree stage sizes each group gate to ICGx4 (SLVT), places it at the
+centre of its flops and copies a gate whose flops spread over more than
+40 um or number more than 32, so that every gate drives its flops without a
+buffer. The unit gates stay the strong ICGx8DC.
+
 10 Timing plan
 ==============
 
@@ -665,6 +719,21 @@ of slack at SS on the routed layout, hold buffers counted, because the
 revision B threshold compare and forcing take 210 to 340 ps there. White
 space is left beside the CNUs' write stages. Revision B places its threshold compare in this
 stage (section 13.4).
+
+10.6 Gate enables
+-----------------
+
+A gate's clock arrives one gate delay and the wire to it earlier than its
+flops' clock, about 40 to 80 ps at SS, and the gate's latch needs its enable
+before the rising edge. An enable path therefore has about 100 ps less than a
+flop's data path, and conditions are taken from registers or a short decode of
+them. Groups whose condition comes from a wide compare keep their
+multiplexers. The enables of the ingest head and skid registers and of the
+output port and skid registers come from ``in_valid`` and ``out_ready``
+through two or three cells, within the 450 and 550 ps port budgets. The
+ECS loop registers and the C2V write stage are not gated, so their margins
+(section 10.3 and 10.5) are unchanged. The gates' setup is timed as a clock
+gating check in both modes and at both corners.
 
 11 Floorplan
 ============

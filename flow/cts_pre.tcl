@@ -20,18 +20,7 @@ foreach inst [$block getInsts] {
 puts "cts_pre: [dict size $::sram_clock_nets] SRAM clock pins taken off the tree"
 
 # ---------------------------------------------------------------- clock gates
-# The RTL's gates are the smallest cell, which can drive only a small
-# buffer and adds a level to every branch. Each becomes the strong SLVT gate
-# of the same function, so that it drives the first level of its branch.
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-set gates 0
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster $gate_master
-        incr gates
-    }
-}
-puts "cts_pre: $gates clock gates set to [$gate_master getName]"
+source $::env(GCDEC_ROOT)/flow/clock_gates.tcl
 
 # ---------------------------------------------------------------- clock wires
 # The platform's clock wire estimate is a low-layer wire. The trunk runs on
