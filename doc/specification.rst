@@ -590,16 +590,20 @@ Smaller groups, registers that load in every cycle and registers whose
 condition is a long compare (the row decoder's insertion head, the output
 unit's read address) keep their multiplexers.
 
-A group gate takes the root clock ``clk`` and an enable that includes its
-unit's clock enable, so a gated flop loads in exactly the cycles in which it
-loaded behind the unit gate alone, and reset (which opens every unit gate)
-also opens every gate whose group has a reset value. Where the condition is
-a conjunction that contains a term of the unit's clock enable, that AND is
-left out. The CNU holds its unit gate inside, so that its unit bench, which
-clocks it directly, sees the same structure. Gates in the register block take
-``clk_axi`` and nest behind its divider gate. Every gate is an instance of
-the clock-gate wrapper with ``scan_en`` as its test enable, so shift clocks
-every flop.
+A group gate takes its unit's gated clock and stands where the unit tree
+would otherwise have a leaf buffer, so a branch passes the same number of
+stages as before, and the SRAMs, whose I/O registers are mostly gated, keep
+their taps on the unit tree (section 10.4). The gate's enable is the group's
+load condition, ANDed with the unit's clock enable unless the condition
+already contains a term of it. Behind the unit gate that AND changes nothing,
+but it keeps each gate's load cycles those of the register it clocks,
+wherever the gate hangs. A gated flop therefore loads in exactly the cycles
+in which it loaded behind the unit gate alone, and reset, which opens every
+unit gate, also opens every gate whose group has a reset value. The CNU holds
+its unit gate inside, so that its unit bench, which clocks it directly, sees
+the same structure. Gates in the register block take ``clk_axi`` and nest
+behind its divider gate. Every gate is an instance of the clock-gate wrapper
+with ``scan_en`` as its test enable, so shift clocks every flop.
 
 The table gives the gates of each unit, the flops behind them and the share
 of cycles in which their enable is high, flop-weighted, on the ``workload``
@@ -628,7 +632,8 @@ in every cycle of its work. The flop-weighted enable share of all gates is
 The clock tree stage sizes each group gate to ICGx4 (SLVT), places it at the
 centre of its flops and copies a gate whose flops spread over more than
 40 um or number more than 32, so that every gate drives its flops without a
-buffer. The unit gates stay the strong ICGx8DC.
+buffer. The unit gates stay the strong ICGx8DC. In run gate-2 this gave 483
+group gates and copies, with 1 to 32 flops each (median 18).
 
 10 Timing plan
 ==============
@@ -724,9 +729,9 @@ stage (section 13.4).
 -----------------
 
 A gate's clock arrives one gate delay and the wire to it earlier than its
-flops' clock, about 40 to 80 ps at SS, and the gate's latch needs its enable
-before the rising edge. An enable path therefore has about 100 ps less than a
-flop's data path, and conditions are taken from registers or a short decode of
+flops' clock, about 30 to 40 ps at SS, and the gate's latch needs its
+enable before the rising edge. An enable path therefore has about 60 ps less
+than a flop's data path, and conditions are taken from registers or a short decode of
 them. Groups whose condition comes from a wide compare keep their
 multiplexers. The enables of the ingest head and skid registers and of the
 output port and skid registers come from ``in_valid`` and ``out_ready``

@@ -218,7 +218,6 @@ module gcdec #(
 
   // ---------------------------------------------------------------- units
   gcdec_csr u_csr (
-    .root_clk           (clk),
     .scan_en            (scan_en),
     .clk_axi            (clk_axi),
     .axi_reset          (axi_reset),
@@ -252,7 +251,6 @@ module gcdec #(
   );
 
   gcdec_ingest u_ingest (
-    .root_clk                   (clk),
     .scan_en                    (scan_en),
     .clk                        (ingest_clk),
     .reset                      (core_reset),
@@ -293,7 +291,6 @@ module gcdec #(
   );
 
   gcdec_cwbuf u_cwbuf (
-    .root_clk              (clk),
     .scan_en               (scan_en),
     .clk                   (cwbuf_clk),
     .reset                 (core_reset),
@@ -319,7 +316,6 @@ module gcdec #(
   );
 
   gcdec_row_decoder u_row_decoder (
-    .root_clk            (clk),
     .scan_en             (scan_en),
     .clk                 (row_decoder_clk),
     .reset               (core_reset),
@@ -354,7 +350,6 @@ module gcdec #(
   gcdec_outer_ctrl #(
     .NUM_CNU (NUM_CNU)
   ) u_outer_ctrl (
-    .root_clk                   (clk),
     .scan_en                    (scan_en),
     .clk                        (outer_ctrl_clk),
     .reset                      (core_reset),
@@ -457,7 +452,6 @@ module gcdec #(
   end
 
   gcdec_redecode u_redecode (
-    .root_clk              (clk),
     .scan_en               (scan_en),
     .clk                   (redecode_clk),
     .reset                 (core_reset),
@@ -487,7 +481,6 @@ module gcdec #(
   );
 
   gcdec_output u_output (
-    .root_clk                (clk),
     .scan_en                 (scan_en),
     .clk                     (output_clk),
     .reset                   (core_reset),

@@ -250,7 +250,7 @@ module gcdec_cnu (
     assign list_load[k] = v2c_valid & (v2c_position == 3'(k));
 
     gcdec_clock_gate u_gate_list (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (list_load[k]),
       .test_enable (scan_en),
       .gated_clk   (list_clk[k])
@@ -264,7 +264,7 @@ module gcdec_cnu (
   assign tail_load = clock_enable & copy_tail;
 
   gcdec_clock_gate u_gate_tail (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (tail_load),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
@@ -399,21 +399,21 @@ module gcdec_cnu (
   assign third_load  = clock_enable & copy_third;
 
   gcdec_clock_gate u_gate_head (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   gcdec_clock_gate u_gate_second (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (second_load),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
 
   gcdec_clock_gate u_gate_third (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (third_load),
     .test_enable (scan_en),
     .gated_clk   (third_clk)
@@ -550,7 +550,6 @@ module gcdec_cnu (
   assign lookup_check = prepare_late ? tail_check : check;
 
   gcdec_cnu_decision u_decision (
-    .root_clk         (clk),
     .scan_en          (scan_en),
     .clk              (unit_clk),
     .reset            (reset),

@@ -6,7 +6,6 @@ module gcdec_cnu_decision
   import gcdec_pkg::*;
   import gcdec_cnu_pkg::*;
 (
-  input  logic         root_clk,
   input  logic         scan_en = 1'b0,
   input  logic         clk,
   input  logic         reset,
@@ -130,7 +129,7 @@ module gcdec_cnu_decision
   assign decision_load = clock_enable & held;
 
   gcdec_clock_gate u_gate_decision (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (decision_load),
     .test_enable (scan_en),
     .gated_clk   (decision_clk)

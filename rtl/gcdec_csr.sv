@@ -8,7 +8,6 @@ module gcdec_csr
   input  logic        clk_axi,
   input  logic        axi_reset,
   input  logic        clk,
-  input  logic        root_clk,
   input  logic        scan_en,
   input  logic        core_reset,
   output logic        clock_enable,
@@ -258,7 +257,7 @@ module gcdec_csr
   logic event_clk;
 
   gcdec_clock_gate u_gate_event (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (event_valid),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
@@ -278,7 +277,7 @@ module gcdec_csr
   assign counters_load = clock_enable & (core_reset | counter_clear | event_valid_q);
 
   gcdec_clock_gate u_gate_counters (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (counters_load),
     .test_enable (scan_en),
     .gated_clk   (counters_clk)
@@ -321,7 +320,7 @@ module gcdec_csr
   assign last_status_load = clock_enable & (core_reset | event_valid_q);
 
   gcdec_clock_gate u_gate_last_status (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (last_status_load),
     .test_enable (scan_en),
     .gated_clk   (last_status_clk)

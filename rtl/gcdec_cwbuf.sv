@@ -4,7 +4,6 @@
 
 module gcdec_cwbuf (
   input  logic        clk,
-  input  logic        root_clk,
   input  logic        scan_en,
   input  logic        reset,
   output logic        clock_enable,
@@ -166,7 +165,7 @@ module gcdec_cwbuf (
     assign hard_data_load = clock_enable & (write_hit | summary_grant_bank[bank]);
 
     gcdec_clock_gate u_gate_hard_data (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (hard_data_load),
       .test_enable (scan_en),
       .gated_clk   (hard_data_clk)
@@ -185,7 +184,7 @@ module gcdec_cwbuf (
     assign rel_data_load = write_hit;
 
     gcdec_clock_gate u_gate_rel_data (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (rel_data_load),
       .test_enable (scan_en),
       .gated_clk   (rel_data_clk)
@@ -234,14 +233,14 @@ module gcdec_cwbuf (
     assign rel_capture_load  = clock_enable & rel_pending_q;
 
     gcdec_clock_gate u_gate_hard_capture (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (hard_capture_load),
       .test_enable (scan_en),
       .gated_clk   (hard_capture_clk)
     );
 
     gcdec_clock_gate u_gate_rel_capture (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (rel_capture_load),
       .test_enable (scan_en),
       .gated_clk   (rel_capture_clk)

@@ -7,7 +7,6 @@ module gcdec_ingest
   import gcdec_gf_pkg::*;
 (
   input  logic         clk,
-  input  logic         root_clk,
   input  logic         scan_en,
   input  logic         reset,
   output logic         clock_enable,
@@ -147,14 +146,14 @@ module gcdec_ingest
   assign head_clock_load = clock_enable & head_load;
 
   gcdec_clock_gate u_gate_head (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (head_clock_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   gcdec_clock_gate u_gate_skid (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
@@ -248,21 +247,21 @@ module gcdec_ingest
   assign codeword_end_load   = clock_enable & (cut | (take & codeword_complete));
 
   gcdec_clock_gate u_gate_count (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (count_load),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
 
   gcdec_clock_gate u_gate_codeword_start (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (codeword_start_load),
     .test_enable (scan_en),
     .gated_clk   (codeword_start_clk)
   );
 
   gcdec_clock_gate u_gate_codeword_end (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (codeword_end_load),
     .test_enable (scan_en),
     .gated_clk   (codeword_end_clk)
@@ -426,7 +425,7 @@ module gcdec_ingest
   logic syndrome_clk;
 
   gcdec_clock_gate u_gate_syndrome (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (sum_valid),
     .test_enable (scan_en),
     .gated_clk   (syndrome_clk)
@@ -448,7 +447,7 @@ module gcdec_ingest
     assign weak_position_load = sum_valid & (weak_count_base <= 2'(position));
 
     gcdec_clock_gate u_gate_weak_position (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (weak_position_load),
       .test_enable (scan_en),
       .gated_clk   (weak_position_clk)
@@ -470,7 +469,7 @@ module gcdec_ingest
     assign flags_load = sum_valid & (sum_number == 4'(beat));
 
     gcdec_clock_gate u_gate_flags (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (flags_load),
       .test_enable (scan_en),
       .gated_clk   (flags_clk)
@@ -510,7 +509,7 @@ module gcdec_ingest
   logic summary_clk;
 
   gcdec_clock_gate u_gate_summary (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (row_valid),
     .test_enable (scan_en),
     .gated_clk   (summary_clk)

@@ -8,7 +8,6 @@ module gcdec_outer_ctrl
   parameter int NUM_CNU = 2
 ) (
   input  logic                   clk,
-  input  logic                   root_clk,
   input  logic                   scan_en,
   input  logic                   reset,
   output logic                   clock_enable,
@@ -88,7 +87,7 @@ module gcdec_outer_ctrl
     assign slot_config_load = clock_enable & (reset | (codeword_start & (codeword_start_slot == slot[0])));
 
     gcdec_clock_gate u_gate_slot_config (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (slot_config_load),
       .test_enable (scan_en),
       .gated_clk   (slot_config_clk)
@@ -190,7 +189,7 @@ module gcdec_outer_ctrl
   logic check_sum_clk;
 
   gcdec_clock_gate u_gate_check_sum (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (term_valid),
     .test_enable (scan_en),
     .gated_clk   (check_sum_clk)
@@ -215,7 +214,7 @@ module gcdec_outer_ctrl
     assign column_check_load = term_valid & (term_row[2:0] == 3'(column));
 
     gcdec_clock_gate u_gate_column_check (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (column_check_load),
       .test_enable (scan_en),
       .gated_clk   (column_check_clk)
@@ -306,14 +305,14 @@ module gcdec_outer_ctrl
     assign slot_end_load = codeword_end & (codeword_end_slot == slot[0]);
 
     gcdec_clock_gate u_gate_slot_id (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (slot_id_load),
       .test_enable (scan_en),
       .gated_clk   (slot_id_clk)
     );
 
     gcdec_clock_gate u_gate_slot_end (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (slot_end_load),
       .test_enable (scan_en),
       .gated_clk   (slot_end_clk)
@@ -445,7 +444,7 @@ module gcdec_outer_ctrl
     assign row_symbol_load = decided_valid & ~decided_edge[6] & (decided_row == 6'(word));
 
     gcdec_clock_gate u_gate_row_symbol (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (row_symbol_load),
       .test_enable (scan_en),
       .gated_clk   (row_symbol_clk)
@@ -537,7 +536,7 @@ module gcdec_outer_ctrl
   assign schedule_load = clock_enable & (reset | iteration_start | (engine_state == ENGINE_ITERATE));
 
   gcdec_clock_gate u_gate_schedule (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (schedule_load),
     .test_enable (scan_en),
     .gated_clk   (schedule_clk)
@@ -578,7 +577,7 @@ module gcdec_outer_ctrl
   assign decision_count_load = clock_enable & (reset | iteration_start | decided_valid);
 
   gcdec_clock_gate u_gate_decision_count (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (decision_count_load),
     .test_enable (scan_en),
     .gated_clk   (decision_count_clk)
@@ -607,7 +606,7 @@ module gcdec_outer_ctrl
   logic decision_sum_clk;
 
   gcdec_clock_gate u_gate_decision_sum (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (decided_valid),
     .test_enable (scan_en),
     .gated_clk   (decision_sum_clk)
@@ -697,7 +696,7 @@ module gcdec_outer_ctrl
   assign output_start_load = clock_enable & output_issue;
 
   gcdec_clock_gate u_gate_output_start (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (output_start_load),
     .test_enable (scan_en),
     .gated_clk   (output_start_clk)

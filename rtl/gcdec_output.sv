@@ -4,7 +4,6 @@
 
 module gcdec_output (
   input  logic        clk,
-  input  logic        root_clk,
   input  logic        scan_en,
   input  logic        reset,
   output logic        clock_enable,
@@ -200,7 +199,7 @@ module gcdec_output (
     assign descriptor_load = output_start & (push_index_q == 1'(entry));
 
     gcdec_clock_gate u_gate_descriptor (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (descriptor_load),
       .test_enable (scan_en),
       .gated_clk   (descriptor_clk)
@@ -276,7 +275,7 @@ module gcdec_output (
     assign write_data_load = clock_enable & !output_hit & (row_hit | redecode_hit);
 
     gcdec_clock_gate u_gate_write_data (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (write_data_load),
       .test_enable (scan_en),
       .gated_clk   (write_data_clk)
@@ -302,7 +301,7 @@ module gcdec_output (
     assign captured_load = clock_enable & pending_q;
 
     gcdec_clock_gate u_gate_captured (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (captured_load),
       .test_enable (scan_en),
       .gated_clk   (captured_clk)
@@ -378,7 +377,7 @@ module gcdec_output (
   assign word_load = tag_valid_q[3];
 
   gcdec_clock_gate u_gate_word (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (word_load),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
@@ -424,7 +423,7 @@ module gcdec_output (
   assign increment_load = word_valid_q;
 
   gcdec_clock_gate u_gate_increment (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (increment_load),
     .test_enable (scan_en),
     .gated_clk   (increment_clk)
@@ -471,14 +470,14 @@ module gcdec_output (
   assign flip_event_load = flips_valid_q & flips_last_q;
 
   gcdec_clock_gate u_gate_flip_total (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (flip_total_load),
     .test_enable (scan_en),
     .gated_clk   (flip_total_clk)
   );
 
   gcdec_clock_gate u_gate_flip_event (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (flip_event_load),
     .test_enable (scan_en),
     .gated_clk   (flip_event_clk)
@@ -514,7 +513,7 @@ module gcdec_output (
     assign buffer_load = word_valid_q & (buffer_write_q == 3'(entry));
 
     gcdec_clock_gate u_gate_buffer (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (buffer_load),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
@@ -614,14 +613,14 @@ module gcdec_output (
   assign skid_load = out_valid_q & !out_ready & pop;
 
   gcdec_clock_gate u_gate_port (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (port_load),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
 
   gcdec_clock_gate u_gate_skid (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (skid_load),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
@@ -665,7 +664,7 @@ module gcdec_output (
   assign event_load = out_valid_q & !reset & out_ready & out_last;
 
   gcdec_clock_gate u_gate_event (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (event_load),
     .test_enable (scan_en),
     .gated_clk   (event_clk)

@@ -4,7 +4,6 @@
 
 module gcdec_redecode (
   input  logic        clk,
-  input  logic        root_clk,
   input  logic        scan_en,
   input  logic        reset,
   output logic        clock_enable,
@@ -124,7 +123,6 @@ module gcdec_redecode (
 
   gcdec_redecode_powers u_powers (
     .clk          (clk),
-    .root_clk     (root_clk),
     .scan_en      (scan_en),
     .clock_enable (clock_enable),
     .reset        (reset),
@@ -196,7 +194,6 @@ module gcdec_redecode (
 
   gcdec_redecode_chien u_chien (
     .clk              (clk),
-    .root_clk         (root_clk),
     .scan_en          (scan_en),
     .clock_enable     (clock_enable),
     .reset            (reset),
@@ -450,7 +447,7 @@ module gcdec_redecode (
   assign chosen_load = clock_enable & ((state == STATE_CAND_REQUEST) | (state == STATE_CAND_WAIT));
 
   gcdec_clock_gate u_gate_chosen (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (chosen_load),
     .test_enable (scan_en),
     .gated_clk   (chosen_clk)
@@ -467,7 +464,7 @@ module gcdec_redecode (
   assign row_base_load = clock_enable & (state == STATE_CAND_WAIT);
 
   gcdec_clock_gate u_gate_row_base (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (row_base_load),
     .test_enable (scan_en),
     .gated_clk   (row_base_clk)
@@ -484,7 +481,7 @@ module gcdec_redecode (
   assign summary_load = clock_enable & (state == STATE_SUMMARY_WAIT) & read_ready;
 
   gcdec_clock_gate u_gate_summary (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (summary_load),
     .test_enable (scan_en),
     .gated_clk   (summary_clk)
@@ -513,7 +510,7 @@ module gcdec_redecode (
   assign syndromes_load = clock_enable & (state == STATE_SYNDROMES);
 
   gcdec_clock_gate u_gate_syndromes (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (syndromes_load),
     .test_enable (scan_en),
     .gated_clk   (syndromes_clk)
@@ -533,7 +530,7 @@ module gcdec_redecode (
   assign products_load = clock_enable & (state == STATE_PRODUCTS);
 
   gcdec_clock_gate u_gate_products (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (products_load),
     .test_enable (scan_en),
     .gated_clk   (products_clk)
@@ -554,7 +551,7 @@ module gcdec_redecode (
   assign roots_load = clock_enable & ((state == STATE_SYNDROMES) | root_taken);
 
   gcdec_clock_gate u_gate_roots (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (roots_load),
     .test_enable (scan_en),
     .gated_clk   (roots_clk)
@@ -591,7 +588,7 @@ module gcdec_redecode (
                                                   | (root_stored & (stored_count == 2'(index))));
 
     gcdec_clock_gate u_gate_stored_position (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (stored_position_load),
       .test_enable (scan_en),
       .gated_clk   (stored_position_clk)
@@ -612,7 +609,7 @@ module gcdec_redecode (
   assign flag_cost_load = clock_enable & ((state == STATE_SYNDROMES) | (state == STATE_FLAG_ADD));
 
   gcdec_clock_gate u_gate_flag_cost (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (flag_cost_load),
     .test_enable (scan_en),
     .gated_clk   (flag_cost_clk)
@@ -631,7 +628,7 @@ module gcdec_redecode (
                                           | (state == STATE_CAND_WAIT));
 
   gcdec_clock_gate u_gate_flag_read (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (flag_read_load),
     .test_enable (scan_en),
     .gated_clk   (flag_read_clk)
@@ -660,7 +657,7 @@ module gcdec_redecode (
   assign flag_following_load = clock_enable & (state == STATE_FLAG_WAIT);
 
   gcdec_clock_gate u_gate_flag_following (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (flag_following_load),
     .test_enable (scan_en),
     .gated_clk   (flag_following_clk)
@@ -677,7 +674,7 @@ module gcdec_redecode (
   assign best_load = clock_enable & better;
 
   gcdec_clock_gate u_gate_best (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (best_load),
     .test_enable (scan_en),
     .gated_clk   (best_clk)

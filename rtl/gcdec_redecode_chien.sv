@@ -4,7 +4,6 @@
 
 module gcdec_redecode_chien (
   input  logic       clk,
-  input  logic       root_clk,
   input  logic       scan_en,
   input  logic       clock_enable,
   input  logic       reset,
@@ -117,14 +116,14 @@ module gcdec_redecode_chien (
   assign constant_load = clock_enable & start;
 
   gcdec_clock_gate u_gate_terms (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (terms_load),
     .test_enable (scan_en),
     .gated_clk   (terms_clk)
   );
 
   gcdec_clock_gate u_gate_constant (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (constant_load),
     .test_enable (scan_en),
     .gated_clk   (constant_clk)

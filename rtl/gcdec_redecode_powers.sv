@@ -4,7 +4,6 @@
 
 module gcdec_redecode_powers (
   input  logic        clk,
-  input  logic        root_clk,
   input  logic        scan_en,
   input  logic        clock_enable,
   input  logic        reset,
@@ -54,7 +53,7 @@ module gcdec_redecode_powers (
   assign values_load = clock_enable & (start | busy);
 
   gcdec_clock_gate u_gate_values (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (values_load),
     .test_enable (scan_en),
     .gated_clk   (values_clk)

@@ -7,7 +7,6 @@ module gcdec_row_decoder
   import gcdec_gf_pkg::*;
 (
   input  logic         clk,
-  input  logic         root_clk,
   input  logic         scan_en,
   input  logic         reset,
   output logic         clock_enable,
@@ -77,7 +76,7 @@ module gcdec_row_decoder
   assign capture_load = row_valid;
 
   gcdec_clock_gate u_gate_capture (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (capture_load),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -128,7 +127,7 @@ module gcdec_row_decoder
     assign power_load = clock_enable & (phase[1] | phase[2] | phase[3]) & (power_index == 2'(i));
 
     gcdec_clock_gate u_gate_power (
-      .clk         (root_clk),
+      .clk         (clk),
       .enable      (power_load),
       .test_enable (scan_en),
       .gated_clk   (power_clk)
@@ -274,7 +273,7 @@ module gcdec_row_decoder
   assign cost_load = clock_enable & phase[5];
 
   gcdec_clock_gate u_gate_cost (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (cost_load),
     .test_enable (scan_en),
     .gated_clk   (cost_clk)
@@ -437,7 +436,7 @@ module gcdec_row_decoder
   assign list_load = clock_enable & insert_active;
 
   gcdec_clock_gate u_gate_list (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (list_load),
     .test_enable (scan_en),
     .gated_clk   (list_clk)
@@ -499,7 +498,7 @@ module gcdec_row_decoder
   assign list_result_load = clock_enable & insert_last;
 
   gcdec_clock_gate u_gate_list_result (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (list_result_load),
     .test_enable (scan_en),
     .gated_clk   (list_result_clk)
@@ -560,7 +559,7 @@ module gcdec_row_decoder
   assign position_load = clock_enable & phase[16];
 
   gcdec_clock_gate u_gate_position (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (position_load),
     .test_enable (scan_en),
     .gated_clk   (position_clk)
@@ -596,7 +595,7 @@ module gcdec_row_decoder
   assign record_load = clock_enable & phase[17];
 
   gcdec_clock_gate u_gate_record (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (record_load),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
