@@ -606,11 +606,11 @@ behind its divider gate. Every gate is an instance of the clock-gate wrapper
 with ``scan_en`` as its test enable, so shift clocks every flop.
 
 The table gives the gates of each unit, the flops behind them and the share
-of cycles in which their enable is high, flop-weighted, on the ``workload``
-run (``make gate-activity``; register-block gates count ``clk_axi`` cycles).
+of ``clk`` cycles in which those flops are clocked, flop-weighted, on the
+``workload`` run (``make gate-activity``).
 
 ===================  ===========  ============  ===========  ============
-Unit                 Group gates  Gated flops   Enabled      Unit gate
+Unit                 Group gates  Gated flops   Clocked      Unit gate
                                                              flops left
 ===================  ===========  ============  ===========  ============
 CNU                  13           1,998         1.9%         1,494
@@ -620,14 +620,15 @@ output               23           1,156         11.7%        133
 ingest               19           1,037         16.2%        345
 outer controller     83           864           1.1%         214
 re-decode            16           394           0.9%         84
-register block       7            372           0.3%         4
+register block       7            372           0.2%         4
 VNU                  0            0             none         1,538
 ===================  ===========  ============  ===========  ============
 
 In all, 190 group gates clock 8,877 of the 13,147 flops, from 8 to 682 flops
 a gate (median 11), and the unit gates keep the rest. The VNU's registers load
-in every cycle of its work. The flop-weighted enable share of all gates is
-20.7%, against 51.5% with the unit gates alone.
+in every cycle of its work. Flop-weighted over all flops, a flop is clocked
+in 20.7% of the cycles, against 51.5% with the unit gates alone (release
+1.0).
 
 The clock tree stage sizes each group gate to ICGx4 (SLVT), places it at the
 centre of its flops and copies a gate whose flops spread over more than

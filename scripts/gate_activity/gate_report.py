@@ -3,7 +3,9 @@
 # gate_report.py : clock gates, their flops and enable activity
 # ============================================================================
 """Counts the flops behind every clock gate of a netlist and joins the
-enable activity that the workload run printed.
+enable activity that the workload run printed. A gate's share is the part of
+the root clock's cycles in which it passes a clock edge; the root clock's
+cycles are those of the gates that it clocks directly, the most of any gate.
 
 usage: gate_report.py NETLIST ACTIVITY_LOG [--min-flops N]
 """
@@ -47,6 +49,7 @@ def main():
         sys.exit(__doc__)
     flops = read_netlist(sys.argv[1])
     activity = read_activity(sys.argv[2])
+    root_cycles = max(cycles for _, cycles in activity.values())
     missing = []
     rows = []
     for gate in sorted(flops):
@@ -54,14 +57,14 @@ def main():
         if rtl_name not in activity:
             missing.append(rtl_name)
             continue
-        enabled, cycles = activity[rtl_name]
-        rows.append((rtl_name, flops[gate], 100.0 * enabled / cycles if cycles else 0.0))
-    print(f"{'gate':60s} {'flops':>6s} {'enabled %':>9s}")
+        enabled, _ = activity[rtl_name]
+        rows.append((rtl_name, flops[gate], 100.0 * enabled / root_cycles if root_cycles else 0.0))
+    print(f"{'gate':60s} {'flops':>6s} {'clocked %':>9s}")
     for name, count, share in rows:
         print(f'{name:60s} {count:6d} {share:9.1f}')
     gated = sum(count for name, count, _ in rows)
     weighted = sum(count * share for _, count, share in rows) / gated if gated else 0.0
-    print(f'gates {len(rows)} flops behind them {gated} flop-weighted enable {weighted:.1f}%')
+    print(f'gates {len(rows)} flops behind them {gated} flop-weighted share of clocked cycles {weighted:.1f}%')
     if missing:
         print('gate_report: no activity for ' + ', '.join(missing))
         sys.exit(1)
