@@ -93,12 +93,14 @@ foreach gate $group_gates {
     set copy 0
     foreach part [lrange $parts 1 end] {
         incr copy
-        set name "[plain_name $gate]_copy$copy"
+        # The database keeps the netlist's escaped names, so the copies'
+        # names are built from those, not from the plain ones.
+        set name "[$gate getName]_copy$copy"
         set clone [odb::dbInst_create $block $group_master $name]
         foreach pin {CLK ENA SE} {
             [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set clone_net [odb::dbNet_create $block "[plain_name $net]_copy$copy"]
+        set clone_net [odb::dbNet_create $block "[$net getName]_copy$copy"]
         $clone_net setSigType CLOCK
         [$clone findITerm GCLK] connect $clone_net
         foreach sink $part {
