@@ -229,8 +229,14 @@ proc clock_tree {inst} {
         }
         if {$driver eq ""} break
         if {[string match ICG* $cell_of($driver)]} {
-            if {[string first "u_clkrst.u_axi_clock_gate." [string trimleft $driver \\]] == 0} { set tree clk_axi }
-            break
+            if {[string first "u_clkrst.u_axi_clock_gate." [string trimleft $driver \\]] == 0} {
+                set tree clk_axi
+                break
+            }
+            # A register-group gate sits below a unit gate or the AXI gate:
+            # its own clock input decides the tree.
+            set net [pin_net $driver CLK]
+            continue
         }
         set net [pin_net $driver A]
     }
