@@ -126,7 +126,7 @@ G1    medium    The clock tree budget was not worked out    Group gates hang bel
                 again for 190 new gates: with every group   take the place of the unit tree's leaf      296.6 to 352.1 ps; routed
                 gate on the root clock and copies of 32     buffers, so branch depth stays as in        registers 269.1 to 340.2 ps
                 flops, a far flop ends on a gate stage      release 1.0 (specification 9.4).            at SS; open
-                instead of a leaf buffer, against 6 ps of                                               (signoff/pending)
+                instead of a leaf buffer, against 6 ps of                                               (tb/pending)
                 insertion margin.
 G2    low       Gates are sinks of the tree, and a gate is  No fault in the checks: skew is measured    own clock tree check; sign-
                 clocked 40 to 80 ps before its flops, so a  over flop, latch and SRAM clock pins, and   off clocks check
@@ -138,7 +138,7 @@ G3    low       With group gates on the root clock their    Group gates hang bel
 G4    medium    A codeword buffer SRAM's write data, read   Group gates hang below the unit gate whose  run gate-2: all 18 leads
                 capture and address registers sit behind    tree the SRAM taps; run gate-1, with group  43.6 to 49.3 ps before the
                 different gates, so no single tap gives     gates on the root clock, gave these SRAMs   trim; open
-                every one of them a lead of 40 to 60 ps.    leads of -21 to 13 ps.                      (signoff/pending)
+                every one of them a lead of 40 to 60 ps.    leads of -21 to 13 ps.                      (tb/pending)
 G5    medium    Revision B's compare lies on the decision   The decision group's enable is the unit's   revision B bench 12/12 and
                 lookup, whose output registers now sit      clock enable and the register held, so the  CNU bench; ECO not yet run
                 behind a gate; an enable taken from the     compare reaches only the data inputs. The   on release 1.1 (open)

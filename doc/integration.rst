@@ -9,7 +9,10 @@ Ashgabat-GCD decoder: integration notes
 1 Deliverables
 ==============
 
-The block ships in two revisions. Revision A is the routed block of run
+The hand-off is release 1.0 (commit 587ec6a), which ships in two
+revisions. Release 1.1, which adds register-group clock gates, has no
+signed-off layout yet, and the views of the current sources are not a
+hand-off until it has. Revision A is the routed block of run
 route-7. Revision B adds the C2V threshold (section 6) by an ECO on revision
 A's routed database, run eco-2, with the same outline, pins, macros and
 clock tree. ``make views`` writes the hand-off views of both: revision A's

@@ -295,3 +295,9 @@ In the block's synthesis of route-7 the CNU has 18,490 cells, 3,492 of them
 registers, against 16,856 and 2,965 at the RTL freeze. The difference is
 the 512 bits of tail lists with their enables, the tail counter and the
 decode of both counters.
+
+Release 1.1 gates the CNU's list, tail and copy registers by group
+(specification, section 9.4). The ECS units, their loop registers and the
+C2V write stage stay on the CNU's unit gate, so their paths are unchanged in
+the RTL. Their slack has not been measured on a gated layout, since run
+gate-2 stops before sign-off.

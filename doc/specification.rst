@@ -861,6 +861,20 @@ Mutant   Change                                Reason it survives
 The overlapped schedule leaves the ECS units unchanged, so mutants 7 and 12
 are no more reachable than before.
 
+The mutant draw follows the RTL, so release 1.1's register-group gates
+changed it. The CI run of the gated RTL left nine mutants alive, five of the
+30 over all modules and four of the 20 in control logic, below the 85% bar
+for all modules (the bench is locked, and the miss stands as an open item).
+Mutants 7 and 12 are the ECS paths above, and 15 is the re-decode power
+table's reset value, like 14 above. Mutant 18 holds a clock gate's test
+enable at 0, which only shift mode shows, and the scan shift simulation
+catches such a fault. Mutant 90 is the duplicate-compare count test (91
+above), and mutant 97 is the ingest clock enable stuck at 1 (96 above),
+which changes power only. Mutant 91 widens a row decoder gate's enable, so
+that its register loads in more cycles. Mutants 28 (a VNU candidate address
+bit), 91 and 108 (the re-decode read plane of one codeword buffer bank) have
+not been analysed further.
+
 Revision B's runs are the same, on revision B's sources and cases (section
 13.5).
 

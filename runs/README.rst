@@ -26,6 +26,9 @@ route-6      SRAM trim     +33.0 ps   0      +15.2 ps  0         0      n/a     
 route-7      sign-off      +58.1 ps   0      +15.2 ps  0         0      10,981 um2    closure_revision_a.rst
 eco-1        sign-off      n/a        0      -1.5 ps   0         0      n/a           eco_revision_b.rst
 eco-2        sign-off      +69.1 ps   0      +14.8 ps  0         0      11,063 um2    eco_revision_b.rst
+gate-1       SRAM trim     n/a        n/a    n/a       n/a       n/a    9,039 um2     gating_release_1_1.rst
+gate-2       SRAM trim     +60.7 ps   0      +14.8 ps  1         0      9,303 um2     gating_release_1_1.rst
+gate-3       clock tree    n/a        n/a    n/a       n/a       n/a    n/a           gating_release_1_1.rst
 ===========  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -38,3 +41,8 @@ ECO stage on route-7's routed database; eco-2 signs it off. ``runs/signoff.csv``
 holds the recorded sign-off figures of route-7 (rows ``gcdec``) and eco-2
 (rows ``gcdec_eco``). The overflow of route-5 was one track on one global-route
 edge, which detailed routing cleared.
+
+Runs gate-1 to gate-3 are release 1.1, with register-group clock gates. Their
+cell areas are those of placement (design area less the macros), and gate-2's
+slack and hold are the flow's own figures on the routed layout, before the
+SRAM clock trim that stopped it. No gate run is signed off.
