@@ -98,9 +98,24 @@ clk insertion, latest register, SS        316.4 ps                340.2 ps
 skew over all sinks at SS                 70.7 ps                 94.9 ps
 SRAM clock leads at SS                    43.8 to 49.1 ps         43.6 to 49.3 ps before trim
 router DRC                                0                       0
-power, sign-off workload                  54.2 mW                 POWER_TOTAL
-clock / registers / logic                 4.8 / 7.9 / 2.7 mW      POWER_SPLIT
+power, sign-off workload                  54.2 mW                 48.7 mW
+clock / registers / logic                 4.8 / 7.9 / 2.7 mW      3.7 / 3.7 / 2.4 mW
 ========================================  ======================  ============================
+
+The sign-off command's power and clocks checks were run on gate-2's routed
+layout before the trim (``signoff run --only power,clocks``, written out by
+the flow's ECO stage). Clock and register power fell from 12.6 to 7.4 mW,
+41% less, on the same workload, which meets the aim of a quarter; the SRAMs'
+38.9 mW are unchanged. The clocks check passed all 13 items: mean clk
+arrival 298.1 ps at SS, skew 72.3 ps by its measure, port registers within
+28.9 ps of the mean and clock slew at most 29.8 ps. The flow's own trim stage
+counts the skew over every sink with the SRAM clock pins and their 40 to
+60 ps leads, which is what fails.
+
+::
+
+    figures: power_mw=48.698
+    PASS  clocks       13 of 13 items passed, 480 s
 
 4 Open
 ======
