@@ -38,9 +38,11 @@ foreach inst [$block getInsts] {
 # A group gate drives its flops without a buffer. Where its flops spread over
 # more than max_span_um or number more than max_fanout, the group is cut in
 # two across its longer side, and each part gets its own copy of the gate,
-# placed at the centre of its flops.
-set ::max_span_um 40.0
-set ::max_fanout  32
+# placed at the centre of its flops. The tree builder leaves the gates' nets
+# unbuffered (cts_pre.tcl), so a part is kept to a load that an ICGx4 drives
+# with a leaf buffer's slew.
+set ::max_span_um 24.0
+set ::max_fanout  24
 
 proc split_sinks {sinks} {
     set xs [lmap sink $sinks { lindex [sink_location $sink] 0 }]

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_post.tcl : SRAM clocks, port budgets and repair after the tree
+# cts_post.tcl : SRAM clocks, unit balance and repair after the tree
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -17,6 +17,15 @@ proc rise_arrival {pin corner} {
 }
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# The timer's pin of a database pin.
+proc sta_pin {iterm} {
+    set suffix "/[[$iterm getMTerm] getName]"
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+        if {[string match "*$suffix" [get_full_name $pin]]} { return $pin }
+    }
+    error "cts_post: no timing pin for [[$iterm getInst] getName]$suffix"
+}
 
 set_propagated_clock [all_clocks]
 
@@ -218,15 +227,6 @@ proc driver_pin {net} {
     return NULL
 }
 
-# The timer's pin of a database pin.
-proc sta_pin {iterm} {
-    set suffix "/[[$iterm getMTerm] getName]"
-    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
-        if {[string match "*$suffix" [get_full_name $pin]]} { return $pin }
-    }
-    error "cts_post: no timing pin for [[$iterm getInst] getName]$suffix"
-}
-
 # The size of the SRAM's buffer, then of each delay buffer in turn while the
 # lead is still outside 43 to 48 ps, is set to the one whose expected lead
 # lies nearest the aim, preferring leads inside that band. The sizes of one
@@ -420,6 +420,153 @@ dict for {root copy_name} $gate_copies {
     }
 }
 global_connect
+
+# ---------------------------------------------------------------- unit balance
+# The tree is built on the root and on each unit gate's net apart, so each
+# unit comes out with its own delay below its gate. A chain of buffers in
+# front of each early unit gate, and in front of each register on the root's
+# own tree, brings the latest register behind it level with the latest
+# register of the whole clock. The SRAM pins hang below the unit gates, so
+# their leads stay as set above.
+set balance_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set balance_trims {}
+foreach flavour {R L SL} {
+    foreach size {2 3 4f 5 6f} {
+        lappend balance_trims [$db findMaster BUFx${size}_ASAP7_75t_$flavour]
+    }
+}
+set balance_tolerance 2.0
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc clock_cell {inst} {
+    regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]
+}
+
+# Register clock pins behind a net, through buffers and clock gates.
+proc registers_behind {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[clock_cell $inst]} {
+                if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+                set next [[output_iterm $inst] getNet]
+                if {$next ne "NULL"} { lappend queue $next }
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend found [plain_name $inst]
+            }
+        }
+    }
+    return $found
+}
+
+# Sinks of the root's own tree: unit gates and registers.
+proc root_sinks {root} {
+    set sinks {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_cell $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend queue [[output_iterm $inst] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+        dict set arrivals [get_full_name [$pin instance]] [rise_arrival $pin slow]
+    }
+    return $arrivals
+}
+
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set latest_behind {}
+foreach sink [root_sinks [[$block findBTerm clk] getNet]] {
+    set inst [$sink getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set names [registers_behind [[output_iterm $inst] getNet]]
+    } else {
+        set names [list [plain_name $inst]]
+    }
+    set latest {}
+    foreach name $names {
+        if {[dict exists $arrivals $name]} { lappend latest [dict get $arrivals $name] }
+    }
+    if {![llength $latest]} {
+        error "cts_post: no register behind [plain_name $inst] on the root's tree"
+    }
+    lappend latest_behind [list $sink [tcl::mathfunc::max {*}$latest] [llength $latest]]
+}
+set balance_target [tcl::mathfunc::max {*}[lmap entry $latest_behind { lindex $entry 1 }]]
+
+set balance_count 0
+foreach entry $latest_behind {
+    lassign $entry sink latest registers
+    set need [expr {$balance_target - $latest}]
+    set inst [$sink getInst]
+    if {$need <= $balance_tolerance} continue
+    set start [rise_arrival [sta_pin $sink] slow]
+    set location [$inst getLocation]
+    set chain {}
+    set gained 0.0
+    while {$gained < $need - $balance_tolerance && [llength $chain] < 16} {
+        set buffer [odb::dbInst_create $block $balance_master "clock_balance_$balance_count"]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "clock_balance_${balance_count}_clk"]
+        $net setSigType CLOCK
+        set feed [$sink getNet]
+        $sink disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $sink connect $net
+        incr balance_count
+        lappend chain $buffer
+        estimate_parasitics -placement
+        set gained [expr {[rise_arrival [sta_pin $sink] slow] - $start}]
+    }
+    # The sizes and threshold voltages of the last two buffers take the
+    # chain to the target.
+    set trim_order [list [lindex $chain end]]
+    if {[llength $chain] > 1} {
+        lappend trim_order [lindex $chain end-1] [lindex $chain end]
+    }
+    foreach buffer $trim_order {
+        set best ""
+        foreach master $balance_trims {
+            $buffer swapMaster $master
+            estimate_parasitics -placement
+            set gap [expr {abs([rise_arrival [sta_pin $sink] slow] - $start - $need)}]
+            if {$best eq "" || $gap < [lindex $best 1]} { set best [list $master $gap] }
+        }
+        $buffer swapMaster [lindex $best 0]
+    }
+    foreach buffer $chain { set_dont_touch [get_cells [$buffer getName]] }
+    puts [format "cts_post: %-40s %5d registers, latest %5.1f ps, %2d balance buffers, %5.1f ps to the target" \
+        [plain_name $inst] $registers $latest [llength $chain] [lindex $best 1]]
+}
+estimate_parasitics -placement
+puts [format "cts_post: %d balance buffers, latest register %.1f ps at the slow corner" $balance_count $balance_target]
 
 # Repair would otherwise resize or remove these buffers, which it takes for
 # ordinary ones.

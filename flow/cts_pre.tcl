@@ -19,6 +19,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: [dict size $::sram_clock_nets] SRAM clock pins taken off the tree"
 
+# ---------------------------------------------------------------- unit regions
+# The CNU region has served placement. The legalizer keeps every cell that
+# is not a member out of a region, so the tree's buffers and the gate copies
+# would land outside it, far from their registers.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
 # ---------------------------------------------------------------- clock gates
 source $::env(GCDEC_ROOT)/flow/clock_gates.tcl
 
@@ -26,3 +36,19 @@ source $::env(GCDEC_ROOT)/flow/clock_gates.tcl
 # The platform's clock wire estimate is a low-layer wire. The trunk runs on
 # M6 and M7 and the branches mostly on M4 and M5, so the tree is sized for M5.
 set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------- tree nets
+# The tree is built on the root clock and on the unit gates' outputs only. A
+# group gate and its copies then drive their flops directly, in place of a
+# leaf buffer. Left to the builder, a gate's net got a root and leaf buffers
+# of its own, two levels more than its unit's other flops. Each tree is
+# balanced on its own, and cts_post.tcl levels the units.
+set tree_nets [list [[[$block findBTerm clk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[unit_gate [plain_name $inst]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+append ::env(CTS_ARGS) " -clk_nets [list $tree_nets]"
+puts "cts_pre: tree built on [llength $tree_nets] nets"
