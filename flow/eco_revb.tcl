@@ -485,12 +485,23 @@ foreach flop $new_flops {
     set clock_net [lindex $netlist::pins(b,$name) [expr {[lsearch -exact $netlist::pins(b,$name) CLK] + 1}]]
     lassign $netlist::driver(b,$clock_net) gate pin
     if {$gate eq ""} {
-        set root [[$block findBTerm $pin] getNet]
+        set roots [list [[$block findBTerm $pin] getNet]]
     } else {
-        set root [[[dict get $insts $gate] findITerm $pin] getNet]
+        set gate_inst [dict get $insts $gate]
+        set roots [list [[$gate_inst findITerm $pin] getNet]]
+
+        # The clock tree stage copied group gates whose flops spread, and
+        # each copy drives a part of the same group.
+        for {set copy 1} {[set clone [$block findInst "[$gate_inst getName]_copy$copy"]] ne "NULL"} {incr copy} {
+            lappend roots [[$clone findITerm $pin] getNet]
+        }
+    }
+    set candidates {}
+    foreach root $roots {
+        set candidates [concat $candidates [leaf_sinks $root]]
     }
     set sink ""
-    set near [lrange [lsort -integer -index 0 [lmap other [leaf_sinks $root] { list [distance $flop $other] $other }]] 0 39]
+    set near [lrange [lsort -integer -index 0 [lmap other $candidates { list [distance $flop $other] $other }]] 0 39]
     set seen_leaves {}
     foreach entry $near {
         lassign $entry gap other
