@@ -298,7 +298,7 @@ module gcdec_cnu (
   end
 
   // ---------------------------------------------------------------- V2C lists
-  logic [127:0] lists [8];
+  logic [7:0][127:0] lists;
   logic [127:0] tail_lists [4];
 
   for (genvar k = 0; k < 8; k++) begin : gen_list

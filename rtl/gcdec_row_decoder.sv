@@ -103,8 +103,8 @@ module gcdec_row_decoder
   logic [9:0] power_base;
   logic [1:0] power_index;
   logic [9:0] power1 [3];
-  logic [9:0] power3 [3];
-  logic [9:0] power5 [3];
+  logic [2:0][9:0] power3;
+  logic [2:0][9:0] power5;
   logic [1:0] power_select;
   logic [9:0] power_cube;
   logic [9:0] power_fifth;
