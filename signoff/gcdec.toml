@@ -98,14 +98,15 @@ reason = "lockup latches where a scan chain passes between the clk and clk_axi t
 # ---------------------------------------------------------------- unread inputs
 # Registers sit at word addresses, and no register has a writable bit above
 # bit 17 (CTRL bits 31:28 are reserved and read 0), so these inputs are read
-# by nothing.
+# by nothing. The top write strobe is read: any strobe opens the CTRL write
+# gate.
 [[allow]]
 what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
           "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
           "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
           "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
-          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+          "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "word-aligned register addresses, and no writable register bit above bit 17 (interface datasheet, section 4)"
 
 # ---------------------------------------------------------------- crossings

@@ -28,8 +28,8 @@ gds   = "$build/revb/flow/final.gds"
 [frozen]
 start  = "$reva/final.def"
 keep   = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_csr.threshold_q*", "u_csr.write_data_q*", "u_csr.write_strobe_q*",
-          "u_outer_ctrl.slot_config*", "u_outer_ctrl.cnu_threshold*",
+except = ["u_csr.threshold_q*", "u_csr.write_data_q*",
+          "u_outer_ctrl.gen_slot_config*", "u_outer_ctrl.cnu_threshold*",
           "gen_cnu*.u_cnu.threshold*", "gen_cnu*.u_cnu.tail_threshold*", "scan_lockup_eco_*"]
 reason = "revision B's new threshold registers (CTRL bits 31:28, their slot copies and the CNU's copies) on existing clock leaves, and the lockup latches that put them into the scan chains"
 
