@@ -348,3 +348,8 @@ gate-activity: $(ACTIVITY_BUILD)/gcdec_tb $(SYNTH_NETLIST)
 # database, its views and checks, and its sign-off.
 include eco/source.mk
 include eco/layout.mk
+
+# ---------------------------------------------------------------- release 1.1 against release 1.0
+# Each unit of the release 1.1 RTL proved equal to its release 1.0 RTL
+# (make equiv-release).
+include tools/equiv_release.mk
