@@ -215,6 +215,27 @@ proc port_input {port} {
 # A net of revision B maps to a net of the database: a register, macro or
 # port output by name, a net of equal value and support (or of the opposite
 # value, through an inverter), or else a copy of its driving gate.
+# A net of the database stands for a net of revision B only if their values
+# agree over a second set of vectors too (or are opposite, for an inverter).
+# Where either cone holds a nearly constant net, random values can agree by
+# chance (a rare case of a wide compare once paired two different nets), so
+# the cones must also be written alike (cell kinds, pins and the names that
+# they reach), and an inverted match is not taken. A match that this refutes
+# is counted, and the gate is copied.
+proc confirmed {db_net b_net inverted} {
+    set db_value [netlist::second_value db $db_net]
+    set b_value [netlist::second_value b $b_net]
+    if {$inverted} { set b_value [expr {~$b_value & $netlist::mask}] }
+    set agree [expr {$db_value == $b_value}]
+    if {$agree && ([netlist::rare_cone db $db_net] || [netlist::rare_cone b $b_net])} {
+        set agree [expr {!$inverted && [netlist::structure db $db_net] eq [netlist::structure b $b_net]}]
+    }
+    if {!$agree} {
+        incr ::refuted
+    }
+    return $agree
+}
+
 proc map_net {b_net} {
     global mapped nets insts by_value
     if {[info exists mapped(b,$b_net)]} { return $mapped(b,$b_net) }
@@ -238,12 +259,12 @@ proc map_net {b_net} {
     set value [netlist::net_value b $b_net]
     if {$support != 0 && [netlist::informative $value]} {
         set key [value_key $value $support]
-        if {[dict exists $by_value $key]} {
+        if {[dict exists $by_value $key] && [confirmed [lindex [dict get $by_value $key] 0] $b_net 0]} {
             incr ::reused
             return [set mapped(b,$b_net) [dict get $nets [lindex [dict get $by_value $key] 0]]]
         }
         set key [value_key [expr {~$value & $netlist::mask}] $support]
-        if {[dict exists $by_value $key]} {
+        if {[dict exists $by_value $key] && [confirmed [lindex [dict get $by_value $key] 0] $b_net 1]} {
             set source [dict get $nets [lindex [dict get $by_value $key] 0]]
             set inverter [new_inst INVx1_ASAP7_75t_R "eco_cell_[incr ::count]"]
             set net [new_net]
@@ -272,6 +293,7 @@ proc map_net {b_net} {
 }
 
 set reused 0
+set refuted 0
 set inverted 0
 set copied 0
 set old_nets {}
@@ -294,7 +316,7 @@ foreach end [concat $new_ends $changed_ends] {
     $target connect $net
     lappend touched_nets [$net getName]
 }
-puts "eco_revb: cones copied with $copied gates, $inverted inverters, $reused nets of revision A reused ([elapsed] s)"
+puts "eco_revb: cones copied with $copied gates, $inverted inverters, $reused nets of revision A reused, $refuted matches refuted ([elapsed] s)"
 
 # ---------------------------------------------------------------- dead logic
 # Gates whose outputs no longer reach anything go, back through their

@@ -7,8 +7,9 @@
 # register, clock gate or macro and each output port is compared by the
 # value of its fan-in cone over 512 random vectors, drawn by name at the
 # ports and at register and macro outputs, and by the names that the cone
-# reaches. A nearly constant value is not trusted, and such a cone must
-# also be written alike in both. Clock pins are compared by the clock gate
+# reaches, and a match is confirmed over a second set of 512. A nearly
+# constant value is not trusted, and such a cone must also be written alike
+# in both. Clock pins are compared by the clock gate
 # or port that drives them. A cone that differs only in its structure is
 # brought in too, which costs cells but not correctness.
 lassign $argv netlist_a netlist_b list_file
@@ -46,6 +47,8 @@ dict for {end net} $ends_b {
                         && [netlist::net_support a $other] == [netlist::net_support b $net]}]
         if {$same && ![netlist::informative $value]} {
             set same [expr {[netlist::structure a $other] eq [netlist::structure b $net]}]
+        } elseif {$same} {
+            set same [expr {[netlist::second_value a $other] == [netlist::second_value b $net]}]
         }
     }
     if {!$same} { lappend changed $end }

@@ -6,6 +6,7 @@ namespace eval netlist {
     variable mask  [expr {(1 << 512) - 1}]
     variable random_values {}
     variable support_bits {}
+    variable pass 0
 }
 
 proc netlist::read_file {path} {
@@ -197,7 +198,8 @@ proc netlist::uniform_block {} {
 proc netlist::source_value {key} {
     variable random_values
     variable support_bits
-    if {![dict exists $random_values $key]} {
+    variable pass
+    if {![dict exists $random_values $pass:$key]} {
         set value 0
         foreach {operator count} {| 1 & 2 & 3 & 5 | 2 | 3 | 5 & 1} {
             set block [uniform_block]
@@ -206,10 +208,12 @@ proc netlist::source_value {key} {
             }
             set value [expr {($value << 64) | $block}]
         }
-        dict set random_values $key $value
+        dict set random_values $pass:$key $value
+    }
+    if {![dict exists $support_bits $key]} {
         dict set support_bits $key [expr {1 << [dict size $support_bits]}]
     }
-    dict get $random_values $key
+    dict get $random_values $pass:$key
 }
 
 proc netlist::support {key} {
@@ -226,7 +230,8 @@ proc netlist::net_value {tag net} {
     variable pins
     variable functions
     variable mask
-    if {[info exists memo($tag,$net)]} { return $memo($tag,$net) }
+    variable pass
+    if {[info exists memo($pass,$tag,$net)]} { return $memo($pass,$tag,$net) }
     if {![info exists driver($tag,$net)]} {
         set key "open:$net"
     } else {
@@ -243,7 +248,7 @@ proc netlist::net_value {tag net} {
         set result [source_value $key]
         set memo_support($tag,$net) [support $key]
     } else {
-        set memo($tag,$net) [source_value "loop:$tag,$net"]
+        set memo($pass,$tag,$net) [source_value "loop:$tag,$net"]
         set memo_support($tag,$net) 0
         array set value {}
         set reached 0
@@ -256,7 +261,47 @@ proc netlist::net_value {tag net} {
         set result [expr $functions($cell($tag,$inst),$pin)]
         set memo_support($tag,$net) $reached
     }
-    set memo($tag,$net) $result
+    set memo($pass,$tag,$net) $result
+    return $result
+}
+
+# A match by value over the vectors above can be a coincidence where two
+# functions differ in a rare case. A second, independent set of vectors
+# confirms it.
+proc netlist::second_value {tag net} {
+    variable pass
+    set pass 1
+    set value [net_value $tag $net]
+    set pass 0
+    return $value
+}
+
+# Whether a cone holds a nearly constant net, such as a wide compare, below
+# which random values tell two functions apart only by chance.
+proc netlist::rare_cone {tag net} {
+    variable rare
+    variable driver
+    variable cell
+    variable pins
+    if {[info exists rare($tag,$net)]} { return $rare($tag,$net) }
+    set rare($tag,$net) 0
+    set result 0
+    if {[info exists driver($tag,$net)]} {
+        lassign $driver($tag,$net) inst pin
+        if {$inst ne "" && [combinational $cell($tag,$inst)]} {
+            if {![informative [net_value $tag $net]]} {
+                set result 1
+            } else {
+                foreach {input input_net} $pins($tag,$inst) {
+                    if {$input ne $pin && ![is_output $cell($tag,$inst) $input] && [rare_cone $tag $input_net]} {
+                        set result 1
+                        break
+                    }
+                }
+            }
+        }
+    }
+    set rare($tag,$net) $result
     return $result
 }
 
