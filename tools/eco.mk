@@ -26,7 +26,8 @@ define revb_equiv_run
 	cp -r $(REVB_SYNTH_DIR)/stages $(REVB_EQUIV_DIR)/in/stages
 	DB=$(REVB_RESULTS)/6_final.odb OUT=$(REVB_EQUIV_DIR)/in/placed $(PNR_TOOL) -exit -no_init tools/export_equiv.tcl \
 	    > $(REVB_EQUIV_DIR)/export.log 2>&1 || (tail -20 $(REVB_EQUIV_DIR)/export.log; exit 1)
-	EQUIV_THREADS=$(FLOW_THREADS) tclsh tools/equiv_job.tcl $(REVB_EQUIV_DIR) $(SYNTH_LIBS) > $(REVB_EQUIV_DIR)/job.yaml
+	EQUIV_THREADS=$(FLOW_THREADS) EQUIV_RESET="rst_n=0 axi_rst_n=0" EQUIV_RESET_CYCLES=8 \
+	    tclsh tools/equiv_job.tcl $(REVB_EQUIV_DIR) $(SYNTH_LIBS) > $(REVB_EQUIV_DIR)/job.yaml
 	cd $(REVB_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	    tail -5 equiv.log; exit $$status
 endef

@@ -28,6 +28,13 @@ puts "golden_x: $golden_x"
 puts "coarse_cells: true"
 puts "clock: \['clk'\]"
 puts "constants: {scan_en: 0}"
+
+# A netlist whose registers pair with the reference only from a reset on
+# (revision B's routed netlist) names the resets and their length.
+if {[info exists ::env(EQUIV_RESET)]} {
+    puts "reset: {[join [lmap reset $::env(EQUIV_RESET) { string map {= {: }} $reset }] {, }]}"
+    puts "reset_cycles: $::env(EQUIV_RESET_CYCLES)"
+}
 puts "control_rule: off"
 puts "hints: \['in/stages'\]"
 puts "budget_wall_s: 1500"
