@@ -127,7 +127,32 @@
      count_mem[0] = '1;
      count_mem[1] = '1;
      count_mem[2] = '1;
-@@ -1607,10 +1606,14 @@
+@@ -1527,6 +1526,7 @@
+   // framing-error codeword, so later ones set it again before the core reset.
+   task automatic test_framing();
+     int first;
++    int stale;
+     if (seed > 1) begin
+       in_gap_percent  = 20;
+       out_mode        = OUT_RANDOM;
+@@ -1538,6 +1538,16 @@
+       first++;
+     if (first >= cw_total - 1)
+       fail("framing case has no framing-error codeword before its last");
++
++    // Slots alternate, and no record is read for a framing-error codeword, so
++    // one that follows a corrected codeword in its slot catches stale flips.
++    stale = 0;
++    for (int k = 2; k < cw_total; k++)
++      if (cw_status(k)[1] && !cw_status(k - 2)[1] && cw_mem[k - 2][31:16] != 16'd0)
++        stale++;
++    if (stale == 0)
++      fail("framing case has no framing-error codeword in the slot of a corrected one");
++
+     hold_beat    = (first + 1) * BEATS_PER_CODEWORD;
+     drive_enable = 1'b1;
+     fork
+@@ -1607,10 +1617,14 @@
        write_register(ADDR_CTRL, pattern, 4'(s));
        read_register(ADDR_CTRL, data, accepted);
      end
@@ -144,7 +169,7 @@
  
      // read-only, write-only and unmapped addresses
      for (logic [11:0] a = ADDR_ID; a <= ADDR_LAST_STATUS; a += 4) begin
-@@ -2080,10 +2083,13 @@
+@@ -2080,10 +2094,13 @@
      restart_sequence();
  
      // run options
