@@ -299,5 +299,17 @@ decode of both counters.
 Release 1.1 gates the CNU's list, tail and copy registers by group
 (specification, section 9.4). The ECS units, their loop registers and the
 C2V write stage stay on the CNU's unit gate, so their paths are unchanged in
-the RTL. Their slack has not been measured on a gated layout, since run
-gate-2 stops before sign-off.
+the RTL. The table gives their worst loop paths on the signed-off layout of
+release 1.1, run gate-5 (``make report-ecs-loop``).
+
+======================  ===========================  ===============
+ECS unit                Worst loop path, gate-5      Slack, gate-5
+======================  ===========================  ===============
+E0 (forward)            kept entry to kept entry     +123.5 ps
+E1 (backward)           column to successor sum      +109.6 ps
+E2 (output, low)        first update to successor    +145.3 ps
+                        sum
+E3 (output, high)       column to successor sum      +107.2 ps
+======================  ===========================  ===============
+
+The C2V write stage has 480.2 ps of slack at SS in gate-5.

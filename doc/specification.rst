@@ -632,9 +632,9 @@ in 20.7% of the cycles, against 51.5% with the unit gates alone (release
 
 The clock tree stage sizes each group gate to ICGx4 (SLVT), places it at the
 centre of its flops and copies a gate whose flops spread over more than
-40 um or number more than 32, so that every gate drives its flops without a
-buffer. The unit gates stay the strong ICGx8DC. In run gate-2 this gave 483
-group gates and copies, with 1 to 32 flops each (median 18).
+24 um or number more than 24, so that every gate drives its flops without a
+buffer (section 10.4). The unit gates stay the strong ICGx8DC. In run gate-5
+this gave 656 group gates and copies, with 1 to 24 flops each (median 16).
 
 10 Timing plan
 ==============
@@ -700,6 +700,18 @@ registers on ``in_``, ``out_`` and ``s_axi_`` paths are balanced to within
 30 ps of their clock's mean arrival at both corners, which the sign-off port
 check needs. The trunk runs from the southwest corner on M6 and M7. The SRAM
 clock pins hang on the register tree.
+
+The tree is built on the root and on the output of each unit gate, and on no
+other net, so a group gate and its copies drive their flops in place of a
+leaf buffer, with no buffer of their own below them. Each of these eleven trees is balanced on its own, so the units
+come out with different delays below their gates (66 to 137 ps in run
+gate-5). Once the SRAM clock pins hang on their unit trees, a chain of
+buffers goes in front of each early unit gate, and in front of each register
+that the root drives directly, until the latest register behind it arrives
+with the latest register of the clock. An SRAM moves with its unit, so its
+lead is kept. The CNU region is removed before the tree is built, because
+the legalizer keeps cells that are not members out of a region and would
+put the CNU's tree buffers and gate copies outside it.
 
 Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from
 a tap on the register tree, with delay buffers in front of it where the tap
@@ -862,18 +874,31 @@ The overlapped schedule leaves the ECS units unchanged, so mutants 7 and 12
 are no more reachable than before.
 
 The mutant draw follows the RTL, so release 1.1's register-group gates
-changed it. The CI run of the gated RTL left nine mutants alive, five of the
-30 over all modules and four of the 20 in control logic, below the 85% bar
-for all modules (the bench is locked, and the miss stands as an open item).
-Mutants 7 and 12 are the ECS paths above, and 15 is the re-decode power
-table's reset value, like 14 above. Mutant 18 holds a clock gate's test
-enable at 0, which only shift mode shows, and the scan shift simulation
-catches such a fault. Mutant 90 is the duplicate-compare count test (91
-above), and mutant 97 is the ingest clock enable stuck at 1 (96 above),
-which changes power only. Mutant 91 widens a row decoder gate's enable, so
-that its register loads in more cycles. Mutants 28 (a VNU candidate address
-bit), 91 and 108 (the re-decode read plane of one codeword buffer bank) have
-not been analysed further.
+changed it. The sign-off run of gate-5 catches 26 of the 30 mutants over all
+modules and 17 of the 20 in control logic. It set aside, by its rules, a
+clock gate's test enable held at 0 (18), which only shift mode shows, and a
+VNU candidate address bit inverted at every access (28), and drew others in
+their place. The table gives the survivors.
+
+=======  ====================================  ====================================
+Mutant   Change                                Reason it survives
+=======  ====================================  ====================================
+8, 12    ECS E1: the sum two columns'          The bubble 2 paths of mutants 7
+         compare and entry validity            and 12 above
+15       re-decode power table: reset value    As mutant 14 above
+         of the bit index
+31       output: corrections applied to a      Not analysed further
+         raw (framing error) codeword
+90       ECS E0: the count test of the         As mutant 91 above
+         duplicate compare stuck at 1
+97       ingest clock enable stuck at 1        Changes power only, as mutant 96
+                                               above
+108      codeword buffer bank 1: plane of      Not analysed further
+         the re-decode read inverted in the
+         reliability SRAM's read enable
+=======  ====================================  ====================================
+
+The bench is locked, so no test was added for them.
 
 Revision B's runs are the same, on revision B's sources and cases (section
 13.5).
