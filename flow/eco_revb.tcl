@@ -772,12 +772,14 @@ puts "eco_revb: [llength $new_cells] cells added, [llength $removed_cells] remov
 # find their places, then legal places again. Hold is repaired to the 20 ps
 # margin of revision A's flow: with 5 ps, a new scan connection passed here
 # at 7.5 ps and missed by 1.5 ps at sign-off, whose extraction and derate
-# differ.
+# differ. Slew and load keep a 10% margin for the same reason: a net that
+# new loads joined passed here and came out 0.6 ps over the slew limit at
+# sign-off (run eco-4).
 proc repair_step {args} {
     global block new_cells is_new resized
     set masters {}
     foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -hold -setup_margin 5 -hold_margin 20 {*}$args
     set changed_cells {}
     foreach inst [$block getInsts] {
