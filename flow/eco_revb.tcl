@@ -902,7 +902,10 @@ timing_summary "revision B routed"
 
 # ---------------------------------------------------------------- timing repair
 # Repair may size cells and add buffers. Sized cells of revision A may
-# move where they grew; every other cell of revision A stays locked.
+# move where they grew; every other cell of revision A stays locked. The
+# first round runs on the extracted layout in any case, since slew on the
+# routed nets came out above the limit where placement estimates had passed
+# it (run eco-5).
 proc failing {} {
     set worst {}
     foreach corner $::env(CORNERS) {
@@ -911,7 +914,7 @@ proc failing {} {
     expr {[tcl::mathfunc::min {*}$worst] < 0}
 }
 
-for {set round 1} {$round <= 2 && [failing]} {incr round} {
+for {set round 1} {$round <= 2 && ($round == 1 || [failing])} {incr round} {
     remove_fillers
     global_route -start_incremental
     set changed_cells [repair_step]
