@@ -122,35 +122,36 @@ E1    medium    The revision B compare also lies on the     The ECO stage repair
                 the ECO stage on an earlier layout these
                 paths missed the clock by up to 820 ps
                 before repair.
-G1    medium    The clock tree budget was not worked out    Group gates hang below their unit gate and  run gate-2: tree estimate
-                again for 190 new gates: with every group   take the place of the unit tree's leaf      296.6 to 352.1 ps; routed
-                gate on the root clock and copies of 32     buffers, so branch depth stays as in        registers 269.1 to 340.2 ps
-                flops, a far flop ends on a gate stage      release 1.0 (specification 9.4).            at SS; open
-                instead of a leaf buffer, against 6 ps of                                               (tb/pending)
-                insertion margin.
+G1    medium    The clock tree budget was not worked out    Group gates hang below their unit gate.     run gate-5: registers 253.9
+                again for 190 new gates: with every group   The tree is built on the root and the unit  to 293.2 ps at SS,
+                gate on the root clock and copies of 32     gates' nets only, so a group gate drives    insertion 313.5 ps with the
+                flops, a far flop ends on a gate stage      its flops in place of a leaf buffer, and    late derate, skew 73.9 ps
+                instead of a leaf buffer, against 6 ps of   buffer chains level the units
+                insertion margin.                           (specification 10.4).
 G2    low       Gates are sinks of the tree, and a gate is  No fault in the checks: skew is measured    own clock tree check; sign-
                 clocked 40 to 80 ps before its flops, so a  over flop, latch and SRAM clock pins, and   off clocks check
                 skew figure over all sinks fails by         gates are judged by the clock gating
                 definition.                                 checks.
 G3    low       With group gates on the root clock their    Group gates hang below their unit gate, so  power of the sign-off
-                clock pins toggle in every cycle, which     their clock pins toggle only while their    workload (not yet run on
-                the enable share of 20.7% leaves out.       unit's clock runs.                          release 1.1)
-G4    medium    A codeword buffer SRAM's write data, read   Group gates hang below the unit gate whose  run gate-2: all 18 leads
-                capture and address registers sit behind    tree the SRAM taps; run gate-1, with group  43.6 to 49.3 ps before the
-                different gates, so no single tap gives     gates on the root clock, gave these SRAMs   trim; open
-                every one of them a lead of 40 to 60 ps.    leads of -21 to 13 ps.                      (tb/pending)
+                clock pins toggle in every cycle, which     their clock pins toggle only while their    workload, gate-5: clock 4.6
+                the enable share of 20.7% leaves out.       unit's clock runs.                          mW, registers 3.7 mW
+G4    medium    A codeword buffer SRAM's write data, read   Group gates hang below the unit gate whose  run gate-5: all 18 leads
+                capture and address registers sit behind    tree the SRAM taps; run gate-1, with group  44.2 to 49.0 ps at SS (own
+                different gates, so no single tap gives     gates on the root clock, gave these SRAMs   clock tree check)
+                every one of them a lead of 40 to 60 ps.    leads of -21 to 13 ps.
 G5    medium    Revision B's compare lies on the decision   The decision group's enable is the unit's   revision B bench 12/12 and
-                lookup, whose output registers now sit      clock enable and the register held, so the  CNU bench; ECO not yet run
-                behind a gate; an enable taken from the     compare reaches only the data inputs. The   on release 1.1 (open)
+                lookup, whose output registers now sit      clock enable and the register held, so the  CNU bench; run eco-6 signed
+                behind a gate; an enable taken from the     compare reaches only the data inputs. The   off
                 formatted entry would lose about 100 ps     ECO must be made again on the gated
                 more.                                       layout.
-G6    low       Revision B's new CNU flops join tail and    The ECO stage picks a leaf of the same      ECO not yet run on release
-                list copies that may already drive their    gate by distance, load and arrival, and     1.1 (open)
-                limit of 32 flops.                          counts a full leaf as farther, so a copy
-                                                            with room is taken where one exists.
+G6    low       Revision B's new CNU flops join tail and    The ECO stage picks a leaf of the same      run eco-6: new flops on
+                list copies that may already drive their    gate or of one of its copies by distance,   existing leaves, frozen
+                limit of 32 flops.                          load and arrival, and counts a full leaf    tree check passed
+                                                            as farther, so a copy with room is taken
+                                                            where one exists.
 G7    low       scan_en reaches about 400 more test-enable  Hold from scan_en is repaired in the flow   scan shift simulation
-                pins; a late fall at capture would leave a  (scan_en is free there); setup from it is   through every chain (not
-                gate open.                                  false, because scan_en is static in both    yet run on release 1.1)
+                pins; a late fall at capture would leave a  (scan_en is free there); setup from it is   through every chain, gate-5
+                gate open.                                  false, because scan_en is static in both    and eco-4
                                                             modes and changes only between shift and
                                                             capture at the test clock's rate.
 G8    none      The gate table lists one CNU, where the     No fault: NUM_CNU = 1 is built (row C1).    sizing record

@@ -9,15 +9,13 @@ Ashgabat-GCD decoder: integration notes
 1 Deliverables
 ==============
 
-The hand-off is release 1.0 (commit 587ec6a), which ships in two
-revisions. Release 1.1, which adds register-group clock gates, has no
-signed-off layout yet, and the views of the current sources are not a
-hand-off until it has. Revision A is the routed block of run
-route-7. Revision B adds the C2V threshold (section 6) by an ECO on revision
-A's routed database, run eco-2, with the same outline, pins, macros and
-clock tree. ``make views`` writes the hand-off views of both: revision A's
-into ``build/flow/views`` and revision B's into ``build/revb/flow/views``.
-The table lists the files of each. The loop restructuring record is part of
+The hand-off is release 1.1, which ships in two revisions and adds
+register-group clock gates to release 1.0 (commit 587ec6a). Revision A is
+the routed block of run gate-5. Revision B adds the C2V threshold (section
+6) by an ECO on revision A's routed database, run eco-6, with the same
+outline, pins, macros and clock tree. ``make views`` writes the hand-off
+views of both: revision A's into ``build/flow/views`` and revision B's into
+``build/revb/flow/views``. The table lists the files of each. The loop restructuring record is part of
 the hand-off.
 
 ==========================  ===================================================
@@ -53,15 +51,15 @@ pin order file gives the exact order, written by the pin placement script.
 
 Signals route on M2 to M7. The supplies VDD and VSS are the block's M7 straps,
 which the parent grid must join from above. The block's own static drop is
-0.66% of the supply at the sign-off workload (run route-7), so the parent may
+0.65% of the supply at the sign-off workload (run gate-5), so the parent may
 use the rest of the 3% budget.
 
 3 Clocks and resets
 ===================
 
 ``clk`` must reach the block with the channel data path's tree: the block's
-insertion delay is 316 ps at SS (at most 350 ps) and its skew 71 ps (at most
-80 ps), in run route-7. When ``axi_phase`` is sampled high at a rising edge of
+insertion delay is 293 ps at SS (at most 350 ps) and its skew 74 ps (at most
+80 ps), in run gate-5. When ``axi_phase`` is sampled high at a rising edge of
 ``clk``, ``clk_axi`` rises at the next one, so ``axi_phase`` must be high in
 every cycle that ends one ``clk`` edge before a rising edge of the fabric's
 450 MHz clock. The block makes ``clk_axi`` itself and never resets it, so the
@@ -105,14 +103,15 @@ CTRL bits 31:28               reserved, read 0, writes    threshold, read and
                               ignored                     written, reset 15
 CTRL reset value              0x0002_6088                 0xF002_6088
 C2V entry above threshold     kept                        written invalid
-``s_axi_wdata[31:28]``,       not read                    read (threshold)
-``s_axi_wstrb[3]``
-layout run                    route-7                     eco-2
-clock insertion, SS           316.4 ps                    318.2 ps
-clock skew, SS                70.7 ps                     72.0 ps
-setup / hold WNS              +58.1 / +15.2 ps            +69.1 / +14.8 ps
-static IR drop                0.66%                       0.66%
-power, sign-off workload      54.2 mW                     54.2 mW
+``s_axi_wdata[31:28]``        not read                    read (threshold)
+``s_axi_wstrb[3]``            read only to open the CTRL  read (threshold)
+                              write gate
+layout run                    gate-5                      eco-6
+clock insertion, SS           293.2 ps                    293.9 ps
+clock skew, SS                73.9 ps                     74.4 ps
+setup / hold WNS              +56.8 / +7.0 ps             +13.6 / +10.3 ps
+static IR drop                0.65%                       0.65%
+power, sign-off workload      49.5 mW                     49.4 mW
 ============================  ==========================  ==========================
 
 Software can tell the revisions apart by the reset value of CTRL. With the

@@ -29,6 +29,12 @@ eco-2        sign-off      +69.1 ps   0      +14.8 ps  0         0      11,063 u
 gate-1       SRAM trim     n/a        n/a    n/a       n/a       n/a    9,039 um2     gating_release_1_1.rst
 gate-2       SRAM trim     +60.7 ps   0      +14.8 ps  1         0      9,303 um2     gating_release_1_1.rst
 gate-3       clock tree    n/a        n/a    n/a       n/a       n/a    n/a           gating_release_1_1.rst
+gate-4       sign-off      +32.3 ps   0      +11.6 ps  0         0      9,303 um2     gating_release_1_1.rst
+eco-3        sign-off      n/a        n/a    n/a       0         0      n/a           gating_release_1_1.rst
+gate-5       sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
+eco-4        sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
+eco-5        sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
+eco-6        sign-off      +13.6 ps   0      +10.3 ps  0         0      n/a           gating_release_1_1.rst
 ===========  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -36,13 +42,19 @@ before NUM_CNU was set to 1 (synthesis at 11,217 um2 of cells then). The
 size-trial row gives the synthesized cell area with one unit. Runs route-5
 to route-7 carry the overlapped CNU at the fixed outline; route-6 stopped at
 the SRAM clock trim, and its figures are those of its routed layout.
-route-7 signs off revision A. eco-1 and eco-2 are revision B, made by the
-ECO stage on route-7's routed database; eco-2 signs it off. ``runs/signoff.csv``
-holds the recorded sign-off figures of route-7 (rows ``gcdec``) and eco-2
-(rows ``gcdec_eco``). The overflow of route-5 was one track on one global-route
+route-7 signs off revision A of release 1.0. eco-1 and eco-2 are revision B,
+made by the ECO stage on route-7's routed database; eco-2 signs it off. The
+overflow of route-5 was one track on one global-route
 edge, which detailed routing cleared.
 
-Runs gate-1 to gate-3 are release 1.1, with register-group clock gates. Their
+Runs gate-1 to gate-5 are release 1.1, with register-group clock gates. Their
 cell areas are those of placement (design area less the macros), and gate-2's
 slack and hold are the flow's own figures on the routed layout, before the
-SRAM clock trim that stopped it. No gate run is signed off.
+SRAM clock trim that stopped it. gate-4 and its ECO run eco-3 failed
+sign-off (the RTL check could not read the RTL; revision B's frozen-tree
+exceptions). eco-4, on gate-5, failed sign-off on one pin 0.6 ps over the
+slew limit, and eco-5 on five pins. gate-5 signs off revision A of release
+1.1 and eco-6, made by
+the ECO stage on gate-5's routed database, revision B; ``runs/signoff.csv``
+holds their recorded figures (rows ``gcdec`` and ``gcdec_eco``). Hold is the
+worst over both modes and all three corners.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. gating_release_1_1.rst : runs gate-1 to gate-3, register-group gates
+.. gating_release_1_1.rst : runs gate-1 to gate-5, register-group gates
 .. ============================================================================
 
 ==================================================
-Runs gate-1 to gate-3: register-group clock gates
+Runs gate-1 to gate-5: register-group clock gates
 ==================================================
 
 1 Change
@@ -28,7 +28,7 @@ Synthesis                    Cells   Registers  Gates   Start, as    Start, with
                                                         synthesized  scan flops
 ===========================  ======  =========  ======  ===========  ===========
 release 1.0 (route-7)        63,321  13,146     10      52.6%        55.4%
-release 1.1 (gate-2)         52,203  13,147     200     49.16%       51.99%
+release 1.1 (gate-5)         52,203  13,147     200     49.16%       51.99%
 ===========================  ======  =========  ======  ===========  ===========
 
 The flow's clock tree stage was changed with it: unit gates stay ICGx8DC,
@@ -76,57 +76,196 @@ gate-3 was a tree-stage trial of gate-2 without gate copies. The builder then
 buffered each large group behind its gate, and the estimate spread to 297.5
 to 395.4 ps (skew 97.9 ps), so copies stay. gate-3 stopped after the tree.
 
-3 Figures
-=========
+The routed arrivals of gate-2, read branch by branch, showed two causes. The
+tree builder gave each group gate's net a root buffer and leaf buffers of its
+own, two levels more than the unit's ungated flops, because the clusters of
+8 um in diameter split every spread group. And the legalizer keeps cells
+that are not members out of the CNU region, so the CNU's gate copies and
+tree buffers were pushed to its edge, up to 35 um from their flops (one copy
+drove 18 flops with a 96 ps slew on the placement estimate).
 
-The table compares route-7 with gate-2. gate-2's layout figures come from
-the routed, repaired layout before the SRAM clock trim, with the flow's own
-extraction, and its power from a sign-off power run on that layout (not a
-signed-off layout).
-
-========================================  ======================  ============================
-Figure                                    route-7                 gate-2
-========================================  ======================  ============================
-cells, synthesized                        63,321                  52,203
-area, synthesized (synthesis units)       17,577.8                16,414.9
-placed area with macros                   19,331 um2              18,042 um2
-start, as synthesized / with scan         52.6% / 55.4%           49.16% / 51.99%
-clock gates / flops behind group gates    10 / none               200 / 8,877
-setup WNS at SS, routed                   +58.1 ps (sign-off)     +60.7 ps (flow)
-hold WNS, routed                          +15.2 ps (sign-off)     +14.8 ps (flow)
-clk insertion, latest register, SS        316.4 ps                340.2 ps
-skew over all sinks at SS                 70.7 ps                 94.9 ps
-SRAM clock leads at SS                    43.8 to 49.1 ps         43.6 to 49.3 ps before trim
-router DRC                                0                       0
-power, sign-off workload                  54.2 mW                 48.7 mW
-clock / registers / logic                 4.8 / 7.9 / 2.7 mW      3.7 / 3.7 / 2.4 mW
-========================================  ======================  ============================
-
-The sign-off command's power and clocks checks were run on gate-2's routed
-layout before the trim (``signoff run --only power,clocks``, written out by
-the flow's ECO stage). Clock and register power fell from 12.6 to 7.4 mW,
-41% less, on the same workload, which meets the aim of a quarter; the SRAMs'
-38.9 mW are unchanged. The clocks check passed all 13 items: mean clk
-arrival 298.1 ps at SS, skew 72.3 ps by its measure, port registers within
-28.9 ps of the mean and clock slew at most 29.8 ps. The flow's own trim stage
-counts the skew over every sink with the SRAM clock pins and their 40 to
-60 ps leads, which is what fails.
+gate-4 removes the CNU region once placement is done, builds the tree only
+on the root and on the ten unit gates' nets, so that a group gate (copied at
+24 flops or 24 um) drives its flops in place of a leaf buffer, and levels
+the units afterwards. Each of the eleven trees is balanced on its own, with
+62 to 145 ps below the unit gates. Once the SRAM clock pins hang on their
+unit trees, a chain of buffers in front of each early unit gate (and of the
+three registers on the root's own tree) brings the unit's latest register to
+the latest of the clock, so that each SRAM keeps its lead (specification,
+section 10.4). The trim stage passed at once:
 
 ::
 
-    figures: power_mw=48.698
-    PASS  clocks       13 of 13 items passed, 480 s
+    clock_gates: 653 group gates (463 copies), fanout 1 to 24, median 16, 8914 flops
+    cts_post: 45 balance buffers, latest register 308.2 ps at the slow corner
+    sram_clock_trim: before clk slow, registers 252.6 to 298.2 ps, skew over all sinks 65.2 ps
+    sram_clock_trim: every lead inside 40.0 to 60.0 ps after 0 rounds
 
-4 Open
+The whole sign-off of gate-4 failed two checks and left the mutants open.
+The RTL check could not read the RTL: each V2C list register of the CNU and
+each row decoder power table entry now has a gate of its own, and Yosys
+takes an unpacked array written on several clocks for a memory that it
+cannot map (``$mem_v2``). The same cell stopped the mutant analysis. The
+structure check found ``s_axi_wstrb[3]`` still listed as unread, while the
+CTRL write gate now opens on any strobe.
+
+gate-5 declares those arrays packed, which leaves the netlist as it was
+(52,203 cells), and drops the strobe from the unread list. Its tree differs
+from gate-4's only through placement:
+
+::
+
+    clock_gates: 656 group gates (466 copies), fanout 1 to 24, median 16, 8915 flops
+    cts_post: 40 balance buffers, latest register 298.4 ps at the slow corner
+    sram_clock_trim: after clk slow, registers 253.9 to 293.2 ps, skew over all sinks 74.0 ps
+    sram_clock_trim: every lead inside 40.0 to 60.0 ps after 2 rounds
+
+With the arrays packed, the mutant analysis set aside the clock gate's test
+enable (18) and the VNU candidate address bit (28) by its rules and drew two
+others; 26 of 30 mutants over all modules and 17 of 20 in control logic are
+caught. gate-5 signs off revision A.
+
+3 Figures
+=========
+
+The table compares route-7 with gate-5, both from their whole sign-off runs
+(``make signoff``), and gives gate-2's flow figures where it did not reach
+sign-off.
+
+========================================  ===================  ===================  ===================
+Figure                                    route-7              gate-2 (flow)        gate-5
+========================================  ===================  ===================  ===================
+cells, synthesized (sign-off count)       63,303               52,203 (synthesis)   52,185
+placed cells / cell area                  74,194 / n/a         n/a                  63,647 / 9,996 um2
+start, as synthesized / with scan         52.6% / 55.4%        49.16% / 51.99%      49.16% / 51.99%
+clock gates / flops behind group gates    10 / none            200 / 8,877          200 / 8,877
+gates and copies in the layout            10                   493                  666
+setup WNS, ``func`` SS                    +58.1 ps             +60.7 ps             +56.8 ps
+setup WNS, ``func`` TT / FF               n/a                  n/a                  +282.3 / +348.5 ps
+hold WNS, worst corner and mode           +15.2 ps (FF)        +14.8 ps             +7.0 ps (TT func)
+hold WNS, FF ``func`` / ``shift``         +15.2 ps             n/a                  +10.4 / +10.1 ps
+clk insertion, SS (with late derate)      316.4 (344) ps       340.2 ps             293.2 (313.5) ps
+clk_axi insertion, SS (with derate)       293.9 ps             n/a                  278.1 (300.2) ps
+skew over all sinks, SS / FF              70.7 ps / n/a        94.9 ps / n/a        73.9 / 53.6 ps
+port registers from clock mean            24.6 ps              n/a                  19.0 ps
+SRAM clock leads at SS                    43.8 to 49.1 ps      43.6 to 49.3 ps      44.2 to 49.0 ps
+C2V write stage slack, SS                 428.8 ps             n/a                  480.2 ps
+SLVT share                                3.2%                 n/a                  3.8%
+static IR drop                            0.66%                n/a                  0.65%
+router DRC / deck DRC                     0 / 0                0 / n/a              0 / 0
+power, sign-off workload                  54.2 mW              48.7 mW              49.5 mW
+clock / registers / logic                 4.8 / 7.9 / 2.7 mW   3.7 / 3.7 / 2.4 mW   4.6 / 3.7 / 2.3 mW
+mutants caught, all / control             27 / 18              25 / 16              26 / 17
+coverage, lines / branches                99.6% / 99.4%        n/a                  99.57% / 99.37%
+========================================  ===================  ===================  ===================
+
+Clock and register power falls from 12.6 mW to 8.3 mW on the same workload,
+34% less, which meets the aim of a quarter. The clock tree takes 0.9 mW more
+than gate-2's, from the 173 more gate copies and the 40 balance buffers; the
+registers and logic are as in gate-2. The SRAMs' 38.9 mW are unchanged. The
+sign-off clocks check measures the skew as 47.1 ps and the latest mean
+arrival as 284.0 ps; the table gives the project's own figure over all
+sinks with the SRAM pins.
+
+Hold is the thinnest margin: +7.0 ps at TT in the functional mode, where
+route-7 had +15.2 ps at FF. The path is the ``axi_phase`` input into its
+register, which sits on the root's own tree and is levelled to the latest
+arrival (293.2 ps at SS), 19 ps after the clock mean from which the port
+budget counts; the next are ports into the ingest skid registers and the
+output's event counter into the register block (+22.7 to +24.5 ps).
+
+The worst setup path at SS is now in the register block (event counter to
+the weak flip count, +56.8 ps). The route-7 path from the re-decode unit's
+read address to a codeword buffer bank's address register follows at
++59.3 ps (bank 4). In gate-4 it was the worst, at +18.5 ps in the flow,
+because the levelling clocks the re-decode registers late; gate-5's
+placement of the same netlist gives it 40 ps more.
+4 Revision B
+============
+
+Revision B is made again by the ECO stage on gate-5's routed database. Its
+patches apply to the gated RTL, and its new flops join a leaf of their group
+gate or of one of the gate's copies (the CTRL write gate for the threshold
+bits, the slot copies' gates). Four ECO runs on the gated layouts decided
+the stage's changes:
+
+- eco-3, on gate-4, failed the frozen-tree check, whose exceptions still
+  named release 1.0's slot copy registers and a write strobe register that
+  no longer changes.
+- eco-4, on gate-5, was first made with matches by value over 512 random
+  vectors. The sign-off equivalence and RTL checks found two registers of the
+  routed netlist that differ from the patched RTL
+  (``u_output.weak_before_q[2]``, ``u_redecode.u_chien.term1[4]``): the stage
+  had taken two nets of revision A for nets of revision B that agree on
+  every vector but differ in a rare case of a wide compare. A second set of
+  vectors, and the written form in cones that hold a nearly constant net,
+  now confirm each match (123 refuted), and the netlist comparison confirms
+  its matches too (14 more changed end points). Requiring the written form
+  everywhere copied 3,967 gates and left 86 routing violations, so it was
+  kept to those cones. eco-4 then passed the equivalence and RTL checks and
+  failed only the slew check, by one pin 0.6 ps over 320 ps.
+- eco-5 repaired with a 10% slew and load margin on placement estimates,
+  which left five pins over the limit after routing (up to 325.2 ps).
+- eco-6 runs its first repair round on the extracted routed layout in any
+  case, and signs off.
+
+::
+
+    eco_compare: 56 end points new, 311 changed, 0 removed; revision B's cones of them hold 4806 gates
+    eco_revb: cones copied with 1005 gates, 70 inverters, 641 nets of revision A reused, 123 matches refuted
+    eco_revb: revision B routed, slow setup WNS 8.2 ps hold WNS 35.9 ps, fast setup WNS 311.4 ps hold WNS 10.6 ps
+    eco_revb: after repair round 1 (1686 cells added or sized), slow setup WNS 1.4 ps hold WNS 39.4 ps, fast setup WNS 311.4 ps hold WNS 20.0 ps
+    eco_revb: cells added 3052, removed 656, resized 825, moved 88, nets routed again 6263
+
+The repair round repairs hold to the 20 ps margin of revision A's flow, so
+most of the 1,686 cells are hold buffers, and setup at SS falls to +1.4 ps
+in the stage (+13.6 ps at sign-off).
+
+The table gives revision B's sign-off figures of eco-6 (``make
+revb-signoff``) beside eco-2's of release 1.0.
+
+========================================  ===================  ===================
+Figure                                    eco-2 (release 1.0)  eco-6
+========================================  ===================  ===================
+cells added / removed / resized           1,503 / 566 / 1,258  3,052 / 656 / 825
+cells of revision A moved (at most 300)   257                  88
+setup WNS at SS / worst hold              +69.1 / +14.8 ps     +13.6 / +10.3 ps
+clk insertion at SS / skew                318.2 / 72.0 ps      293.9 / 74.4 ps
+SRAM clock leads at SS                    43.9 to 49.7 ps      44.3 to 49.0 ps
+C2V write stage slack at SS               132.6 ps             309.7 ps
+SLVT share                                4.8%                 3.6%
+power, sign-off workload                  54.2 mW              49.4 mW
+mutants caught, all / control             27 / 18              26 / 17
+========================================  ===================  ===================
+
+The sign-off command passes all 29 checks of revision B, its equivalence and
+RTL checks of the routed netlist included, and the frozen tree, pins, pin
+order and outline. The project's own checks of revision B pass (clock tree,
+C2V stage, layout, SLVT share, macro places, scan shift, four-state bench)
+except its own equivalence proof (section 6).
+
+
+5 Release 1.1 against release 1.0
+=================================
+
+``make equiv-release`` proves each of the eight units whose source changed
+(csr, ingest, cwbuf, output, outer_ctrl, cnu, redecode, row_decoder) equal
+to its release 1.0 text from commit 587ec6a, with ``scan_en`` at 0, the
+clock gates taken as enables and a reset of two cycles; the CNU, output and
+re-decode units are compared behind their unit gate. All eight exit 0, in
+119 s. A one-term fault put into a copy of the ingest unit fails (not
+equivalent, 1,026 points). The whole block in one proof gave no answer
+within 1,500 s (exit 2, three attempts), so the top level's wiring of
+``scan_en`` and of the CNU's gate rests on the locked bench, which passes
+unchanged.
+
+6 Open
 ======
 
-gate-2 is not signed off, so release 1.1 has no signed-off layout: the
-register spread of the gated tree leaves no room under the 80 ps skew limit
-for the SRAMs' 40 to 60 ps leads (tb/pending). The C2V write stage
-slack, SLVT share, IR drop, port register balance and the clk_axi tree were
-not measured on gate-2. Revision B's patches were rebased on the gated RTL
-(its bench passes 12 of 12, and the CNU bench passes), but its ECO was not
-made again on a gated layout. The equivalence of the release 1.1 RTL with
-the release 1.0 RTL was not tried; the locked bench stands for it. The
-sign-off mutant run catches 25 of 30 mutants (release 1.0: 27) and 16 of 20
-control mutants (18), with a draw that follows the changed RTL (tb/pending).
+Hold at TT (+7.0 ps) and the skew over all sinks (73.9 ps) have less margin
+than in release 1.0. The mutant run catches one mutant fewer in each draw
+than release 1.0, with the bars met. The project's own proof of revision B's
+routed netlist against the patched RTL gave no answer (exit 2): with the
+group gates' copies in the netlist, the checker pairs no relation for about
+2,400 registers from a named reset, with clock gates taken as enables or
+not. The sign-off command's equivalence and RTL checks of that netlist pass.
