@@ -961,8 +961,9 @@ Each of the four message formatters compares its three relative costs with T
 and selects 63 where a cost is higher. The compare follows the subtraction
 that forms the relative cost, so the path from the ECS output registers to
 the C2V write register grows by a 6-bit compare and a select, which section
-10.5 estimates at 210 to 340 ps at SS. In run eco-2 the C2V write stage
-kept 132.6 ps of slack at SS, against 428.8 ps in revision A's run route-7.
+10.5 estimates at 210 to 340 ps at SS. In run eco-6 the C2V write stage
+keeps 309.7 ps of slack at SS, against 480.2 ps in revision A's run gate-5
+(release 1.0: 132.6 ps in eco-2, 428.8 ps in route-7).
 The decision lookup of the first message of a round reads the same
 formatting logic, so the compare lies on the decision paths as well, which
 the reserve of section 10.5 did not cover. The ECO stage's repair of the
