@@ -245,6 +245,17 @@ C2V stage, layout, SLVT share, macro places, scan shift, four-state bench)
 except its own equivalence proof (section 6).
 
 
+The verdicts of the three sign-off runs of release 1.1 (``make signoff``
+at d7447ad for revision A, ``make revb-signoff`` at 19c9891 for revision
+B, ``make release`` at the documents' commit):
+
+::
+
+    SIGNOFF PASS gcdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gcdec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 5 Release 1.1 against release 1.0
 =================================
 
