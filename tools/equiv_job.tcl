@@ -7,36 +7,61 @@
 set folder    [lindex $argv 0]
 set libraries [lrange $argv 1 end]
 
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# The golden is the reference written from the RTL unless another netlist
+# is named, such as the synthesized netlist for a proof of the layout.
+set golden    [setting EQUIV_GOLDEN in/ref.v]
+set candidate [setting EQUIV_CANDIDATE in/placed.v]
+set hints     [setting EQUIV_HINTS in/stages]
+
 # Where the reference holds x (such as reads past the end of an array), the
 # netlist may take any value there, so such an x becomes a don't-care.
-set file [open $folder/in/ref.findings]
-set findings [read $file]
-close $file
 set golden_x free
-if {[regexp -line {^(x|undriven|full_case|parallel_case) } $findings]} {
-    set golden_x dont_care
+if {$golden eq "in/ref.v"} {
+    set file [open $folder/in/ref.findings]
+    set findings [read $file]
+    close $file
+    if {[regexp -line {^(x|undriven|full_case|parallel_case) } $findings]} {
+        set golden_x dont_care
+    }
 }
 
 puts "input_paths:"
-puts "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-puts "  - \['in/placed.v', 'in/ref.v.boxes'\]"
+puts "  - \['$golden', 'in/ref.v.boxes'\]"
+puts "  - \['$candidate', 'in/ref.v.boxes'\]"
 puts "verilog_design1_top: 'gcdec'"
 puts "verilog_design2_top: 'gcdec'"
 puts "liberty_files: \[[join [lmap lib $libraries { format '%s' $lib }] {, }]\]"
 puts "mode: replace"
 puts "golden_x: $golden_x"
-puts "coarse_cells: true"
+if {$golden eq "in/ref.v"} {
+    puts "coarse_cells: true"
+}
 puts "clock: \['clk'\]"
 puts "constants: {scan_en: 0}"
 
-# A netlist whose registers pair with the reference only from a reset on
+# A netlist whose registers pair with the golden only from a reset on
 # (revision B's routed netlist) names the resets and their length.
 if {[info exists ::env(EQUIV_RESET)]} {
     puts "reset: {[join [lmap reset $::env(EQUIV_RESET) { string map {= {: }} $reset }] {, }]}"
     puts "reset_cycles: $::env(EQUIV_RESET_CYCLES)"
 }
+
+# The clock tree stage copies group clock gates whose flops spread, so a
+# routed netlist holds several copies of one gate of the golden.
+if {[setting EQUIV_CLONED_GATES refuse] eq "allow"} {
+    puts "cloned_gates: allow"
+}
 puts "control_rule: off"
-puts "hints: \['in/stages'\]"
-puts "budget_wall_s: 1500"
-puts "threads: [expr {[info exists ::env(EQUIV_THREADS)] ? $::env(EQUIV_THREADS) : 6}]"
+if {$hints ne ""} {
+    puts "hints: \['$hints'\]"
+}
+puts "budget_wall_s: [setting EQUIV_BUDGET 1500]"
+puts "threads: [setting EQUIV_THREADS 6]"
 puts "report_json: 'equiv.json'"
