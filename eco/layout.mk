@@ -126,12 +126,13 @@ revb-macros: $(REVB_FLOW)/finish.done
 	tclsh flow/eco_revb_macros.tcl $(REVA_FINAL_DEF) $(REVB_FINAL_DEF)
 
 # The macro check must fail on a copy of the final DEF with one macro moved
-# by one placement site.
+# by one placement site, and the layout proof on a faulty netlist.
 revb-test-checks: $(REVB_FLOW)/finish.done
 	@mkdir -p $(REVB_FLOW)/checks
 	awk '!moved && $$3 ~ /^fakeram/ && $$5 == "FIXED" { $$7 += 54; moved = 1 } { print }' $(REVB_FINAL_DEF) \
 	    > $(REVB_FLOW)/checks/macro_moved.def
 	tclsh flow/eco_revb_macros.tcl $(REVA_FINAL_DEF) $(REVB_FLOW)/checks/macro_moved.def; test $$? -eq 1
+	$(revb_equiv_bad)
 
 # ---------------------------------------------------------------- sign-off
 # The sign-off command on revision B's configuration, which writes its
