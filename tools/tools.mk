@@ -79,6 +79,47 @@ define equiv_run
 	    tail -5 equiv.log; exit $$status
 endef
 
+# $(call routed_equiv_run,FOLDER,RTL,SYNTH_DIR,FLOW_MAKE,DATABASE) proves a
+# routed netlist against the RTL in two proofs that meet at the synthesized
+# netlist (scan outputs dropped). The first proves that netlist against the
+# RTL as the placed netlist's proof is run, with the synthesis stages as
+# hints. The second proves the routed netlist against it from the reset on,
+# with copies of clock gates allowed, since the clock tree stage copies group
+# gates. FLOW_MAKE is the flow's make command, whose run target gives the
+# netlist's export the flow's LEF files.
+EQUIV_JOB = EQUIV_THREADS=$(FLOW_THREADS) tclsh tools/equiv_job.tcl
+
+define routed_equiv_run
+	rm -rf $(1) && mkdir -p $(1)/rtl/in $(1)/layout/in
+	$(SYNTH_TOOL) ref --top gcdec $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(1)/rtl/in/ref.findings -o $(1)/rtl/in/ref.v $(2) \
+	    > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
+	cp -r $(3)/stages $(1)/rtl/in/stages
+	NETLIST=$(abspath $(3))/gcdec_synth.v OUT=$(1)/rtl/in/synth \
+	    $(4) run RUN_SCRIPT=$(CURDIR)/tools/export_equiv.tcl RUN_LOG_NAME_STEM=equiv_synth \
+	    > $(1)/export_synth.log 2>&1 || (tail -20 $(1)/export_synth.log; exit 1)
+	DB=$(5) OUT=$(1)/layout/in/routed $(PNR_TOOL) -exit -no_init tools/export_equiv.tcl \
+	    > $(1)/export_routed.log 2>&1 || (tail -20 $(1)/export_routed.log; exit 1)
+	test -s $(1)/rtl/in/synth.v || { tail -20 $(1)/export_synth.log; exit 1; }
+	cp $(1)/rtl/in/synth.v $(1)/rtl/in/ref.v.boxes $(1)/layout/in/
+	EQUIV_CANDIDATE=in/synth.v $(EQUIV_JOB) $(1)/rtl $(SYNTH_LIBS) > $(1)/rtl/job.yaml
+	EQUIV_GOLDEN=in/synth.v EQUIV_CANDIDATE=in/routed.v EQUIV_HINTS= EQUIV_CLONED_GATES=allow \
+	    EQUIV_RESET="rst_n=0 axi_rst_n=0" EQUIV_RESET_CYCLES=8 \
+	    $(EQUIV_JOB) $(1)/layout $(SYNTH_LIBS) > $(1)/layout/job.yaml
+	status=0; for proof in rtl layout; do \
+	    ( cd $(1)/$$proof && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 ); result=$$?; \
+	    tail -3 $(1)/$$proof/equiv.log; echo "equivalence: $$proof proof exit $$result"; \
+	    test $$result -eq 0 || status=1; \
+	done; exit $$status
+endef
+
+# Revision A's routed netlist.
+ROUTED_EQUIV_DIR = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/flow/equiv_routed
+
+define equiv_routed_run
+	$(call routed_equiv_run,$(ROUTED_EQUIV_DIR),$(DESIGN_FILES),$(SYNTH_DIR),$(ORFS_MAKE),$(ORFS_RESULTS)/6_final.odb)
+endef
+
 # ---------------------------------------------------------------- clock tree, routing and ECO
 define flow_cts
 	$(ORFS_MAKE) do-cts > $(ORFS_WORK)/cts.log 2>&1 || (tail -20 $(ORFS_WORK)/cts.log; exit 1)
