@@ -150,9 +150,13 @@ $(FLOW_BUILD)/views.done: $(FLOW_BUILD)/finish.done flow/views.tcl flow/views_sh
 	touch $@
 
 # ---------------------------------------------------------------- checks on the placed design
-.PHONY: equiv early check-layout check-slvt flow-checks
+.PHONY: equiv equiv-routed early check-layout check-slvt flow-checks
 equiv: $(FLOW_BUILD)/place.done
 	$(call equiv_run,$(DESIGN_FILES))
+
+# The routed netlist against the RTL, through the synthesized netlist.
+equiv-routed: $(FLOW_BUILD)/finish.done
+	$(equiv_routed_run)
 
 early: $(FLOW_BUILD)/place.done
 	signoff run signoff/gcdec.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
@@ -225,8 +229,8 @@ check-final-slvt: $(CHECKED_LAYOUT)
 # ---------------------------------------------------------------- sign-off
 # Rebuilds every stage that is out of date (from a clean checkout, all of
 # them), runs the sign-off command whole, then the project's own checks, the
-# scan shift simulation and the four-state check, and then the same for
-# revision B. Every part runs even when an earlier one fails, and the target
+# equivalence proof of the routed netlist, the scan shift simulation and the
+# four-state check, and then the same for revision B. Every part runs even when an earlier one fails, and the target
 # fails if any did.
 SIGNOFF_OUT  = $(BUILD)/signoff/gcdec
 SIGNOFF_JOBS = 8
@@ -235,7 +239,7 @@ SIGNOFF_JOBS = 8
 signoff: $(FLOW_BUILD)/views.done
 	status=0; \
 	signoff run signoff/gcdec.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
-	for target in final-checks scan-sim bench-fourstate revb-signoff; do \
+	for target in final-checks equiv-routed scan-sim bench-fourstate revb-signoff; do \
 	    $(MAKE) --no-print-directory -k $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
