@@ -874,34 +874,65 @@ The overlapped schedule leaves the ECS units unchanged, so mutants 7 and 12
 are no more reachable than before.
 
 The mutant draw follows the RTL, so release 1.1's register-group gates
-changed it. The sign-off run of gate-5 catches 26 of the 30 mutants over all
-modules and 17 of the 20 in control logic. It set aside, by its rules, a
-clock gate's test enable held at 0 (18), which only shift mode shows, and a
-VNU candidate address bit inverted at every access (28), and drew others in
-their place. The table gives the survivors.
+changed it. The sign-off command sets aside, by its rules, a clock gate's
+test enable held at 0 (18), which only shift mode shows, and a VNU candidate
+address bit inverted at every access (28), and draws others in their place.
+With the runs above alone it catches 26 of the 30 mutants over all modules
+and 17 of the 20 in control logic. The records case (section 12.1) adds one
+run of the same testbench under back-pressure (``+test=backpressure +seed=4
++case=records``), which the sign-off configuration lists as an extra bench.
+With it the command catches 27 of 30 and 18 of 20. The table gives the
+survivors and the two mutants that only the records run catches.
 
 =======  ====================================  ====================================
-Mutant   Change                                Reason it survives
+Mutant   Change                                Reason
 =======  ====================================  ====================================
-8, 12    ECS E1: the sum two columns'          The bubble 2 paths of mutants 7
-         compare and entry validity            and 12 above
-15       re-decode power table: reset value    As mutant 14 above
+8, 12    ECS E1: the sum two columns'          Survive. The bubble 2 paths of
+         compare and entry validity            mutants 7 and 12 above
+15       re-decode power table: reset value    Survives, as mutant 14 above
          of the bit index
-31       output: corrections applied to a      Not analysed further
-         raw (framing error) codeword
-90       ECS E0: the count test of the         As mutant 91 above
+90       ECS E0: the count test of the         Survives, as mutant 91 above
          duplicate compare stuck at 1
-97       ingest clock enable stuck at 1        Changes power only, as mutant 96
-                                               above
-108      codeword buffer bank 1: plane of      Not analysed further
-         the re-decode read inverted in the
-         reliability SRAM's read enable
+97       ingest clock enable stuck at 1        Survives. Changes power only, as
+                                               mutant 96 above
+31       output: corrections applied to a      Caught by the records run.
+         raw (framing error) codeword          Synthesis folds the record's mask
+                                               term onto the raw flag, so the
+                                               mutant adds only the stored
+                                               positions of a stale record. The
+                                               framing run's framing-error
+                                               codewords take slots that no
+                                               corrected codeword has used
+108      codeword buffer bank 1: plane of      Caught by the records run. A
+         the re-decode read inverted in the    missed reliability read of bank 1
+         reliability SRAM's read enable        hands the re-decode unit a stale
+                                               word, which changes a test
+                                               pattern's cost. Only a row with
+                                               two passing patterns of close
+                                               cost shows it at the output
 =======  ====================================  ====================================
 
-The bench is locked, so no test was added for them.
+The locked runs leave mutants 31 and 108 alive because no case reaches the
+conditions above. This was found by simulation of the mutated RTL with
+probes in every run, and for mutant 31 also from the sign-off command's own
+mutated model.
 
 Revision B's runs are the same, on revision B's sources and cases (section
 13.5).
+
+12.1 Records case
+-----------------
+
+The records case holds five codewords. The first needs the outer code for
+one row with an empty list, whose re-decode passes the true flip set and,
+at test pattern 0, a wrong set that costs 6 more. The wrong set's strong
+position and one weak position of the true set lie in words of bank 1, so
+the wrong set would win if the reliability words of bank 1 read as all
+zeros or as all ones. Rows 62 and 63 of the first codeword, and every row of
+the second, hold a stored position. The third codeword lacks ``in_first`` on
+its first beat and the fourth drops beat 300, and they take the slots of the
+first two, so no stale stored position may reach their raw output. The last
+codeword is clean. The run takes 8,557 cycles.
 
 13 Revision B
 =============
@@ -1016,3 +1047,15 @@ The CNU unit testbench compares every C2V write of revision B, forced entries
 included, and every decision with the model, to the cycle. Its start sequence
 sets checks 36 cycles apart with different thresholds, so a check's last
 messages are formatted with its tail copy of T while the next check runs.
+
+Revision B's bench also runs the records case of section 12.1, and its
+framing run sends a raw codeword in the slot of a corrected one. Revision B's
+mutant draw differs from revision A's. The sign-off command catches 26 of 30
+over all modules and 18 of 20 in control logic with the records run (26 and
+17 without it). Its survivors are mutants 8, 12, 15, 90 and 97 of section 12
+and one of its own (32): the row decoder's grant of record SRAM 0 held at 0.
+The row decoder then keeps its request up and writes the same record again
+until its next row, and the re-decode unit waits for that SRAM meanwhile.
+The RTL's assertion on a waiting record write sees this, but the mutant run
+leaves assertions out, and no output changes. This reason was found by
+reading the RTL, not by simulation.

@@ -220,7 +220,7 @@
  
      # each codeword is sent under CTRL at reset value, then again under the changed CTRL
      segments = []
-@@ -696,15 +778,15 @@
+@@ -770,15 +852,15 @@
  def cnu_checks(rng):
      checks = []
  
@@ -239,7 +239,7 @@
      for item in decoder_lists(rng):
          add(*item)
  
-@@ -741,9 +823,30 @@
+@@ -815,9 +897,30 @@
          "symbols 0 to 3, every cost 0")
      add(13, 2, random_lists(rng, [3, 4, 3, 4, 3, 4, 3, 4], pool=16, high=6),
          "symbols 0 to 15, costs to 6")
@@ -270,7 +270,7 @@
  def decoder_iterations(rng, count):
      """Every check of the first iterations of a real outer decoding, in issue order."""
      for _ in range(400):
-@@ -753,7 +856,8 @@
+@@ -827,7 +930,8 @@
          result = decoder.decode_codeword(drawn.hard, drawn.flags, DEFAULT, trace)
          if result.iterations < count:
              continue
@@ -280,7 +280,7 @@
                  for iteration, check, lists, _, _ in trace if iteration <= count]
      raise RuntimeError(f"no outer decoding ran {count} iterations")
  
-@@ -795,7 +899,7 @@
+@@ -869,7 +973,7 @@
      first_iteration = len(checks)
      iterations = decoder_iterations(np.random.default_rng([7, CNU_ITERATIONS]), CNU_ITERATIONS)
      checks += iterations
@@ -289,7 +289,7 @@
          if check != n % outercode.CHECKS:
              raise RuntimeError("decoding trace out of issue order")
      sequence = cnu_sequence(rng, len(checks), first_iteration)
-@@ -803,10 +907,11 @@
+@@ -877,10 +981,11 @@
      check_lines = []
      list_lines = []
      write_lines = []
@@ -304,7 +304,7 @@
              write_lines.append(vectors.write_line(cycle, address, word, decision))
      files = {"counts.hex": [f"{len(checks):x}", f"{len(sequence):x}"],
               "checks.hex": check_lines,
-@@ -850,7 +955,10 @@
+@@ -932,7 +1037,10 @@
      "framing": "A clean codeword, one with beat 300 dropped (575 beats, cut short by the "
                 "next first beat), a clean codeword followed by one extra beat without "
                 "``in_first`` (a codeword of one beat), a clean codeword, 576 beats without "
@@ -316,7 +316,7 @@
      "backpressure": "The first eight codewords of the workload case. The bench adds random "
                      "stalls on both ports.",
      "lists": "Outer decoding over rich candidate lists, run by the bench after the "
-@@ -860,14 +968,16 @@
+@@ -942,14 +1050,16 @@
               "from 2 to 31. In the next four, a first-iteration decision is settled by a "
               "late list entry: the true candidate in entry 6 or 7, and for entry 7 a "
               "message whose second entry, at a relative cost of 32 or more, meets entry 6. "
@@ -336,7 +336,7 @@
  }
  
  
-@@ -940,7 +1050,8 @@
+@@ -1022,7 +1132,8 @@
          ("counts.hex", "1", "", "number of checks N"),
          ("", "2", "", "number of checks started S"),
          ("checks.hex", "per check", "15:8", "check index c"),
@@ -346,7 +346,7 @@
          ("lists.hex", "8n + k", "16j+15:16j", "entry j of the V2C list of edge k of check n"),
          ("", "", "16j+9:16j", "symbol, check domain"),
          ("", "", "16j+15:16j+10", "cost, 63 when invalid"),
-@@ -960,7 +1071,8 @@
+@@ -1042,7 +1153,8 @@
  
      lines += heading("3 Top-level cases", "=")
      lines += ["Every table below gives the codewords of a case in output order. CTRL",
@@ -356,7 +356,7 @@
      for number, (name, summaries) in enumerate(top.items(), start=1):
          lines += heading(f"3.{number} {name}", "-")
          lines += textwrap.wrap(CASE_TEXT[name], 78) + [""]
-@@ -969,9 +1081,10 @@
+@@ -1051,9 +1163,10 @@
          rows = []
          for summary in summaries:
              rows.append((f"0x{summary.tag:02x}", f"0x{summary.ctrl:08x}",
@@ -370,7 +370,7 @@
                          "Re-decoded rows"), rows)
          lines += [""]
          lines += table(("Tag", "Content"),
-@@ -994,9 +1107,9 @@
+@@ -1076,9 +1189,9 @@
              "mismatch, ``python3 -m model.schedule N`` prints the lists of check N, every "
              "elementary step in its cycle and the writes with their decisions.")
      lines += textwrap.wrap(text, 78) + [""]

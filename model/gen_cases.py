@@ -634,6 +634,79 @@ def lists_case(rng):
     return segments
 
 
+# ---------------------------------------------------------------- correction records
+def word_bank(slot, row, position):
+    """Codeword buffer bank of the word that holds a bit of a row."""
+    word = BEATS_PER_CODEWORD * slot + rowcode.BEATS_PER_ROW * row + position // 64
+    return word % 5
+
+
+# The true flip set F of the row is one test position and three weak
+# positions. Pattern 0 also passes the re-decode, with a flip set of one
+# strong and two weak positions that differs from F by a weight-7 word of the
+# three-error code, and costs 6 more at strong_cost 8. Its strong position and
+# one weak position of F lie in words of bank 1, and its own weak positions
+# do not, so pattern 0 wins if the reliability words of bank 1 read as all
+# zeros or as all ones.
+def close_noise(rng, slot, row):
+    while True:
+        start = [int(j) for j in rng.choice(rowcode.ROW_BITS, 4, replace=False)]
+        rest = rowcode.decode_three(*rowcode.flip_syndromes(start))
+        if rest is None or len(rest) != 3 or set(rest) & set(start):
+            continue
+        weight_seven = start + list(rest)
+        strong = [j for j in weight_seven if word_bank(slot, row, j) == 1]
+        if not strong:
+            continue
+        weak = sorted(j for j in weight_seven if j != strong[0])
+        test, weak = weak[0], weak[1:]
+        wrong = [j for j in weak if word_bank(slot, row, j) != 1][:2]
+        true = [j for j in weak if j not in wrong]
+        if len(wrong) < 2 or all(word_bank(slot, row, j) != 1 for j in true):
+            continue
+        below = [j for j in range(weak[0]) if j not in (test, strong[0])]
+        if len(below) < 2:
+            continue
+        others = [int(j) for j in rng.choice(below, 2, replace=False)]
+        return channel.RowNoise(set(others) | {test} | set(weak), {test} | set(true))
+
+
+def close_segment(rng, tag, slot):
+    """Row with an empty list whose re-decode passes two patterns of close cost."""
+    row = int(rng.integers(0, 62))
+    last_rows = rows_with(STRONG, 62, 63)
+    for _ in range(400):
+        drawn = draw_codeword(rng, last_rows, LIGHT, False, DEFAULT.strong_cost)
+        noise, _ = search_state(rng, drawn.codeword[row], lambda rng: close_noise(rng, slot, row),
+                                lambda state, true: rowdecoder.first_candidate(state) is None,
+                                DEFAULT.strong_cost)
+        hard, flags = channel.transmit(drawn.codeword[row][None, :], {0: noise})
+        drawn.hard[row] = hard[0]
+        drawn.flags[row] = flags[0]
+        result = decoder.decode_codeword(drawn.hard, drawn.flags, DEFAULT)
+        if not outer_corrected(result, drawn) or row not in result.redecoded:
+            continue
+        if result.records[row].flips(result.row_states[row].test_positions) != sorted(noise.flips):
+            continue
+        note = (f"row {row} has an empty list and two re-decode flip sets 6 apart, "
+                "rows 62 and 63 one strong error")
+        return Segment(tag, drawn.hard, drawn.flags, DEFAULT, note)
+    raise RuntimeError("no codeword found for a close re-decode")
+
+
+def records_case(rng):
+    segments = [
+        close_segment(rng, 0x70, 0),
+        make_segment(rng, 0x71, "clean, one strong error in every row", base=STRONG),
+        make_segment(rng, 0x72, "in_first missing on its first beat, slot of 0x70"),
+        make_segment(rng, 0x73, "beat 300 dropped, cut short, slot of 0x71"),
+        make_segment(rng, 0x74, "clean, row decoder corrects"),
+    ]
+    segments[2].marked = False
+    segments[3].dropped_beat = 300
+    return segments
+
+
 TOP_BUILDERS = {
     "stream": (stream_case, 1),
     "workload": (workload_case, 2),
@@ -644,6 +717,7 @@ TOP_BUILDERS = {
     "backpressure": (backpressure_case, 2),
     "registers": (registers_case, 6),
     "lists": (lists_case, LIST_SEED),
+    "records": (records_case, 12),
 }
 
 
@@ -836,6 +910,14 @@ CASE_TEXT = {
              "takes three, and a chain of six takes four. The outer run's iteration "
              "figure is the least-squares slope of latency over iterations of these "
              "eight codewords.",
+    "records": "Codewords that show where correction records and re-decode flags are "
+               "read from. The first needs the outer code for one row with an empty list. "
+               "The row's re-decode passes two patterns: the true flip set and, at pattern 0, a "
+               "wrong set that costs 6 more. Pattern 0 would win if the reliability words "
+               "of bank 1 read as all zeros or as all ones. Rows 62 and 63 of the first "
+               "codeword, and every row of the second, have a stored position. The third "
+               "and fourth codewords have framing errors and take the slots of the first "
+               "two, so none of those positions may reach their raw output.",
     "redecode": "Codewords that need the outer code and exercise re-decoding: empty lists, "
                 "true candidates ranked second, twelve weak bits, a failing re-decode, an "
                 "all-zero codeword, and five and six flips. The back-pressure run with "
