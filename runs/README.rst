@@ -35,6 +35,7 @@ gate-5       sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um
 eco-4        sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
 eco-5        sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
 eco-6        sign-off      +13.6 ps   0      +10.3 ps  0         0      n/a           gating_release_1_1.rst
+release-1.1  sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
 ===========  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -57,4 +58,6 @@ slew limit, and eco-5 on five pins. gate-5 signs off revision A of release
 1.1 and eco-6, made by
 the ECO stage on gate-5's routed database, revision B; ``runs/signoff.csv``
 holds their recorded figures (rows ``gcdec`` and ``gcdec_eco``). Hold is the
-worst over both modes and all three corners.
+worst over both modes and all three corners. Run release-1.1 is ``make
+signoff`` from a clean checkout, which rebuilt gate-5 and eco-6 to the same
+DEF files and signed off both; its row gives revision A's figures.

@@ -241,8 +241,9 @@ mutants caught, all / control             27 / 18              26 / 17
 The sign-off command passes all 29 checks of revision B, its equivalence and
 RTL checks of the routed netlist included, and the frozen tree, pins, pin
 order and outline. The project's own checks of revision B pass (clock tree,
-C2V stage, layout, SLVT share, macro places, scan shift, four-state bench)
-except its own equivalence proof (section 6).
+C2V stage, layout, SLVT share, macro places, scan shift, four-state bench),
+and so does its own equivalence proof since it runs in two steps (section
+6).
 
 
 The verdicts of the three sign-off runs of release 1.1 (``make signoff``
@@ -270,13 +271,68 @@ within 1,500 s (exit 2, three attempts), so the top level's wiring of
 ``scan_en`` and of the CNU's gate rests on the locked bench, which passes
 unchanged.
 
-6 Open
+6 Release run
+=============
+
+The project's own proof of revision B's routed netlist against the patched
+RTL gave no answer in one step (exit 2): with the group gates' copies in
+the netlist, the checker paired no relation for about 2,400 registers from
+a named reset, with clock gates taken as enables or not. In a one-to-one
+pairing of registers the 68 lockup latches of the scan chains have no
+partner. The proof now runs in two steps that meet at the revision's
+synthesized netlist: the RTL against that netlist, as the placed netlist's
+proof runs, and the routed netlist against it from a reset of eight cycles,
+with copies of clock gates allowed. Both pass for both revisions, and
+revision A's routed netlist, which release 1.0 could not prove, is now
+proved among revision A's own checks. A copy of revision B's routed
+netlist with the ``out_valid`` port buffer swapped for an inverter fails
+the second step (exit 1, ``make revb-test-checks`` on eco-6). The lines
+are from run release-1.1 below.
+
+::
+
+    equivalence: rtl proof exit 0        (revision A, RTL against its synthesized netlist)
+    equivalence: layout proof exit 0     (revision A, synthesized against routed netlist)
+    equivalence: rtl proof exit 0        (revision B)
+    equivalence: layout proof exit 0     (revision B)
+
+Two mutants that every locked run leaves (31 and 108) are caught by a new
+case, records (specification, section 12.1), which the sign-off
+configuration runs as an extra bench of both revisions. The mutant run then
+catches 27 of 30 and 18 of 20 on revision A, and 26 of 30 and 18 of 20 on
+revision B, whose draw holds a survivor of its own (32).
+
+Run release-1.1 is ``make signoff`` from a clean checkout of commit 2f3dc22,
+with an empty build folder. It rebuilt revision A from the RTL to GDS and
+revision B by its ECO, to the same DEF files and netlists as gate-5 and
+eco-6, and ran both sign-offs and every own check of both. It took
+67 minutes on six threads (eight for the sign-off command).
+
+::
+
+    SIGNOFF PASS gcdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    c2v_slack: build/flow/final.def, 1 CNUs, worst 480.2 ps, required 350 ps, 0 failed
+    check_layout: 15 passed, 0 failed
+    PASS slvt_share build/flow/final.v: 63647 cells, SLVT 2409 (3.8%), LVT 3175, RVT 58063, limit 25.0%
+    scan_sim: all 8 chains passed (3304 shift cycles, 33.04 us simulated, 2 s wall)
+    SIGNOFF PASS gcdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    c2v_slack: build/revb/flow/final.def, 1 CNUs, worst 309.7 ps, required 0 ps, 0 failed
+    PASS eco_macros: 18 macros at their places of revision A
+    scan_sim: all 8 chains passed (3310 shift cycles, 33.1 us simulated, 1 s wall)
+    make signoff exit 0
+
+``runs/signoff.csv`` is the record that run wrote. ``make release`` then
+passed the release bars of both revisions:
+
+::
+
+    SIGNOFF PASS gcdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gcdec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+7 Open
 ======
 
 Hold at TT (+7.0 ps) and the skew over all sinks (73.9 ps) have less margin
-than in release 1.0. The mutant run catches one mutant fewer in each draw
-than release 1.0, with the bars met. The project's own proof of revision B's
-routed netlist against the patched RTL gave no answer (exit 2): with the
-group gates' copies in the netlist, the checker pairs no relation for about
-2,400 registers from a named reset, with clock gates taken as enables or
-not. The sign-off command's equivalence and RTL checks of that netlist pass.
+than in release 1.0. Revision B's mutant run catches 26 of 30 over all
+modules, one fewer than release 1.0, and revision A's catches 26 and 17 by
+the design's bench alone, which is what a release counts; the bars are met.
