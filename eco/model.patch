@@ -63,13 +63,14 @@
      return messages, decisions
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -5,17 +5,22 @@
+@@ -5,19 +5,24 @@
  import argparse
  import sys
  import textwrap
 -from dataclasses import dataclass
 +from dataclasses import dataclass, replace
  from pathlib import Path
+ from unittest import mock
  
  import numpy as np
  
@@ -77,6 +78,7 @@
 +from model import channel, decoder, ems, field, outercode, rowcode, rowdecoder, schedule, vectors
  from model.decoder import (BEATS_PER_CODEWORD, STATUS_OUTER_USED, STATUS_UNCORRECTABLE,
                             Config)
+ from model.ems import INTERMEDIATE_ENTRIES, MESSAGE_ENTRIES, ecs, ecs_steps
 -from model.rowdecoder import INVALID_COST, INVALID_ENTRY, LIST_SIZE
 +from model.rowdecoder import INVALID_COST, INVALID_ENTRY, LIST_SIZE, MAX_COST
  

@@ -7,12 +7,14 @@ import sys
 import textwrap
 from dataclasses import dataclass
 from pathlib import Path
+from unittest import mock
 
 import numpy as np
 
 from model import channel, decoder, field, outercode, rowcode, rowdecoder, schedule, vectors
 from model.decoder import (BEATS_PER_CODEWORD, STATUS_OUTER_USED, STATUS_UNCORRECTABLE,
                            Config)
+from model.ems import INTERMEDIATE_ENTRIES, MESSAGE_ENTRIES, ecs, ecs_steps
 from model.rowdecoder import INVALID_COST, INVALID_ENTRY, LIST_SIZE
 
 DEFAULT = Config()
@@ -707,6 +709,65 @@ def records_case(rng):
     return segments
 
 
+# ---------------------------------------------------------------- symbol 0 behind a wrong entry
+# A codeword is kept only where its result changes when the forward steps
+# drop a sum of symbol 0 found behind one or two kept entries. Unused ECS
+# entries hold symbol 0, so a duplicate compare that read past the kept
+# count would do exactly that.
+def forward_dropping_zero(first, second, limit):
+    _, trace = ecs_steps(first, second, limit)
+    kept = []
+    for step in trace:
+        if step is None:
+            continue
+        _, _, symbol, total, _ = step
+        if len(kept) >= limit or any(symbol == other for other, _ in kept):
+            continue
+        if symbol == 0 and 0 < len(kept) < 3:
+            continue
+        kept.append((symbol, min(rowdecoder.MAX_COST, total)))
+    return kept + [INVALID_ENTRY] * (LIST_SIZE - len(kept))
+
+
+def lists_dropping_zero(lists):
+    forward = {1: lists[0]}
+    backward = {7: lists[7]}
+    for k in range(2, 8):
+        limit = MESSAGE_ENTRIES if k == 7 else INTERMEDIATE_ENTRIES
+        forward[k] = forward_dropping_zero(forward[k - 1], lists[k - 1], limit)
+    for k in range(6, 0, -1):
+        limit = MESSAGE_ENTRIES if k == 1 else INTERMEDIATE_ENTRIES
+        backward[k] = ecs(backward[k + 1], lists[k], limit)
+    outputs = {0: backward[1], 7: forward[7]}
+    for k in range(1, 7):
+        outputs[k] = ecs(forward[k], backward[k + 1], MESSAGE_ENTRIES)
+    return forward, backward, outputs
+
+
+def needs_zero_kept(result, drawn):
+    if not outer_corrected(result, drawn):
+        return False
+    with mock.patch("model.ems.check_node_lists", lists_dropping_zero):
+        faulty = decoder.decode_codeword(drawn.hard, drawn.flags, DEFAULT)
+    return outcome(faulty) != outcome(result)
+
+
+def zero_pair_segment(rng, tag, check):
+    edges = sorted(int(k) for k in rng.choice(outercode.DEGREE, 2, replace=False))
+    rows = [outercode.check_row(check, k) for k in edges]
+    note = (f"rows {rows[0]} and {rows[1]} of check {check} rank their true candidate "
+            "second")
+    return make_segment(rng, tag, note, rows_with(SECOND, *rows), base=QUIET, zero=True,
+                        want=needs_zero_kept)
+
+
+def zeros_case(rng):
+    return [
+        zero_pair_segment(rng, 0x90, int(rng.integers(0, 8))),
+        zero_pair_segment(rng, 0x91, int(rng.integers(8, 16))),
+    ]
+
+
 TOP_BUILDERS = {
     "stream": (stream_case, 1),
     "workload": (workload_case, 2),
@@ -718,6 +779,7 @@ TOP_BUILDERS = {
     "registers": (registers_case, 6),
     "lists": (lists_case, LIST_SEED),
     "records": (records_case, 12),
+    "zeros": (zeros_case, 13),
 }
 
 
@@ -918,6 +980,15 @@ CASE_TEXT = {
                "codeword, and every row of the second, have a stored position. The third "
                "and fourth codewords have framing errors and take the slots of the first "
                "two, so none of those positions may reach their raw output.",
+    "zeros": "All-zero codewords, in which every true symbol is 0 in the check domain "
+             "too. In each, two rows on one check rank their true candidate second and "
+             "every other row has weak flags only. From the first of the two rows on, the "
+             "forward lists of that check start with a wrong symbol, and the true path "
+             "returns symbol 0 while only one or two entries are kept. The entries past "
+             "the kept count of an elementary check step hold symbol 0 at cost 63, so a "
+             "duplicate compare that also read them would drop the true path, and the "
+             "codeword would need a second iteration. The two rows share a row check in "
+             "the first codeword and a column check in the second.",
     "redecode": "Codewords that need the outer code and exercise re-decoding: empty lists, "
                 "true candidates ranked second, twelve weak bits, a failing re-decode, an "
                 "all-zero codeword, and five and six flips. The back-pressure run with "
