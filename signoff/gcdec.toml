@@ -117,12 +117,13 @@ modes  = ["func"]
 reason = "asynchronous resets, each into the two-flop synchronizer of its domain"
 
 # ---------------------------------------------------------------- extra bench
-# The top-level bench on the records case, under back-pressure. The case
-# reuses the record slots of corrected codewords for framing-error ones and
-# re-decodes a row with two close passing patterns, which the run list of
-# design.json does not reach.
+# The top-level bench on two more cases, under back-pressure. The records
+# case reuses the record slots of corrected codewords for framing-error ones
+# and re-decodes a row with two close passing patterns. The zeros case has a
+# check whose forward steps find the true symbol 0 behind a wrong kept entry.
+# The run list of design.json reaches neither.
 [[extra_bench]]
 top      = "gcdec_tb"
 files    = ["models/ICGx1_ASAP7_75t_R.sv", "models/fakeram_256x64.sv", "models/fakeram7_128x64.sv",
             "models/fakeram_32x46.sv", "tb/gcdec_tb.sv"]
-plusargs = ["+test=backpressure +seed=4 +case=records"]
+plusargs = ["+test=backpressure +seed=4 +case=records", "+test=backpressure +seed=5 +case=zeros"]

@@ -142,10 +142,11 @@ modes  = ["func"]
 reason = "asynchronous resets, each into the two-flop synchronizer of its domain"
 
 # ---------------------------------------------------------------- extra bench
-# Revision A's extra run, on revision B's bench and cases.
+# Revision A's extra runs, on revision B's bench and cases.
 [[extra_bench]]
 top      = "gcdec_tb"
 files    = ["$build/revb/src/models/ICGx1_ASAP7_75t_R.sv", "$build/revb/src/models/fakeram_256x64.sv",
             "$build/revb/src/models/fakeram7_128x64.sv", "$build/revb/src/models/fakeram_32x46.sv",
             "$build/revb/src/tb/gcdec_tb.sv"]
-plusargs = ["+test=backpressure +seed=4 +case=records +cases=$build/revb/src/tests/cases"]
+plusargs = ["+test=backpressure +seed=4 +case=records +cases=$build/revb/src/tests/cases",
+            "+test=backpressure +seed=5 +case=zeros +cases=$build/revb/src/tests/cases"]
