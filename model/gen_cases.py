@@ -711,60 +711,78 @@ def records_case(rng):
 
 # ---------------------------------------------------------------- symbol 0 behind a wrong entry
 # A codeword is kept only where its result changes when the forward steps
-# drop a sum of symbol 0 found behind one or two kept entries. Unused ECS
-# entries hold symbol 0, so a duplicate compare that read past the kept
-# count would do exactly that.
-def forward_dropping_zero(first, second, limit):
+# drop a sum of symbol 0 that one of the given bubbles finds behind one or
+# two kept entries. Unused ECS entries hold symbol 0, so a duplicate compare
+# of that bubble that read past the kept count would do exactly that.
+def forward_dropping_zero(first, second, limit, bubbles):
     _, trace = ecs_steps(first, second, limit)
     kept = []
     for step in trace:
         if step is None:
             continue
-        _, _, symbol, total, _ = step
+        bubble, _, symbol, total, _ = step
         if len(kept) >= limit or any(symbol == other for other, _ in kept):
             continue
-        if symbol == 0 and 0 < len(kept) < 3:
+        if symbol == 0 and 0 < len(kept) < 3 and bubble in bubbles:
             continue
         kept.append((symbol, min(rowdecoder.MAX_COST, total)))
     return kept + [INVALID_ENTRY] * (LIST_SIZE - len(kept))
 
 
-def lists_dropping_zero(lists):
-    forward = {1: lists[0]}
-    backward = {7: lists[7]}
-    for k in range(2, 8):
-        limit = MESSAGE_ENTRIES if k == 7 else INTERMEDIATE_ENTRIES
-        forward[k] = forward_dropping_zero(forward[k - 1], lists[k - 1], limit)
-    for k in range(6, 0, -1):
-        limit = MESSAGE_ENTRIES if k == 1 else INTERMEDIATE_ENTRIES
-        backward[k] = ecs(backward[k + 1], lists[k], limit)
-    outputs = {0: backward[1], 7: forward[7]}
-    for k in range(1, 7):
-        outputs[k] = ecs(forward[k], backward[k + 1], MESSAGE_ENTRIES)
-    return forward, backward, outputs
+def lists_dropping_zero(bubbles):
+    def check_node_lists(lists):
+        forward = {1: lists[0]}
+        backward = {7: lists[7]}
+        for k in range(2, 8):
+            limit = MESSAGE_ENTRIES if k == 7 else INTERMEDIATE_ENTRIES
+            forward[k] = forward_dropping_zero(forward[k - 1], lists[k - 1], limit, bubbles)
+        for k in range(6, 0, -1):
+            limit = MESSAGE_ENTRIES if k == 1 else INTERMEDIATE_ENTRIES
+            backward[k] = ecs(backward[k + 1], lists[k], limit)
+        outputs = {0: backward[1], 7: forward[7]}
+        for k in range(1, 7):
+            outputs[k] = ecs(forward[k], backward[k + 1], MESSAGE_ENTRIES)
+        return forward, backward, outputs
+    return check_node_lists
 
 
-def needs_zero_kept(result, drawn):
-    if not outer_corrected(result, drawn):
-        return False
-    with mock.patch("model.ems.check_node_lists", lists_dropping_zero):
-        faulty = decoder.decode_codeword(drawn.hard, drawn.flags, DEFAULT)
-    return outcome(faulty) != outcome(result)
+def needs_zero_kept(bubbles):
+    def want(result, drawn):
+        if not outer_corrected(result, drawn):
+            return False
+        with mock.patch("model.ems.check_node_lists", lists_dropping_zero(bubbles)):
+            faulty = decoder.decode_codeword(drawn.hard, drawn.flags, DEFAULT)
+        return outcome(faulty) != outcome(result)
+    return want
 
 
-def zero_pair_segment(rng, tag, check):
+def zero_pair_segment(rng, tag, check, bubble):
     edges = sorted(int(k) for k in rng.choice(outercode.DEGREE, 2, replace=False))
     rows = [outercode.check_row(check, k) for k in edges]
     note = (f"rows {rows[0]} and {rows[1]} of check {check} rank their true candidate "
-            "second")
+            f"second, symbol 0 from bubble {bubble}")
     return make_segment(rng, tag, note, rows_with(SECOND, *rows), base=QUIET, zero=True,
-                        want=needs_zero_kept)
+                        want=needs_zero_kept({bubble}))
+
+
+# Bubble 2 is chosen with two entries kept only at the third step, after
+# bubbles 0 and 1 in column 0, so the forward list it reads must hold symbol
+# 0 third. A row that ranks its true candidate third gives that list.
+def zero_third_segment(rng, tag, check):
+    third = int(rng.integers(0, outercode.DEGREE - 2))
+    second = int(rng.integers(third + 2, outercode.DEGREE))
+    rows = [outercode.check_row(check, third), outercode.check_row(check, second)]
+    note = (f"row {rows[0]} of check {check} ranks its true candidate third and row "
+            f"{rows[1]} second, symbol 0 from bubble 2")
+    return make_segment(rng, tag, note, {rows[0]: RANKED[2], rows[1]: SECOND}, base=QUIET,
+                        zero=True, want=needs_zero_kept({2}))
 
 
 def zeros_case(rng):
     return [
-        zero_pair_segment(rng, 0x90, int(rng.integers(0, 8))),
-        zero_pair_segment(rng, 0x91, int(rng.integers(8, 16))),
+        zero_pair_segment(rng, 0x90, int(rng.integers(0, 8)), 0),
+        zero_pair_segment(rng, 0x91, int(rng.integers(8, 16)), 1),
+        zero_third_segment(rng, 0x92, int(rng.integers(0, outercode.CHECKS))),
     ]
 
 
@@ -981,14 +999,22 @@ CASE_TEXT = {
                "and fourth codewords have framing errors and take the slots of the first "
                "two, so none of those positions may reach their raw output.",
     "zeros": "All-zero codewords, in which every true symbol is 0 in the check domain "
-             "too. In each, two rows on one check rank their true candidate second and "
-             "every other row has weak flags only. From the first of the two rows on, the "
-             "forward lists of that check start with a wrong symbol, and the true path "
-             "returns symbol 0 while only one or two entries are kept. The entries past "
-             "the kept count of an elementary check step hold symbol 0 at cost 63, so a "
-             "duplicate compare that also read them would drop the true path, and the "
-             "codeword would need a second iteration. The two rows share a row check in "
-             "the first codeword and a column check in the second.",
+             "too, and every row not named below has weak flags only. In the first two, "
+             "two rows on one check rank their true candidate second. From the first of "
+             "the two rows on, the forward lists of that check start with a wrong symbol, "
+             "and the true path returns symbol 0 while only one or two entries are kept. "
+             "The two rows share a row check in the first codeword and a column check in "
+             "the second. In the third, one row ranks its true candidate third and a later "
+             "row on the same check ranks it second. The forward list after the first of "
+             "them holds symbol 0 third, and at the next edge the third step takes symbol 0 "
+             "from bubble 2 while two entries are kept. The entries past the kept count of "
+             "an elementary check step hold symbol 0 at cost 63, so a duplicate compare "
+             "that also read them would drop the true path, and the codeword would need a "
+             "second iteration. Each codeword is drawn so that its result changes when "
+             "only one bubble of the forward steps compares that far: bubble 0 "
+             "in the first codeword, bubble 1 in the second and bubble 2 in the third. "
+             "Bubble 3 is never chosen while fewer than three entries are kept, because "
+             "the sums of bubbles 0 to 2 in column 0 are distinct and come before it.",
     "redecode": "Codewords that need the outer code and exercise re-decoding: empty lists, "
                 "true candidates ranked second, twelve weak bits, a failing re-decode, an "
                 "all-zero codeword, and five and six flips. The back-pressure run with "
