@@ -878,11 +878,13 @@ changed it. The sign-off command sets aside, by its rules, a clock gate's
 test enable held at 0 (18), which only shift mode shows, and a VNU candidate
 address bit inverted at every access (28), and draws others in their place.
 With the runs above alone it catches 26 of the 30 mutants over all modules
-and 17 of the 20 in control logic. The records case (section 12.1) adds one
-run of the same testbench under back-pressure (``+test=backpressure +seed=4
-+case=records``), which the sign-off configuration lists as an extra bench.
-With it the command catches 27 of 30 and 18 of 20. The table gives the
-survivors and the two mutants that only the records run catches.
+and 17 of the 20 in control logic. Two cases add runs of the same testbench
+under back-pressure, which the sign-off configuration lists as an extra
+bench: the records case (section 12.1, ``+test=backpressure +seed=4
++case=records``) and the zeros case (section 12.2, ``+test=backpressure
++seed=5 +case=zeros``). With them the command catches 27 of 30 and 19 of 20.
+The table gives the survivors and the three mutants that only these runs
+catch.
 
 =======  ====================================  ====================================
 Mutant   Change                                Reason
@@ -891,8 +893,6 @@ Mutant   Change                                Reason
          compare and entry validity            mutants 7 and 12 above
 15       re-decode power table: reset value    Survives, as mutant 14 above
          of the bit index
-90       ECS E0: the count test of the         Survives, as mutant 91 above
-         duplicate compare stuck at 1
 97       ingest clock enable stuck at 1        Survives. Changes power only, as
                                                mutant 96 above
 31       output: corrections applied to a      Caught by the records run.
@@ -910,12 +910,20 @@ Mutant   Change                                Reason
                                                pattern's cost. Only a row with
                                                two passing patterns of close
                                                cost shows it at the output
+90       ECS E0: the count test of the         Caught by the zeros run. The
+         duplicate compare stuck at 1, for     drawn change is one compare, of
+         bubble 2 and entry 2                  bubble 2's candidate with entry
+                                               2, so it needs symbol 0 from
+                                               bubble 2 while two entries are
+                                               kept, which only the third
+                                               codeword of the case gives
 =======  ====================================  ====================================
 
-The locked runs leave mutants 31 and 108 alive because no case reaches the
-conditions above. This was found by simulation of the mutated RTL with
-probes in every run, and for mutant 31 also from the sign-off command's own
-mutated model.
+The locked runs leave mutants 31, 90 and 108 alive because no case reaches
+the conditions above. This was found by simulation of the mutated RTL with
+probes in every run, for mutant 31 also from the sign-off command's own
+mutated model, and for mutant 90 from that model alone, with which the zeros
+run fails at codeword 0x92 (status 0x24 for 0x14).
 
 Revision B's runs are the same, on revision B's sources and cases (section
 13.5).
@@ -933,6 +941,23 @@ the second, hold a stored position. The third codeword lacks ``in_first`` on
 its first beat and the fourth drops beat 300, and they take the slots of the
 first two, so no stale stored position may reach their raw output. The last
 codeword is clean. The run takes 8,557 cycles.
+
+12.2 Zeros case
+---------------
+
+The zeros case holds three all-zero codewords, in which every true symbol
+is 0 in the check domain as well. In each, rows on one check rank their true
+candidate second or third, so the forward steps of that check keep a wrong
+symbol first and find the true symbol 0 behind one or two kept entries. An
+ECS holds symbol 0 at cost 63 in the entries past its count, so a duplicate
+compare that also read those entries would drop the true path, and the
+codeword would need a second iteration, which the status of every output
+beat shows. The codewords reach this from bubble 0, bubble 1 and bubble 2 in
+turn. Bubble 2 is chosen with entries to spare only at the third step of a
+round, after bubbles 0 and 1 in column 0, so the third codeword holds a row
+whose true candidate is third. Bubble 3 is never chosen while fewer than
+three entries are kept. Each codeword converges in one iteration. The run
+takes 7,481 cycles.
 
 13 Revision B
 =============
@@ -1048,14 +1073,19 @@ included, and every decision with the model, to the cycle. Its start sequence
 sets checks 36 cycles apart with different thresholds, so a check's last
 messages are formatted with its tail copy of T while the next check runs.
 
-Revision B's bench also runs the records case of section 12.1, and its
-framing run sends a raw codeword in the slot of a corrected one. Revision B's
-mutant draw differs from revision A's. The sign-off command catches 26 of 30
-over all modules and 18 of 20 in control logic with the records run (26 and
-17 without it). Its survivors are mutants 8, 12, 15, 90 and 97 of section 12
-and one of its own (32): the row decoder's grant of record SRAM 0 held at 0.
-The row decoder then keeps its request up and writes the same record again
-until its next row, and the re-decode unit waits for that SRAM meanwhile.
-The RTL's assertion on a waiting record write sees this, but the mutant run
-leaves assertions out, and no output changes. This reason was found by
-reading the RTL, not by simulation.
+Revision B's bench also runs the records and zeros cases of sections 12.1
+and 12.2, and its framing run sends a raw codeword in the slot of a
+corrected one. Revision B's mutant draw differs from revision A's. The
+sign-off command catches 26 of 30 over all modules and 19 of 20 in control
+logic with the two extra runs (26 and 17 without them). Its survivors are
+mutants 8, 12, 15 and 97 of section 12 and one of its own (32): the row
+decoder's grant of record SRAM 0 held at 0. The row decoder then keeps its
+request up and writes the same record again until its next row. A re-decode
+write to that SRAM comes from a codeword of slot 0 after its last row, and
+the request has moved on by then, because a complete codeword's last row is
+odd and a codeword that is cut short is never re-decoded. No write is lost
+or delayed. The change was simulated in a copy of revision B's RTL with
+every run of the testbench and both extra runs: each run passed and ended
+in the same cycle as without it, while the RTL's assertion on a waiting
+record write fired in every run (64 to 362 times). The mutant run leaves
+assertions out, so nothing it judges changes.
