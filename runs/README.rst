@@ -12,31 +12,32 @@ modes at FF. Areas are placed standard cells without fill, taps or macros.
 Figures that involve an SRAM rest on the typical-only fake SRAM views and are
 estimates.
 
-===========  ============  =========  =====  ========  ========  =====  ============  ==================
-Run          Stage         WNS        TNS    Hold      Overflow  DRC    Cell area     Record
-===========  ============  =========  =====  ========  ========  =====  ============  ==================
-size-trial   synthesis     n/a        n/a    n/a       n/a       n/a    8,582 um2     sizing.rst
-place-cnu2   placement     +44.5 ps   0      n/a       n/a       n/a    11,217 um2    sizing.rst
-route-1      sign-off      +51.2 ps   0      +12.2 ps  0         0      10,649 um2    route_signoff.rst
-route-2      sign-off      +23.5 ps   0      +10.7 ps  0         0      10,708 um2    route_signoff.rst
-route-3      sign-off      +64.2 ps   0      +7.4 ps   0         0      10,669 um2    route_signoff.rst
-route-4      sign-off      +49.8 ps   0      +10.2 ps  0         0      10,692 um2    route_signoff.rst
-route-5      sign-off      +78.9 ps   0      +13.9 ps  1         0      11,023 um2    closure_revision_a.rst
-route-6      SRAM trim     +33.0 ps   0      +15.2 ps  0         0      n/a           closure_revision_a.rst
-route-7      sign-off      +58.1 ps   0      +15.2 ps  0         0      10,981 um2    closure_revision_a.rst
-eco-1        sign-off      n/a        0      -1.5 ps   0         0      n/a           eco_revision_b.rst
-eco-2        sign-off      +69.1 ps   0      +14.8 ps  0         0      11,063 um2    eco_revision_b.rst
-gate-1       SRAM trim     n/a        n/a    n/a       n/a       n/a    9,039 um2     gating_release_1_1.rst
-gate-2       SRAM trim     +60.7 ps   0      +14.8 ps  1         0      9,303 um2     gating_release_1_1.rst
-gate-3       clock tree    n/a        n/a    n/a       n/a       n/a    n/a           gating_release_1_1.rst
-gate-4       sign-off      +32.3 ps   0      +11.6 ps  0         0      9,303 um2     gating_release_1_1.rst
-eco-3        sign-off      n/a        n/a    n/a       0         0      n/a           gating_release_1_1.rst
-gate-5       sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
-eco-4        sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
-eco-5        sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
-eco-6        sign-off      +13.6 ps   0      +10.3 ps  0         0      n/a           gating_release_1_1.rst
-release-1.1  sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
-===========  ============  =========  =====  ========  ========  =====  ============  ==================
+=============  ============  =========  =====  ========  ========  =====  ============  ==================
+Run            Stage         WNS        TNS    Hold      Overflow  DRC    Cell area     Record
+=============  ============  =========  =====  ========  ========  =====  ============  ==================
+size-trial     synthesis     n/a        n/a    n/a       n/a       n/a    8,582 um2     sizing.rst
+place-cnu2     placement     +44.5 ps   0      n/a       n/a       n/a    11,217 um2    sizing.rst
+route-1        sign-off      +51.2 ps   0      +12.2 ps  0         0      10,649 um2    route_signoff.rst
+route-2        sign-off      +23.5 ps   0      +10.7 ps  0         0      10,708 um2    route_signoff.rst
+route-3        sign-off      +64.2 ps   0      +7.4 ps   0         0      10,669 um2    route_signoff.rst
+route-4        sign-off      +49.8 ps   0      +10.2 ps  0         0      10,692 um2    route_signoff.rst
+route-5        sign-off      +78.9 ps   0      +13.9 ps  1         0      11,023 um2    closure_revision_a.rst
+route-6        SRAM trim     +33.0 ps   0      +15.2 ps  0         0      n/a           closure_revision_a.rst
+route-7        sign-off      +58.1 ps   0      +15.2 ps  0         0      10,981 um2    closure_revision_a.rst
+eco-1          sign-off      n/a        0      -1.5 ps   0         0      n/a           eco_revision_b.rst
+eco-2          sign-off      +69.1 ps   0      +14.8 ps  0         0      11,063 um2    eco_revision_b.rst
+gate-1         SRAM trim     n/a        n/a    n/a       n/a       n/a    9,039 um2     gating_release_1_1.rst
+gate-2         SRAM trim     +60.7 ps   0      +14.8 ps  1         0      9,303 um2     gating_release_1_1.rst
+gate-3         clock tree    n/a        n/a    n/a       n/a       n/a    n/a           gating_release_1_1.rst
+gate-4         sign-off      +32.3 ps   0      +11.6 ps  0         0      9,303 um2     gating_release_1_1.rst
+eco-3          sign-off      n/a        n/a    n/a       0         0      n/a           gating_release_1_1.rst
+gate-5         sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
+eco-4          sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
+eco-5          sign-off      n/a        0      n/a       0         0      n/a           gating_release_1_1.rst
+eco-6          sign-off      +13.6 ps   0      +10.3 ps  0         0      n/a           gating_release_1_1.rst
+release-1.1    sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
+release-1.1-2  sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
+=============  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
 before NUM_CNU was set to 1 (synthesis at 11,217 um2 of cells then). The
@@ -61,3 +62,5 @@ holds their recorded figures (rows ``gcdec`` and ``gcdec_eco``). Hold is the
 worst over both modes and all three corners. Run release-1.1 is ``make
 signoff`` from a clean checkout, which rebuilt gate-5 and eco-6 to the same
 DEF files and signed off both; its row gives revision A's figures.
+release-1.1-2  repeated it after the zeros case was added to the sign-off's
+extra bench, with the same layout and figures.

@@ -287,7 +287,7 @@ revision A's routed netlist, which release 1.0 could not prove, is now
 proved among revision A's own checks. A copy of revision B's routed
 netlist with the ``out_valid`` port buffer swapped for an inverter fails
 the second step (exit 1, ``make revb-test-checks`` on eco-6). The lines
-are from run release-1.1 below.
+are from run release-1.1-2 below.
 
 ::
 
@@ -297,16 +297,28 @@ are from run release-1.1 below.
     equivalence: layout proof exit 0     (revision B)
 
 Two mutants that every locked run leaves (31 and 108) are caught by a new
-case, records (specification, section 12.1), which the sign-off
-configuration runs as an extra bench of both revisions. The mutant run then
-catches 27 of 30 and 18 of 20 on revision A, and 26 of 30 and 18 of 20 on
-revision B, whose draw holds a survivor of its own (32).
+case, records (specification, section 12.1), and a third (90) by a second
+new case, zeros (section 12.2). The sign-off configuration runs both as an
+extra bench of both revisions. The mutant run then catches 27 of 30 and 19
+of 20 on revision A, and 26 of 30 and 19 of 20 on revision B, whose draw
+holds a survivor of its own (32). Mutant 90 is the duplicate compare of the
+check step's bubble 2 with its entry 2, read past the kept count. The first
+version of the zeros case reached that compare from bubbles 0 and 1 only,
+and mutant 90 survived both revisions' sign-off runs of its commit, ee245aa.
+The third codeword, whose row ranks its true candidate third, reaches
+bubble 2, and the sign-off command's mutated model then fails the zeros run
+at that codeword.
 
 Run release-1.1 is ``make signoff`` from a clean checkout of commit 2f3dc22,
 with an empty build folder. It rebuilt revision A from the RTL to GDS and
 revision B by its ECO, to the same DEF files and netlists as gate-5 and
 eco-6, and ran both sign-offs and every own check of both. It took
-67 minutes on six threads (eight for the sign-off command).
+67 minutes on six threads (eight for the sign-off command). Run
+release-1.1-2 repeated it from a clean checkout of commit 42e5fd5, which
+adds the zeros case, in 63 minutes. It rebuilt the same DEF files and
+netlists again, both sign-offs passed with every own check, and
+``runs/signoff.csv`` came out unchanged. The lines below are from
+release-1.1-2.
 
 ::
 
@@ -314,15 +326,15 @@ eco-6, and ran both sign-offs and every own check of both. It took
     c2v_slack: build/flow/final.def, 1 CNUs, worst 480.2 ps, required 350 ps, 0 failed
     check_layout: 15 passed, 0 failed
     PASS slvt_share build/flow/final.v: 63647 cells, SLVT 2409 (3.8%), LVT 3175, RVT 58063, limit 25.0%
-    scan_sim: all 8 chains passed (3304 shift cycles, 33.04 us simulated, 2 s wall)
+    scan_sim: all 8 chains passed (3304 shift cycles, 33.04 us simulated, 1 s wall)
     SIGNOFF PASS gcdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     c2v_slack: build/revb/flow/final.def, 1 CNUs, worst 309.7 ps, required 0 ps, 0 failed
     PASS eco_macros: 18 macros at their places of revision A
     scan_sim: all 8 chains passed (3310 shift cycles, 33.1 us simulated, 1 s wall)
     make signoff exit 0
 
-``runs/signoff.csv`` is the record that run wrote. ``make release`` then
-passed the release bars of both revisions:
+``runs/signoff.csv`` is the record that run wrote. ``make release`` on the
+same build then passed the release bars of both revisions:
 
 ::
 
@@ -336,3 +348,6 @@ Hold at TT (+7.0 ps) and the skew over all sinks (73.9 ps) have less margin
 than in release 1.0. Revision B's mutant run catches 26 of 30 over all
 modules, one fewer than release 1.0, and revision A's catches 26 and 17 by
 the design's bench alone, which is what a release counts; the bars are met.
+Revision B's four survivors over all modules change nothing that a test can
+see (specification, sections 12 and 13.5), and the locked bench already
+holds the twelve runs that the sign-off command allows.
