@@ -64,7 +64,7 @@ endef
 # ---------------------------------------------------------------- equivalence
 # The proof runs in a real folder with its inputs one folder below, since the
 # checker refuses links and inputs in its working folder.
-EQUIV_DIR = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/flow/equiv
+EQUIV_DIR = $(or $(realpath $(FLOW_BUILD)),$(abspath $(FLOW_BUILD)))/equiv
 
 define equiv_run
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -114,7 +114,7 @@ define routed_equiv_run
 endef
 
 # Revision A's routed netlist.
-ROUTED_EQUIV_DIR = $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/flow/equiv_routed
+ROUTED_EQUIV_DIR = $(or $(realpath $(FLOW_BUILD)),$(abspath $(FLOW_BUILD)))/equiv_routed
 
 define equiv_routed_run
 	$(call routed_equiv_run,$(ROUTED_EQUIV_DIR),$(DESIGN_FILES),$(SYNTH_DIR),$(ORFS_MAKE),$(ORFS_RESULTS)/6_final.odb)
