@@ -9,6 +9,28 @@ SHELL := /bin/bash
 BUILD        = build
 FLOW_THREADS = 6
 
+# ---------------------------------------------------------------- speed grade
+# GCDEC_GRADE names the speed grade: 900 (900 MHz, the default) or 1ghz
+# (1 GHz). The constraints and the flow settings read it from the
+# environment. Each grade builds in its own folder: the 900 MHz grade in
+# $(BUILD), the 1 GHz grade in $(BUILD)/1ghz, and each has its own sign-off
+# configuration. Revision B is built in the 900 MHz grade only.
+GCDEC_GRADE ?= 900
+export GCDEC_GRADE
+ifeq ($(GCDEC_GRADE),900)
+GRADE_BUILD   = $(BUILD)
+GRADE_LEVEL   = gcdec
+TB_PERIOD_NS  = 1.111
+else ifeq ($(GCDEC_GRADE),1ghz)
+GRADE_BUILD   = $(BUILD)/1ghz
+GRADE_LEVEL   = gcdec_1ghz
+TB_PERIOD_NS  = 1.0
+TB_BUILD      = $(GRADE_BUILD)/tb
+SCAN_SIM_DIR  = $(GRADE_BUILD)/scan_sim
+else
+$(error GCDEC_GRADE must be 900 or 1ghz, not '$(GCDEC_GRADE)')
+endif
+
 # The RTL sources are the ones that design.json lists.
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -17,7 +39,7 @@ include scripts/scan_sim/scan_sim.mk
 include tb/bench.mk
 
 # ---------------------------------------------------------------- folders
-FLOW_BUILD    = $(BUILD)/flow
+FLOW_BUILD    = $(GRADE_BUILD)/flow
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/gcdec_synth.v
 ORFS_WORK     = $(FLOW_BUILD)/orfs
@@ -138,8 +160,16 @@ $(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.sum $(FLOW_BUILD)/trim.done
 # here and for revision B in its own flow folder (eco/layout.mk).
 VIEW_DIR = $(FLOW_BUILD)/views
 
-.PHONY: views
+# In the 900 MHz grade, make views builds revision B's views and the 1 GHz
+# grade's as well; grade-views builds the views of the grade named alone.
+.PHONY: views grade-views
+grade-views: $(FLOW_BUILD)/views.done
+ifeq ($(GCDEC_GRADE),900)
 views: $(FLOW_BUILD)/views.done revb-views
+	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-views
+else
+views: grade-views
+endif
 
 $(FLOW_BUILD)/views.done: $(FLOW_BUILD)/finish.done flow/views.tcl flow/views_shift.tcl \
                           constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
@@ -159,7 +189,7 @@ equiv-routed: $(FLOW_BUILD)/finish.done
 	$(equiv_routed_run)
 
 early: $(FLOW_BUILD)/place.done
-	signoff run signoff/gcdec.toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
+	signoff run signoff/$(GRADE_LEVEL).toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
 
 check-layout: $(FLOW_BUILD)/place.done
 	LAYOUT_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_layout.tcl 2>&1 \
@@ -227,32 +257,54 @@ check-final-slvt: $(CHECKED_LAYOUT)
 	tclsh scripts/slvt_share.tcl $(FINAL_NETLIST)
 
 # ---------------------------------------------------------------- sign-off
-# Rebuilds every stage that is out of date (from a clean checkout, all of
-# them), runs the sign-off command whole, then the project's own checks, the
-# equivalence proof of the routed netlist, the scan shift simulation and the
-# four-state check, and then the same for revision B. Every part runs even when an earlier one fails, and the target
-# fails if any did.
-SIGNOFF_OUT  = $(BUILD)/signoff/gcdec
+# grade-signoff rebuilds every stage of the grade named by GCDEC_GRADE that
+# is out of date (from a clean checkout, all of them), runs the sign-off
+# command whole on that grade's configuration, then the project's own checks,
+# the equivalence proof of the routed netlist, the scan shift simulation and
+# the four-state check. make signoff does that for the 900 MHz grade, then
+# for revision B, then for the 1 GHz grade, whose outline, pins and pin order
+# are judged against the 900 MHz grade's routed layout. Every part runs even
+# when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT  = $(BUILD)/signoff/$(GRADE_LEVEL)
 SIGNOFF_JOBS = 8
 
-.PHONY: signoff
-signoff: $(FLOW_BUILD)/views.done
+.PHONY: signoff grade-signoff
+grade-signoff: $(FLOW_BUILD)/views.done
 	status=0; \
-	signoff run signoff/gcdec.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
-	for target in final-checks equiv-routed scan-sim bench-fourstate revb-signoff; do \
+	signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	for target in final-checks equiv-routed scan-sim bench-fourstate; do \
 	    $(MAKE) --no-print-directory -k $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
 
+ifeq ($(GCDEC_GRADE),900)
+signoff: $(FLOW_BUILD)/views.done
+	status=0; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory -k revb-signoff || { echo "FAIL revb-signoff"; status=1; }; \
+	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-signoff || { echo "FAIL 1 GHz grade-signoff"; status=1; }; \
+	exit $$status
+else
+signoff: grade-signoff
+endif
+
 # ---------------------------------------------------------------- release
-# The release bars of the sign-off command for both revisions, one run after
-# the other: every check, and nothing may stand open.
-.PHONY: release
+# The release bars of the sign-off command for both revisions and the 1 GHz
+# grade, one run after the other: every check, and nothing may stand open.
+.PHONY: release grade-release
+grade-release: $(FLOW_BUILD)/views.done
+	signoff run signoff/$(GRADE_LEVEL).toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(GRADE_LEVEL)_release
+
+ifeq ($(GCDEC_GRADE),900)
 release: $(FLOW_BUILD)/views.done revb-views
 	status=0; \
-	signoff run signoff/gcdec.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_release || status=1; \
+	$(MAKE) --no-print-directory grade-release || status=1; \
 	signoff run signoff/gcdec_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_eco_release || status=1; \
+	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-release || status=1; \
 	exit $$status
+else
+release: grade-release
+endif
 
 # ---------------------------------------------------------------- bad inputs of the own checks
 # Each check is run on a case that breaks it; the target passes only if the
@@ -270,6 +322,9 @@ test-checks:
 	    status=$$?; grep -E "^(FAIL|clock_tree)" $(FLOW_BUILD)/clock_tree_bad.log; \
 	    test $$status -eq 1 && grep -q "^FAIL case slow clk insertion" $(FLOW_BUILD)/clock_tree_bad.log \
 	    && grep -q "^FAIL case slow SRAM u_ram" $(FLOW_BUILD)/clock_tree_bad.log
+	python3 scripts/slack_groups.py tests/cases/slack_cut.log > $(FLOW_BUILD)/slack_groups_bad.log 2>&1; \
+	    status=$$?; cat $(FLOW_BUILD)/slack_groups_bad.log; \
+	    test $$status -ne 0 && grep -q "no endpoint_slack_count line" $(FLOW_BUILD)/slack_groups_bad.log
 	SDC=tests/cases/c2v_bad.sdc NETLIST=tests/cases/c2v_bad.v \
 	    openroad -exit -no_init scripts/c2v_slack.tcl > $(FLOW_BUILD)/c2v_slack_bad.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|c2v_slack)" $(FLOW_BUILD)/c2v_slack_bad.log; \
@@ -327,6 +382,21 @@ size-trial: $(foreach count,1 2 3,$(SIZE_BUILD)/cnu$(count)/gcdec_synth.v)
 report-ecs-loop: $(FLOW_BUILD)/views.done
 	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(FINAL_DEF) SPEF=$(VIEW_DIR)/gcdec_slow.spef \
 	    $(OPENROAD) scripts/ecs_loop_slack.tcl 2>&1 | grep "^ecs_loop"
+
+# ---------------------------------------------------------------- setup end points by group
+# The worst setup path to each end point within SLACK_BELOW ps of failing at
+# SS, sorted into the block's path groups, with the worst ten. REPORT_FLOW
+# names another flow folder, so that a layout of one grade can be timed with
+# the constraints of the other (GCDEC_GRADE=1ghz REPORT_FLOW=build/flow).
+REPORT_FLOW ?= $(FLOW_BUILD)
+SLACK_BELOW ?= 0
+
+.PHONY: report-slack-groups
+report-slack-groups:
+	@mkdir -p $(CHECK_DIR)
+	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(REPORT_FLOW)/final.def SPEF=$(REPORT_FLOW)/views/gcdec_slow.spef \
+	    SLACK_BELOW=$(SLACK_BELOW) $(OPENROAD) scripts/endpoint_slack.tcl > $(CHECK_DIR)/endpoint_slack.log 2>&1
+	python3 scripts/slack_groups.py $(CHECK_DIR)/endpoint_slack.log
 
 # ---------------------------------------------------------------- clock gate activity
 # The workload run with a probe bound into every clock gate, and the flops

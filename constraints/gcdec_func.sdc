@@ -5,8 +5,27 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
+# ---------------------------------------------------------------- speed grade
+# GCDEC_GRADE names the speed grade, in the environment or as a variable of
+# the sign-off mode: "900" (the default) or "1ghz". The budgets keep the same
+# share of the core period in both grades: 40.5% for ingest, the clock phase
+# and the scan ports, 49.5% for output, and 108% (54% of its own period) for
+# AXI4-Lite.
+set grade_table {
+    900  {period 1111 ingest 450 output 550 axi 1200}
+    1ghz {period 1000 ingest 405 output 495 axi 1080}
+}
+set grade 900
+if {[info exists ::env(GCDEC_GRADE)] && $::env(GCDEC_GRADE) ne ""} {
+    set grade $::env(GCDEC_GRADE)
+}
+if {![dict exists $grade_table $grade]} {
+    error "gcdec_func.sdc: unknown speed grade '$grade'"
+}
+set budget [dict get $grade_table $grade]
+
 # ---------------------------------------------------------------- clocks
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period [dict get $budget period] [get_ports clk]
 
 # clk_axi is clk passed by the AXI clock gate in every second cycle. It is
 # generated on the gate's output, so the enable flop never enters its latency.
@@ -44,16 +63,16 @@ set axi_edge  [at_mean_arrival clk_axi]
 
 # ---------------------------------------------------------------- ingest (clk)
 set ingest_inputs [get_ports {in_valid in_first in_id[*] in_hard[*] in_rel[*]}]
-set_input_delay  {*}$core_edge -max 450 $ingest_inputs
+set_input_delay  {*}$core_edge -max [dict get $budget ingest] $ingest_inputs
 set_input_delay  {*}$core_edge -min 0   $ingest_inputs
-set_output_delay {*}$core_edge -max 450 [get_ports in_ready]
+set_output_delay {*}$core_edge -max [dict get $budget ingest] [get_ports in_ready]
 set_output_delay {*}$core_edge -min 0   [get_ports in_ready]
 
 # ---------------------------------------------------------------- output (clk)
-set_input_delay  {*}$core_edge -max 550 [get_ports out_ready]
+set_input_delay  {*}$core_edge -max [dict get $budget output] [get_ports out_ready]
 set_input_delay  {*}$core_edge -min 0   [get_ports out_ready]
 set output_outputs [get_ports {out_valid out_first out_last out_id[*] out_status[*] out_data[*]}]
-set_output_delay {*}$core_edge -max 550 $output_outputs
+set_output_delay {*}$core_edge -max [dict get $budget output] $output_outputs
 set_output_delay {*}$core_edge -min 0   $output_outputs
 
 # ---------------------------------------------------------------- AXI4-Lite (clk_axi)
@@ -61,20 +80,20 @@ set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_ws
                            s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                             s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay  {*}$axi_edge -max 1200 $axi_inputs
+set_input_delay  {*}$axi_edge -max [dict get $budget axi] $axi_inputs
 set_input_delay  {*}$axi_edge -min 0    $axi_inputs
-set_output_delay {*}$axi_edge -max 1200 $axi_outputs
+set_output_delay {*}$axi_edge -max [dict get $budget axi] $axi_outputs
 set_output_delay {*}$axi_edge -min 0    $axi_outputs
 
 # ---------------------------------------------------------------- clock phase and test (clk)
-set_input_delay  {*}$core_edge -max 450 [get_ports axi_phase]
+set_input_delay  {*}$core_edge -max [dict get $budget ingest] [get_ports axi_phase]
 set_input_delay  {*}$core_edge -min 0   [get_ports axi_phase]
 
 # The scan ports have real paths to the chain ends in this mode too, so they
 # keep the ingest budget.
-set_input_delay  {*}$core_edge -max 450 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_edge -max [dict get $budget ingest] [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core_edge -min 0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_edge -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max [dict get $budget ingest] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------- C2V write stage reserve
@@ -95,5 +114,5 @@ if {[info exists ::env(FLOW_C2V_RESERVE)]} {
 # input means nothing.
 set_input_delay 0 -clock clk     [get_ports rst_n]
 set_input_delay 0 -clock clk_axi [get_ports axi_rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay [dict get $budget period] -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

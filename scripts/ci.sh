@@ -26,9 +26,11 @@ step() {
 # ---------------------------------------------------------------- model and cases
 step model-selftest python3 -m model.selftest
 step cases-current  python3 -m model.gen_cases --check
+step grade-design   python3 scripts/grade_design.py --check
 
 # ---------------------------------------------------------------- function
 step signoff-function signoff run signoff/gcdec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+step signoff-1ghz     signoff run signoff/gcdec_1ghz.toml --only lock,design --out build/signoff/ci_1ghz
 step bench-cnu make bench-cnu
 
 # ---------------------------------------------------------------- revision B function
@@ -41,6 +43,10 @@ step early        make early
 step layout-rules make check-layout check-slvt
 step scan-chains  make scan-sim
 step own-checks   make test-checks scan-sim-bad
+
+# ---------------------------------------------------------------- 1 GHz grade through placement
+step place-1ghz   make place GCDEC_GRADE=1ghz
+step early-1ghz   make early GCDEC_GRADE=1ghz
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
