@@ -88,3 +88,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(GCDEC_ROOT)/flow/route_layers.tcl
 export HOLD_SLACK_MARGIN   = 20
 export SETUP_SLACK_MARGIN  = 0
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------- speed grade
+# The settings that differ between the speed grades, by stage. GCDEC_GRADE
+# comes from the top Makefile (900 or 1ghz); the constraints read it too.
+ifeq ($(GCDEC_GRADE),1ghz)
+# Clock tree: leaf clusters of 24 sinks within 12 um. With 16 within 8 um,
+# the 1 GHz placement gave the codeword buffer's tree a root buffer and one
+# level more than in the 900 MHz grade, and its latest register came to
+# 384 ps with the late derate (limit 350 ps). The larger clusters take that
+# level out again.
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 12
+endif
