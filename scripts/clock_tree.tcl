@@ -5,10 +5,10 @@
 # Usage: CORNER=slow|fast|typical SDC=FILE MODE=NAME [LAYOUT_DEF=DEF [SPEF=FILE]]
 #        [NETLIST=V] openroad -exit -no_init scripts/clock_tree.tcl
 # Prints PASS or FAIL for each clock and SRAM and exits 1 on a failure. The
-# limits are the specification's: insertion 350 ps (420 ps for clk_axi), skew
-# 80 ps over all sinks with the SRAM clock pins, port registers within 30 ps
-# of their clock's mean arrival, SRAMs clocked 40 to 60 ps before their I/O
-# registers.
+# limits are the specification's: insertion 350 ps (420 ps for clk_axi) with
+# the late derate, skew 80 ps over all sinks with the SRAM clock pins, port
+# registers within 30 ps of their clock's mean arrival, SRAMs clocked 40 to
+# 60 ps before their I/O registers.
 set corner $::env(CORNER)
 set mode   $::env(MODE)
 set insertion_limit [dict create clk 350.0 clk_axi 420.0]
@@ -143,8 +143,8 @@ foreach clock [all_clocks] {
     set first_pin [lindex [dict keys $nominal] [lsearch -exact [dict values $nominal] $lowest]]
     set last_pin  [lindex [dict keys $nominal] [lsearch -exact [dict values $nominal] $highest]]
 
-    verdict [expr {$highest <= $limit}] [format "%s %s %s insertion: latest sink %.1f ps (%s), limit %.0f ps; with late derate %.1f ps" \
-        $mode $corner $name $highest $last_pin $limit $latest]
+    verdict [expr {$latest <= $limit}] [format "%s %s %s insertion: latest sink %.1f ps with the late derate, limit %.0f ps; %.1f ps without (%s)" \
+        $mode $corner $name $latest $limit $highest $last_pin]
     verdict [expr {$highest - $lowest <= $skew_limit}] [format "%s %s %s skew: %.1f ps over %d sinks (earliest %.1f ps at %s), limit %.0f ps" \
         $mode $corner $name [expr {$highest - $lowest}] [dict size $nominal] $lowest $first_pin $skew_limit]
 
