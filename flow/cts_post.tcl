@@ -428,14 +428,14 @@ global_connect
 # own tree, brings the latest register behind it level with the latest
 # register of the whole clock. The SRAM pins hang below the unit gates, so
 # their leads stay as set above.
-set balance_master [$db findMaster BUFx4f_ASAP7_75t_R]
-set balance_trims {}
+set ::balance_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set ::balance_trims {}
 foreach flavour {R L SL} {
     foreach size {2 3 4f 5 6f} {
-        lappend balance_trims [$db findMaster BUFx${size}_ASAP7_75t_$flavour]
+        lappend ::balance_trims [$db findMaster BUFx${size}_ASAP7_75t_$flavour]
     }
 }
-set balance_tolerance 2.0
+set ::balance_tolerance 2.0
 
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
@@ -519,28 +519,26 @@ foreach sink [root_sinks [[$block findBTerm clk] getNet]] {
 }
 set balance_target [tcl::mathfunc::max {*}[lmap entry $latest_behind { lindex $entry 1 }]]
 
-set balance_count 0
-foreach entry $latest_behind {
-    lassign $entry sink latest registers
-    set need [expr {$balance_target - $latest}]
+# A chain of balance buffers in front of a root sink delays it by need ps.
+proc balance_chain {sink need} {
+    set block [ord::get_db_block]
     set inst [$sink getInst]
-    if {$need <= $balance_tolerance} continue
     set start [rise_arrival [sta_pin $sink] slow]
     set location [$inst getLocation]
     set chain {}
     set gained 0.0
-    while {$gained < $need - $balance_tolerance && [llength $chain] < 16} {
-        set buffer [odb::dbInst_create $block $balance_master "clock_balance_$balance_count"]
+    while {$gained < $need - $::balance_tolerance && [llength $chain] < 16} {
+        set buffer [odb::dbInst_create $block $::balance_master "clock_balance_$::balance_count"]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clock_balance_${balance_count}_clk"]
+        set net [odb::dbNet_create $block "clock_balance_${::balance_count}_clk"]
         $net setSigType CLOCK
         set feed [$sink getNet]
         $sink disconnect
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
         $sink connect $net
-        incr balance_count
+        incr ::balance_count
         lappend chain $buffer
         estimate_parasitics -placement
         set gained [expr {[rise_arrival [sta_pin $sink] slow] - $start}]
@@ -553,7 +551,7 @@ foreach entry $latest_behind {
     }
     foreach buffer $trim_order {
         set best ""
-        foreach master $balance_trims {
+        foreach master $::balance_trims {
             $buffer swapMaster $master
             estimate_parasitics -placement
             set gap [expr {abs([rise_arrival [sta_pin $sink] slow] - $start - $need)}]
@@ -562,11 +560,43 @@ foreach entry $latest_behind {
         $buffer swapMaster [lindex $best 0]
     }
     foreach buffer $chain { set_dont_touch [get_cells [$buffer getName]] }
+    return [list [llength $chain] [lindex $best 1]]
+}
+
+# The unit gates first: each unit's latest register comes level with the
+# latest register of the clock.
+set ::balance_count 0
+foreach entry $latest_behind {
+    lassign $entry sink latest registers
+    set inst [$sink getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set need [expr {$balance_target - $latest}]
+    if {$need <= $::balance_tolerance} continue
+    lassign [balance_chain $sink $need] length gap
     puts [format "cts_post: %-40s %5d registers, latest %5.1f ps, %2d balance buffers, %5.1f ps to the target" \
-        [plain_name $inst] $registers $latest [llength $chain] [lindex $best 1]]
+        [plain_name $inst] $registers $latest $length $gap]
+}
+
+# Then the registers on the root's own tree (the clock phase register and
+# the reset synchronizers): they come level with the mean arrival of the
+# clock's registers, from which the port budgets count, not with the latest.
+# The clock phase register takes the axi_phase input, whose hold check then
+# gains the distance from the mean to the latest arrival; levelled to the
+# latest register, it had 7 ps of hold at TT (release 1.1, run gate-5).
+estimate_parasitics -placement
+set register_mean [mean [dict values [register_arrivals]]]
+foreach entry $latest_behind {
+    lassign $entry sink latest registers
+    set inst [$sink getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set need [expr {$register_mean - $latest}]
+    if {$need <= $::balance_tolerance} continue
+    lassign [balance_chain $sink $need] length gap
+    puts [format "cts_post: %-40s %5d registers, latest %5.1f ps, %2d balance buffers, %5.1f ps to the mean %.1f ps" \
+        [plain_name $inst] $registers $latest $length $gap $register_mean]
 }
 estimate_parasitics -placement
-puts [format "cts_post: %d balance buffers, latest register %.1f ps at the slow corner" $balance_count $balance_target]
+puts [format "cts_post: %d balance buffers, latest register %.1f ps at the slow corner" $::balance_count $balance_target]
 
 # Repair would otherwise resize or remove these buffers, which it takes for
 # ordinary ones.
