@@ -365,15 +365,24 @@ while {[llength $old_nets]} {
 puts "eco_revb: [llength $removed_cells] gates of revision A's cones removed ([elapsed] s)"
 
 # ---------------------------------------------------------------- first places
-# Each new cell starts at the mean place of the cells and ports that it
+# Each new cell starts at the median place of the cells and ports that it
 # connects to, new cells included, over a few rounds. Nets of more than 24
 # pins (scan enable, clocks, ties) count only for a cell that has no other.
+# The mean let far inputs pull a gate off the flop that it drives: the
+# copied gate before u_redecode.weak_count[0] sat 34 um from it (run eco-6).
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc mean_place {inst estimate pin_limit} {
+proc median {values} {
+    set sorted [lsort -integer $values]
+    set middle [expr {[llength $sorted] / 2}]
+    if {[llength $sorted] % 2} { return [lindex $sorted $middle] }
+    expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2}
+}
+
+proc median_place {inst estimate pin_limit} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -402,15 +411,15 @@ proc mean_place {inst estimate pin_limit} {
         }
     }
     if {![llength $xs]} { return "" }
-    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    list [median $xs] [median $ys]
 }
 
 set estimate {}
 foreach inst $new_cells { dict set estimate $inst {} }
 for {set round 0} {$round < 40} {incr round} {
     foreach inst $new_cells {
-        set place [mean_place $inst $estimate 24]
-        if {$place eq "" && $round >= 20} { set place [mean_place $inst $estimate 1000000] }
+        set place [median_place $inst $estimate 24]
+        if {$place eq "" && $round >= 20} { set place [median_place $inst $estimate 1000000] }
         if {$place ne ""} { dict set estimate $inst $place }
     }
 }
@@ -774,13 +783,18 @@ puts "eco_revb: [llength $new_cells] cells added, [llength $removed_cells] remov
 # at 7.5 ps and missed by 1.5 ps at sign-off, whose extraction and derate
 # differ. Slew and load keep a 10% margin for the same reason: a net that
 # new loads joined passed here and came out 0.6 ps over the slew limit at
-# sign-off (run eco-4).
+# sign-off (run eco-4). No cell is sized down or given another threshold
+# voltage. On placement estimates, before the new cells are routed, revision
+# A's gates in the opened cones show slack that the routed layout does not
+# have, and repair gave it away: the read select and data gates before
+# u_redecode.weak_count and flag_bit went from x2 to x1 and from SLVT to LVT,
+# and the data bit came 142 ps later than in revision A (run eco-6).
 proc repair_step {args} {
     global block new_cells is_new resized
     set masters {}
     foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -hold -setup_margin 5 -hold_margin 20 {*}$args
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 20 -skip_size_down -skip_vt_swap {*}$args
     set changed_cells {}
     foreach inst [$block getInsts] {
         if {![dict exists $masters $inst]} {
