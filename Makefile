@@ -205,7 +205,7 @@ flow-checks: check-layout check-slvt
 # The picture in runs/ is drawn by this target from the final DEF, with the
 # run named in its caption (make picture RUN_NAME=route-5). The script needs
 # a Python with KLayout's modules.
-LAYOUT_PICTURE = $(CURDIR)/runs/gcdec_layout.png
+LAYOUT_PICTURE = $(CURDIR)/runs/$(GRADE_LEVEL)_layout.png
 PYTHON_EXE    ?= python3
 
 .PHONY: picture
