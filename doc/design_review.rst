@@ -26,7 +26,9 @@ revision B ECO stage. Rows G1 to G8 come from the review of the register-group
 clock gates (specification sections 9.4 and 10.6), which was given only the
 requirements, the changed sections and the list of gates, and worked through
 resets, the divided clock, scan, the SRAM clock leads, revision B's new flops,
-the tree budget and the enable budget.
+the tree budget and the enable budget. Rows H1 to H5 were found while the
+1 GHz grade was built and in the findings on release 1.1's run record. No
+RTL changed with them, so no unit needed a reviewer of its own.
 
 2 Findings
 ==========
@@ -156,4 +158,27 @@ G7    low       scan_en reaches about 400 more test-enable  Hold from scan_en is
                                                             capture at the test clock's rate.
 G8    none      The gate table lists one CNU, where the     No fault: NUM_CNU = 1 is built (row C1).    sizing record
                 requirements plan two.
+H1    medium    The own clock tree check held the nominal   The check judges the insertion with the     ``make test-checks``;
+                insertion delay to 350 ps, while the        late derate.                                run ghz-1 failed it at
+                limit holds with the late derate, so a                                                  384.1 ps
+                tree over the limit only with the derate
+                would have passed.
+H2    medium    At 1 GHz the codeword buffer's tree got a   The 1 GHz grade's tree takes leaf clusters  own clock tree check, runs
+                root buffer and a level more than at 900    of 24 sinks within 12 um (flow settings).   ghz-2 and ghz-3: 342.1 and
+                MHz, and every unit was levelled to it:                                                 341.1 ps
+                384.1 ps with the late derate.
+H3    low       The registers that the root drives were     They are levelled to the mean register      sign-off timing, run
+                levelled to the latest register, while      arrival (specification, section 10.4).      gate-6: TT hold on
+                input budgets count from the mean, so the                                               ``axi_phase`` +10.6 ps
+                ``axi_phase`` input kept 7.0 ps of hold at
+                TT.
+H4    medium    Revision B's ECO started copied cells at    Copied cells start at the median of their   run eco-7: setup
+                the mean of their pins (34 um from their    pins, and the ECO's repair does not size    +30.8 ps at sign-off
+                flop) and its repair on placement           down or swap threshold voltage.
+                estimates slowed revision A's shared
+                gates by 142 ps: +13.6 ps in eco-6.
+H5    low       The ECO compare flags end points whose      Open: the stage copies those cones and      README, open items
+                values agree as changed where a nearly      repair covers them.
+                constant net makes it compare structure;
+                72 such end points lie in unedited units.
 ====  ========  ==========================================  ==========================================  ===========================

@@ -9,14 +9,17 @@ Ashgabat-GCD decoder: integration notes
 1 Deliverables
 ==============
 
-The hand-off is release 1.1, which ships in two revisions and adds
-register-group clock gates to release 1.0 (commit 587ec6a). Revision A is
-the routed block of run gate-5. Revision B adds the C2V threshold (section
-6) by an ECO on revision A's routed database, run eco-6, with the same
-outline, pins, macros and clock tree. ``make views`` writes the hand-off
-views of both: revision A's into ``build/flow/views`` and revision B's into
-``build/revb/flow/views``. The table lists the files of each. The loop restructuring record is part of
-the hand-off.
+The hand-off is release 1.2. It ships the block in two speed grades from
+one RTL, 900 MHz and 1 GHz (section 7), with the same outline, pins and pin
+order, so that one abstract serves both controllers. The 900 MHz grade ships
+in two revisions. Revision A is the routed block of run gate-6. Revision B
+adds the C2V threshold (section 6) by an ECO on revision A's routed
+database, run eco-7, with the same outline, pins, macros and clock tree. The
+1 GHz grade is revision A's function only, in run ghz-3. ``make views``
+writes the hand-off views of all three: revision A's into
+``build/flow/views``, revision B's into ``build/revb/flow/views`` and the
+1 GHz grade's into ``build/1ghz/flow/views``. The table lists the files of
+each. The loop restructuring record is part of the hand-off.
 
 ==========================  ===================================================
 File                        Content
@@ -31,7 +34,7 @@ gcdec_fast.spef             parasitics of the fast corner
 gcdec_func.sdc              functional constraints as the block reads them
 gcdec_shift.sdc             shift-mode constraints
 gcdec_pin_order.txt         every pin with its edge, order and position, the
-                            same file for both revisions
+                            same file for every grade and revision
 ==========================  ===================================================
 
 The timing views are written from constraints without a driving cell on the
@@ -51,20 +54,24 @@ pin order file gives the exact order, written by the pin placement script.
 
 Signals route on M2 to M7. The supplies VDD and VSS are the block's M7 straps,
 which the parent grid must join from above. The block's own static drop is
-0.65% of the supply at the sign-off workload (run gate-5), so the parent may
-use the rest of the 3% budget.
+0.65% of the supply at the sign-off workload in the 900 MHz grade (run
+gate-6) and 0.72% in the 1 GHz grade (run ghz-3), so the parent may use the
+rest of the 3% budget.
 
 3 Clocks and resets
 ===================
 
-``clk`` must reach the block with the channel data path's tree: the block's
-insertion delay is 293 ps at SS (at most 350 ps) and its skew 74 ps (at most
-80 ps), in run gate-5. When ``axi_phase`` is sampled high at a rising edge of
-``clk``, ``clk_axi`` rises at the next one, so ``axi_phase`` must be high in
-every cycle that ends one ``clk`` edge before a rising edge of the fabric's
-450 MHz clock. The block makes ``clk_axi`` itself and never resets it, so the
-phase holds through both resets. The parent must time the AXI4-Lite port
-against its own 450 MHz clock with the same phase.
+``clk`` must reach the block with the channel data path's tree: at 900 MHz
+in the 900 MHz grade and at 1 GHz in the 1 GHz grade. The block's insertion
+delay at SS with the late derate is 313.0 ps in gate-6 and 341.1 ps in ghz-3
+(at most 350 ps), and its skew over all sinks 67.8 ps and 63.1 ps (at most
+80 ps). When ``axi_phase`` is sampled high at a rising edge of ``clk``,
+``clk_axi`` rises at the next one, so ``axi_phase`` must be high in every
+cycle that ends one ``clk`` edge before a rising edge of the fabric's
+AXI4-Lite clock (450 MHz in the 900 MHz grade, 500 MHz in the 1 GHz grade).
+The block makes ``clk_axi`` itself and never resets it, so the phase holds
+through both resets. The parent must time the AXI4-Lite port against its
+own AXI4-Lite clock with the same phase.
 
 The resets are asynchronous at the pins and act two or three edges of their
 clock after they change. Their minimum lengths are in the interface
@@ -74,9 +81,17 @@ datasheet, section 3.3.
 ==============
 
 Port delays count from the mean clock arrival at the block's registers, as in
-the specification, section 10.2: 450 ps on ``in_``, 550 ps on ``out_`` and
-1,200 ps on ``s_axi_``. Inputs were sized for a ``BUFx2_ASAP7_75t_R`` driver
+the specification, section 10.2. The budgets are the same share of the
+period in both grades. Inputs were sized for a ``BUFx2_ASAP7_75t_R`` driver
 and outputs for 4 fF.
+
+=================  ==============  ==============
+Ports              900 MHz grade   1 GHz grade
+=================  ==============  ==============
+``in_*``           450 ps          405 ps
+``out_*``          550 ps          495 ps
+``s_axi_*``        1,200 ps        1,080 ps
+=================  ==============  ==============
 
 5 Test
 ======
@@ -106,10 +121,10 @@ C2V entry above threshold     kept                        written invalid
 ``s_axi_wdata[31:28]``        not read                    read (threshold)
 ``s_axi_wstrb[3]``            read only to open the CTRL  read (threshold)
                               write gate
-layout run                    gate-5                      eco-6
-clock insertion, SS           293.2 ps                    293.9 ps
-clock skew, SS                73.9 ps                     74.4 ps
-setup / hold WNS              +56.8 / +7.0 ps             +13.6 / +10.3 ps
+layout run                    gate-6                      eco-7
+clock insertion, SS, derated  313.0 ps                    314.0 ps
+clock skew, SS                67.8 ps                     68.4 ps
+setup / hold WNS              +53.7 / +8.9 ps             +30.8 / +11.9 ps
 static IR drop                0.65%                       0.65%
 power, sign-off workload      49.5 mW                     49.4 mW
 ============================  ==========================  ==========================
@@ -120,3 +135,32 @@ lies 16 or more above the list's first entry as invalid, so its decoding
 differs from revision A's for such messages. No threshold value reproduces
 revision A exactly. The interface datasheet gives the field, and the
 specification's revision B section its function.
+
+7 Speed grades
+==============
+
+The two grades are one block for two controllers. A parent built for one
+grade takes the other's abstract unchanged, and only the clocks, the port
+budgets and the timing views differ. The table gives what each grade takes
+and where its views are.
+
+============================  ==========================  ==========================
+Item                          900 MHz grade               1 GHz grade
+============================  ==========================  ==========================
+channel rate                  3,600 MT/s                  4,000 MT/s
+``clk``                       900 MHz (1.111 ns)          1 GHz (1.000 ns)
+``clk_axi`` (made inside)     450 MHz                     500 MHz
+port budgets                  section 4                   section 4
+revisions                     A (gate-6), B (eco-7)       A's function (ghz-3)
+views                         ``build/flow/views``,       ``build/1ghz/flow/views``
+                              ``build/revb/flow/views``
+sign-off level                ``gcdec``, ``gcdec_eco``    ``gcdec_1ghz``
+setup / hold WNS              +53.7 / +8.9 ps (A)         +22.8 / +14.3 ps
+power, sign-off workload      49.5 mW (A)                 53.8 mW
+static IR drop                0.65%                       0.72%
+============================  ==========================  ==========================
+
+The timing views of each grade are written with its own constraints, so a
+parent must use the views of the grade that it builds. The 1 GHz grade keeps
+the C2V write stage's reserve, so the threshold ECO can be made on its
+layout, but revision B is not built at 1 GHz in this release.

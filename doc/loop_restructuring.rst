@@ -313,3 +313,23 @@ E3 (output, high)       column to successor sum      +107.2 ps
 ======================  ===========================  ===============
 
 The C2V write stage has 480.2 ps of slack at SS in gate-5.
+
+The 1 GHz grade (specification, section 10.7) uses the same RTL, so its
+loops are those above, synthesized and laid out for 1,000 ps. Timed at
+1,000 ps, the gate-5 layout left E1 at -1.3 ps and E3 at -3.8 ps, because its
+synthesis had spent their spare time on area. The table gives the worst loop
+paths of the 1 GHz layout of run ghz-3 at SS (``make report-ecs-loop
+GCDEC_GRADE=1ghz``), next to gate-5 timed at 1,000 ps.
+
+======================  ===========================  ===============  ===============
+ECS unit                Worst loop path, ghz-3       Slack, ghz-3     Slack, gate-5
+                                                                      at 1,000 ps
+======================  ===========================  ===============  ===============
+E0 (forward)            column to successor sum      +48.0 ps         +12.5 ps
+E1 (backward)           kept entry to entry count    +63.9 ps         -1.3 ps
+E2 (output, low)        first update to kept entry   +113.2 ps        +34.3 ps
+E3 (output, high)       column to successor sum      +73.1 ps         -3.8 ps
+======================  ===========================  ===============  ===============
+
+No loop needed restructuring for the 1 GHz grade. The C2V write stage has
+382.8 ps of slack at SS in ghz-3, against the 350 ps that revision B needs.

@@ -12,7 +12,10 @@ Ashgabat-GCD decoder: specification
 ``gcdec`` is the soft-decision decoder of a generalized concatenated code for
 two NAND channels of an enterprise SSD controller. The controller carries
 eight copies. The block runs at 900 MHz, the 3,600 MT/s NAND rate divided by
-four, in ASAP7 at the SS corner, and is implemented flat.
+four, in ASAP7 at the SS corner, and is implemented flat. A second speed
+grade of the same RTL runs at 1,000 MHz for 4,000 MT/s channels, where 64
+bits a cycle still match two channels. Both grades share one outline, one
+pin order and one abstract (section 10.7).
 
 A codeword is 64 rows of 576 bits. Each row is a shortened two-error BCH code
 over GF(2^10). The third odd syndrome of a row, S5, is one symbol of an outer
@@ -531,14 +534,20 @@ re-decode's writes. Writers wait in a holding register.
 The table lists the clocks. Their names are used by the constraints and the
 sign-off limits.
 
-=========  ===============  =========  =====================================
-Clock      Source           Period     Function
-=========  ===============  =========  =====================================
-clk        port ``clk``     1.111 ns   every core unit, through its own
-                                       clock gate
-clk_axi    clock gate on    2.222 ns   AXI4-Lite slave and CTRL
+=========  ===============  =========  =========  ================================
+Clock      Source           900 MHz    1 GHz      Function
+                            grade      grade
+=========  ===============  =========  =========  ================================
+clk        port ``clk``     1.111 ns   1.000 ns   every core unit, through its
+                                                  own clock gate
+clk_axi    clock gate on    2.222 ns   2.000 ns   AXI4-Lite slave and CTRL
            ``clk``
-=========  ===============  =========  =====================================
+=========  ===============  =========  =========  ================================
+
+The grade is chosen by ``GCDEC_GRADE`` (``900`` or ``1ghz``), which the
+functional constraints read from the environment or as a variable of the
+sign-off mode. Every other clock figure, the shift clock included, is the
+same in both grades.
 
 ``clk_axi`` is ``clk`` passed by a clock gate whose enable is the registered
 ``axi_phase`` input. The phase register is never reset, so ``clk_axi`` runs
@@ -644,7 +653,9 @@ this gave 656 group gates and copies, with 1 to 24 flops each (median 16).
 
 At SS (0.63 V, 100 C) a ``clk`` cycle of 1,111 ps leaves about 920 ps for
 logic after 35 ps of setup uncertainty, 5% derates on cells and nets, the
-flop's clock to output and setup, and the scan multiplexer. The fake SRAMs
+flop's clock to output and setup, and the scan multiplexer. The 1 GHz grade
+keeps the same uncertainty, derates and cells, so its 1,000 ps cycle leaves
+about 810 ps. The fake SRAMs
 have a typical view only and carry a 10% derate, so their clock to output is
 taken as about 240 ps. SRAM read data goes straight into a register.
 
@@ -652,26 +663,30 @@ taken as about 240 ps. SRAM read data goes straight into a register.
 -----------------
 
 External delays count from the mean clock arrival at the block's registers.
-Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF. The table
-gives the budgets of the functional mode.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF. Each
+budget is a share of the ``clk`` period, the same in both grades: 40.5% for
+ingest, 49.5% for output and 108% (54% of the ``clk_axi`` period) for
+AXI4-Lite. The table gives the budgets of the functional mode, each the
+largest external delay at an input and at an output.
 
-=============================  ==========  =========  =========  ===========
-Ports                          Clock       Input      Output     Source
-=============================  ==========  =========  =========  ===========
-``in_*``                       clk         450 ps     450 ps     requirement
-``out_*``                      clk         550 ps     550 ps     requirement
-``s_axi_*``                    clk_axi     1,200 ps   1,200 ps   requirement
-``axi_phase``                  clk         450 ps                chosen
-``scan_*``                     clk         450 ps     450 ps     chosen
-``rst_n``, ``axi_rst_n``       none        bounded               chosen
-=============================  ==========  =========  =========  ===========
+=========================  ========  ======  ==========  ==========  ===========
+Ports                      Clock     Share   900 MHz     1 GHz       Source
+=========================  ========  ======  ==========  ==========  ===========
+``in_*``                   clk       40.5%   450 ps      405 ps      requirement
+``out_*``                  clk       49.5%   550 ps      495 ps      requirement
+``s_axi_*``                clk_axi   108%    1,200 ps    1,080 ps    requirement
+``axi_phase`` (input)      clk       40.5%   450 ps      405 ps      chosen
+``scan_*``                 clk       40.5%   450 ps      405 ps      chosen
+``rst_n``, ``axi_rst_n``   none              bounded     bounded     chosen
+=========================  ========  ======  ==========  ==========  ===========
 
 The reset inputs are asynchronous, and their path into the first
-synchronizer stage is bounded to one ``clk`` period.
+synchronizer stage is bounded to one ``clk`` period of the grade.
 
-In shift mode every clock runs at 10 ns. ``scan_in`` and ``scan_en`` have an
-input delay and ``scan_out`` an output delay of 2 ns (20% of the period),
-and the functional ports keep their own budgets scaled to the shift period.
+In shift mode every clock runs at 10 ns in both grades. ``scan_in`` and
+``scan_en`` have an input delay and ``scan_out`` an output delay of 2 ns
+(20% of the period), and the functional ports keep their own shares of the
+shift period.
 
 10.3 Loops and SRAM paths
 -------------------------
@@ -694,8 +709,9 @@ each remaining SRAM input is kept in the cell estimate and the channels.
 10.4 Clock tree
 ---------------
 
-The tree has at most 350 ps of insertion delay (420 ps for ``clk_axi``) and
-80 ps of skew over all sinks of a clock, SRAM clock pins included. The
+The tree has at most 350 ps of insertion delay (420 ps for ``clk_axi``) at
+SS with the late derate, and 80 ps of skew over all sinks of a clock, SRAM
+clock pins included, in both grades. The
 registers on ``in_``, ``out_`` and ``s_axi_`` paths are balanced to within
 30 ps of their clock's mean arrival at both corners, which the sign-off port
 check needs. The trunk runs from the southwest corner on M6 and M7. The SRAM
@@ -706,12 +722,19 @@ other net, so a group gate and its copies drive their flops in place of a
 leaf buffer, with no buffer of their own below them. Each of these eleven trees is balanced on its own, so the units
 come out with different delays below their gates (66 to 137 ps in run
 gate-5). Once the SRAM clock pins hang on their unit trees, a chain of
-buffers goes in front of each early unit gate, and in front of each register
-that the root drives directly, until the latest register behind it arrives
-with the latest register of the clock. An SRAM moves with its unit, so its
-lead is kept. The CNU region is removed before the tree is built, because
+buffers goes in front of each early unit gate until the latest register
+behind it arrives with the latest register of the clock. An SRAM moves with
+its unit, so its lead is kept. The registers that the root drives directly
+(the ``axi_phase`` register and the reset synchronizers) are then brought to
+the mean arrival of the clock's registers, from which the port budgets
+count. Brought to the latest arrival, as in release 1.1, the ``axi_phase``
+register kept only 7 ps of hold at TT on its input. The CNU region is removed before the tree is built, because
 the legalizer keeps cells that are not members out of a region and would
-put the CNU's tree buffers and gate copies outside it.
+put the CNU's tree buffers and gate copies outside it. The tree's leaf
+clusters hold 16 sinks within 8 um in the 900 MHz grade and 24 within 12 um
+in the 1 GHz grade, whose placement with the smaller clusters gave the
+codeword buffer's tree a root buffer and a level more, and its latest
+register 384 ps with the late derate (run ghz-1).
 
 Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from
 a tap on the register tree, with delay buffers in front of it where the tap
@@ -753,6 +776,72 @@ ECS loop registers and the C2V write stage are not gated, so their margins
 (section 10.3 and 10.5) are unchanged. The gates' setup is timed as a clock
 gating check in both modes and at both corners.
 
+10.7 The 1 GHz grade
+--------------------
+
+The 1 GHz grade is the same RTL, floorplan, pins and flow with the period
+and the port budgets of section 10.2, and the flow settings that its own
+layout called for (section 10.4 and the flow settings). Its outline, pins
+and pin order are those of the 900 MHz grade's routed layout, so one
+abstract serves both controllers, and the sign-off command's frozen check
+holds them to it. No macro moved, because no 1 GHz path called for it.
+
+Before the first 1 GHz layout, the signed-off 900 MHz layout of run gate-5
+was timed at 1,000 ps at SS with its extracted parasitics (``make
+report-slack-groups GCDEC_GRADE=1ghz REPORT_FLOW=build/flow``). The table
+sorts its failing end points by path group.
+
+==============================================  ==========  ==========  ==========
+Path group                                      End points  TNS         Worst
+                                                failing
+==============================================  ==========  ==========  ==========
+ECS loops                                       2           -5 ps       -3.8 ps
+ECS first step                                  15          -139 ps     -21.0 ps
+decision lookup and selection                   10          -298 ps     -35.9 ps
+C2V write stage                                 0           0           +369.2 ps
+re-decode address into the codeword buffer      9           -419 ps     -58.3 ps
+register block counters                         13          -379 ps     -60.3 ps
+ports                                           0           0           above +30 ps
+variable-node unit                              14          -302 ps     -50.3 ps
+row decoder                                     11          -190 ps     -34.9 ps
+codeword buffer addresses from ingest, output   8           -139 ps     -28.2 ps
+output unit counters                            2           -7 ps       -3.8 ps
+==============================================  ==========  ==========  ==========
+
+In all, 84 end points failed, with a WNS of -60.3 ps and a TNS of
+-1,879 ps. The ECS loops came to +12.5 ps (E0), -1.3 ps (E1), +34.3 ps
+(E2) and -3.8 ps (E3), each exactly the 111 ps of the shorter period below
+its gate-5 figure, and the C2V write stage kept 369.2 ps.
+
+The failing paths have one cause in common. The default synthesis trades
+every path's spare time for area until the worst path just meets the clock
+(loop restructuring record, section 5), so a netlist synthesized for
+1,111 ps holds nothing in reserve at 1,000 ps, wherever its logic lies. The
+plan therefore went by cause, in this order, each step judged at placement
+and global route before the next:
+
+1. Synthesis at the grade's period, which keeps the spare time on every path
+   that the 1,111 ps netlist spent on area.
+2. Placement as in the 900 MHz grade: the same macros, the CNU region and
+   timing-driven global placement, with the ECS units and their registers
+   inside the region.
+3. Drive and threshold voltage by the flow's repair at every stage, with
+   SLVT cells free up to the 25% cap (3.8% in gate-5).
+4. Restructuring of the RTL only for a group that still failed after the
+   first three, beginning with the ECS first step and the decision
+   selection, the deepest logic per cycle. A change there must stay exact
+   to the cycle, because the testbench checks every C2V write against the
+   reference model's cycle.
+
+Steps 1 to 3 met timing: the first 1 GHz layout placed with +24.2 ps of
+slack and routed with +38.1 ps by the flow's own timing, so no RTL change was
+made, and both grades are built from the same RTL. The clock tree's
+insertion delay was the only miss that the flow and the clock tree check
+showed on that layout, and the tree settings of the 1 GHz grade (section
+10.4 and the flow settings) were the fix. The C2V write stage keeps its
+reserve of section 10.5 in this grade too, so that the threshold ECO can be
+made on its layout. Revision B is built in the 900 MHz grade only.
+
 11 Floorplan
 ============
 
@@ -787,6 +876,18 @@ synthesized netlist of run route-3. The floorplan stage prints the starting
 utilization of every netlist with its scan flops, and stops when it exceeds
 the placement density of 62%, since global placement cannot spread such a
 netlist and the taps, the clock tree and repair still add to it.
+
+The table gives the starting utilization of each grade's netlist of release
+1.2 by the same definition, as printed by the floorplan stage.
+
+=====================================  ==============  ==============
+Figure                                 900 MHz grade   1 GHz grade
+=====================================  ==============  ==============
+standard cells, as synthesized         7,912.1 um2     7,957.0 um2
+standard cells, with scan flops        8,870.5 um2     8,915.5 um2
+starting utilization, as synthesized   49.16%          49.29%
+starting utilization, with scan flops  51.99%          52.12%
+=====================================  ==============  ==============
 
 11.2 Placement
 --------------
@@ -926,7 +1027,10 @@ mutated model, and for mutant 90 from that model alone, with which the zeros
 run fails at codeword 0x92 (status 0x24 for 0x14).
 
 Revision B's runs are the same, on revision B's sources and cases (section
-13.5).
+13.5). The 1 GHz grade runs the same RTL, bench and extra bench at its own
+period, and its draw is the same: the sign-off command gave it the same
+catches (27 of 30 and 19 of 20, 26 and 17 by the design's bench alone) and
+the same survivors 8, 12, 15 and 97 (run ghz-3).
 
 12.1 Records case
 -----------------
@@ -1017,9 +1121,10 @@ Each of the four message formatters compares its three relative costs with T
 and selects 63 where a cost is higher. The compare follows the subtraction
 that forms the relative cost, so the path from the ECS output registers to
 the C2V write register grows by a 6-bit compare and a select, which section
-10.5 estimates at 210 to 340 ps at SS. In run eco-6 the C2V write stage
-keeps 309.7 ps of slack at SS, against 480.2 ps in revision A's run gate-5
-(release 1.0: 132.6 ps in eco-2, 428.8 ps in route-7).
+10.5 estimates at 210 to 340 ps at SS. In run eco-7 the C2V write stage
+keeps 291.2 ps of slack at SS, against 480.0 ps in revision A's run gate-6
+(release 1.1: 309.7 ps in eco-6, 480.2 ps in gate-5; release 1.0: 132.6 ps
+in eco-2, 428.8 ps in route-7).
 The decision lookup of the first message of a round reads the same
 formatting logic, so the compare lies on the decision paths as well, which
 the reserve of section 10.5 did not cover. The ECO stage's repair of the
