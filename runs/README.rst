@@ -37,6 +37,12 @@ eco-5          sign-off      n/a        0      n/a       0         0      n/a   
 eco-6          sign-off      +13.6 ps   0      +10.3 ps  0         0      n/a           gating_release_1_1.rst
 release-1.1    sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
 release-1.1-2  sign-off      +56.8 ps   0      +7.0 ps   0         0      9,304 um2     gating_release_1_1.rst
+ghz-1          own checks    +38.1 ps   0      +17.9 ps  0         0      9,369 um2     grade_release_1_2.rst
+ghz-2          own checks    +36.9 ps   0      +14.2 ps  0         0      9,369 um2     grade_release_1_2.rst
+ghz-3          sign-off      +22.8 ps   0      +14.3 ps  0         0      9,369 um2     grade_release_1_2.rst
+gate-6         sign-off      +53.7 ps   0      +8.9 ps   0         0      9,304 um2     grade_release_1_2.rst
+eco-7          sign-off      +30.8 ps   0      +11.9 ps  0         0      n/a           grade_release_1_2.rst
+release-1.2    sign-off      +22.8 ps   0      +14.3 ps  0         0      9,369 um2     grade_release_1_2.rst
 =============  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -64,3 +70,16 @@ signoff`` from a clean checkout, which rebuilt gate-5 and eco-6 to the same
 DEF files and signed off both; its row gives revision A's figures.
 release-1.1-2  repeated it after the zeros case was added to the sign-off's
 extra bench, with the same layout and figures.
+
+Runs ghz-1 to ghz-3 are the 1 GHz grade (level ``gcdec_1ghz``), built from
+the same RTL with the grade's constraints. ghz-1 and ghz-2 stopped at the
+project's own checks of the routed layout, and their slack and hold are the
+flow's own figures on it. ghz-1 missed the insertion limit, and ghz-2 took
+the larger leaf clusters that closed it. ghz-3 adds the levelling of the
+root's registers to the mean arrival and passed every sign-off check but the
+record, which had no row for the new level yet. gate-6 is revision A of the
+900 MHz grade with that levelling, and eco-7 revision B made on it by the
+ECO stage with copied cells at the median of their pins and no downsizing
+in its repair. Their figures are from the sign-off command. Run release-1.2
+is ``make signoff`` from a clean checkout, which rebuilt all three and
+signed them off; its row gives the 1 GHz grade's figures.
