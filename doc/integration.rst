@@ -139,9 +139,10 @@ specification's revision B section its function.
 7 Speed grades
 ==============
 
-The two grades are one block for two controllers. A parent built for one
-grade takes the other's abstract unchanged, and only the clocks, the port
-budgets and the timing views differ. The table gives what each grade takes
+The two grades are one block for two controllers. Their LEF abstracts and
+pin order files are identical (run release-1.2), so a parent built for one
+grade takes the other unchanged, and only the clocks, the port budgets and
+the timing views differ. The table gives what each grade takes
 and where its views are.
 
 ============================  ==========================  ==========================
