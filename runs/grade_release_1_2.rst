@@ -253,6 +253,18 @@ macro places (18 of 18), the scan shift simulation through all 8 chains,
 the four-state bench (12 of 12 runs) and both steps of each routed netlist's
 equivalence proof. The run recorded ``runs/signoff.csv``.
 
+``make release`` on the same build then ran the release bars, in 48
+minutes:
+
+::
+
+    SIGNOFF PASS gcdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gcdec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS gcdec_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views`` wrote the views of all three levels. The 1 GHz grade's LEF
+abstract and pin order file are byte-identical to the 900 MHz grade's.
+
 8 Trials and what was not run
 =============================
 
