@@ -241,3 +241,26 @@ taken, and show it within eight ``clk`` cycles. A counter clear in the same
 cycle as an increment leaves the counter at 0. The framing_error bit is set
 when a framing-error codeword leaves; a set and a clear in the same cycle
 leave it set.
+
+Revision A1
+-----------
+
+Revision A1 is revision A with two register changes, made in the metal
+layers only. Every other port, register, field and timing is revision A's.
+
+- STATUS bit 3, ``uncorrectable`` (sticky, write 1 to clear). It is set when a
+  codeword whose ``out_status`` bit 0 is set leaves the block, at the same
+  point as the UNCORR_COUNT increment and the framing_error bit, and it is
+  not set by a codeword whose ``out_status`` bit 0 is clear. Writing a word
+  with bit 3 set to STATUS (byte lane 0 enabled) clears it; bit 3 written 0
+  leaves it as it is. Bits 0 and 3 are cleared independently, by the same
+  write if both are 1. A set and a clear in the same cycle leave it set. It
+  takes the same time as framing_error to show a codeword and a clear. It is
+  cleared by the core reset, as framing_error is, reads 0 while the core
+  reset is asserted, and is untouched by the AXI reset alone.
+- ID reads 0x4743_0002. Revisions A and B read 0x4743_0001.
+
+In revisions A and B, STATUS bit 3 reads 0 and ignores writes. Software
+tells revision A1 apart from revision A by the ID, and from revision B by the
+ID and the reset value of CTRL (0x0002_6088 in revision A1, as in
+revision A).
