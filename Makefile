@@ -61,7 +61,7 @@ SYNTH_INPUTS     = $(DESIGN_FILES) constraints/gcdec_func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sum constraints/gcdec_func.sdc flow/config.mk \
                    $(addprefix flow/,outline.tcl pins.tcl floorplan.tcl scan_swap.tcl taps.tcl pdn.tcl check_floorplan.tcl \
                    route_layers.tcl)
-PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.sum flow/scan_stitch.tcl flow/report_place.tcl tools/export.tcl
+PLACE_INPUTS     = $(FLOW_BUILD)/floorplan.sum flow/global_place_post.tcl flow/spares.tcl flow/clock_domain.tcl flow/scan_stitch.tcl flow/report_place.tcl tools/export.tcl
 CTS_INPUTS       = $(FLOW_BUILD)/place.sum flow/cts_pre.tcl flow/clock_gates.tcl flow/cts_post.tcl tools/flow_options.mk
 GRT_INPUTS       = $(FLOW_BUILD)/cts.sum flow/route_layers.tcl
 ROUTE_INPUTS     = $(FLOW_BUILD)/grt.sum

@@ -57,7 +57,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(GCDEC_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GCDEC_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(GCDEC_ROOT)/flow/report_place.tcl
 
 # ---------------------------------------------------------------- clock tree

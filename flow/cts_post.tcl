@@ -421,6 +421,47 @@ dict for {root copy_name} $gate_copies {
 }
 global_connect
 
+# ---------------------------------------------------------------- spare flops
+# The spare flops of clk get one branch, built by the tree builder from a
+# buffer on the root's tree net nearest the core's centre. The unit balance
+# below levels that buffer like a unit gate.
+set core [$block getCoreArea]
+set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set nearest ""
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $core_x) + abs($y - $core_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $iterm $distance]
+        }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+}
+set tap [lindex $nearest 0]
+set spare_root [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] clock_spare_root]
+$spare_root setLocation {*}[[$tap getInst] getLocation]
+$spare_root setPlacementStatus PLACED
+set spare_net [odb::dbNet_create $block clock_spare]
+$spare_net setSigType CLOCK
+[$spare_root findITerm A] connect [$tap getNet]
+[$spare_root findITerm Y] connect $spare_net
+foreach iterm $::spare_clock_pins { $iterm connect $spare_net }
+global_connect
+
+set spare_tree_args [string range $::env(CTS_ARGS) 0 [expr {[string first " -clk_nets" $::env(CTS_ARGS)] - 1}]]
+clock_tree_synthesis {*}$spare_tree_args -clk_nets clock_spare
+puts "cts_post: [llength $::spare_clock_pins] spare flops on a branch from [[$tap getNet] getName]"
+
 # ---------------------------------------------------------------- unit balance
 # The tree is built on the root and on each unit gate's net apart, so each
 # unit comes out with its own delay below its gate. A chain of buffers in
@@ -446,6 +487,11 @@ proc output_iterm {inst} {
 
 proc clock_cell {inst} {
     regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]
+}
+
+# A unit gate, or the spare flops' branch buffer, which is levelled like one.
+proc unit_root {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "clock_spare_root"}
 }
 
 # Register clock pins behind a net, through buffers and clock gates.
@@ -479,7 +525,7 @@ proc root_sinks {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[clock_cell $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+            if {[clock_cell $inst] && ![unit_root $inst]} {
                 lappend queue [[output_iterm $inst] getNet]
             } else {
                 lappend sinks $iterm
@@ -503,7 +549,7 @@ set arrivals [register_arrivals]
 set latest_behind {}
 foreach sink [root_sinks [[$block findBTerm clk] getNet]] {
     set inst [$sink getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[unit_root $inst]} {
         set names [registers_behind [[output_iterm $inst] getNet]]
     } else {
         set names [list [plain_name $inst]]
@@ -569,7 +615,7 @@ set ::balance_count 0
 foreach entry $latest_behind {
     lassign $entry sink latest registers
     set inst [$sink getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![unit_root $inst]} continue
     set need [expr {$balance_target - $latest}]
     if {$need <= $::balance_tolerance} continue
     lassign [balance_chain $sink $need] length gap
@@ -588,7 +634,7 @@ set register_mean [mean [dict values [register_arrivals]]]
 foreach entry $latest_behind {
     lassign $entry sink latest registers
     set inst [$sink getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    if {[unit_root $inst]} continue
     set need [expr {$register_mean - $latest}]
     if {$need <= $::balance_tolerance} continue
     lassign [balance_chain $sink $need] length gap
@@ -603,6 +649,13 @@ puts [format "cts_post: %d balance buffers, latest register %.1f ps at the slow 
 foreach inst [$block getInsts] {
     if {[string match sram_clock_* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# The spare flops join the protected spare cells once their leaves exist.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+        $inst setDoNotTouch 1
     }
 }
 

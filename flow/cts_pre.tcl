@@ -37,6 +37,20 @@ source $::env(GCDEC_ROOT)/flow/clock_gates.tcl
 # M6 and M7 and the branches mostly on M4 and M5, so the tree is sized for M5.
 set_wire_rc -clock -layer M5
 
+# ---------------------------------------------------------------- spare flops
+# The spare flops of clk leave the root's tree while it is built, like the
+# SRAM pins, and get a branch of their own after it (cts_post.tcl). As
+# sinks of the root they added a hundred sinks across the core to it, which
+# took it from four levels to six and every register 80 ps later.
+set ::spare_clock_pins {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[string match spare_*_flop_clk* [[$iterm getInst] getName]]} {
+        lappend ::spare_clock_pins $iterm
+    }
+}
+foreach iterm $::spare_clock_pins { $iterm disconnect }
+puts "cts_pre: [llength $::spare_clock_pins] spare flops taken off the tree"
+
 # ---------------------------------------------------------------- tree nets
 # The tree is built on the root clock and on the unit gates' outputs only. A
 # group gate and its copies then drive their flops directly, in place of a
