@@ -180,7 +180,7 @@ $(FLOW_BUILD)/views.done: $(FLOW_BUILD)/finish.done flow/views.tcl flow/views_sh
 	touch $@
 
 # ---------------------------------------------------------------- checks on the placed design
-.PHONY: equiv equiv-routed early check-layout check-slvt flow-checks
+.PHONY: equiv equiv-routed early check-layout check-slvt check-spares-placed flow-checks
 equiv: $(FLOW_BUILD)/place.done
 	$(call equiv_run,$(DESIGN_FILES))
 
@@ -198,6 +198,10 @@ check-layout: $(FLOW_BUILD)/place.done
 check-slvt: $(FLOW_BUILD)/place.done
 	tclsh scripts/slvt_share.tcl $(SYNTH_NETLIST)
 	tclsh scripts/slvt_share.tcl $(FLOW_BUILD)/placed.v
+
+check-spares-placed: $(FLOW_BUILD)/place.done
+	LAYOUT_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_spares.tcl 2>&1 \
+	    | tee $(FLOW_BUILD)/check_spares.log | grep -E "^(check_spares|FAIL|PASS)"
 
 flow-checks: check-layout check-slvt
 
@@ -228,8 +232,8 @@ CHECKED_LAYOUT ?= $(FLOW_BUILD)/finish.done
 CHECKED_VIEWS  ?= $(FLOW_BUILD)/views.done
 C2V_REQUIRED   ?= 350
 
-.PHONY: final-checks check-clocks check-c2v check-final-layout check-final-slvt
-final-checks: check-clocks check-c2v check-final-layout check-final-slvt
+.PHONY: final-checks check-clocks check-c2v check-final-layout check-final-slvt check-spares
+final-checks: check-clocks check-c2v check-final-layout check-final-slvt check-spares
 
 check-clocks: $(CHECKED_VIEWS)
 	@mkdir -p $(CHECK_DIR)
@@ -255,6 +259,11 @@ check-final-layout: $(CHECKED_LAYOUT)
 
 check-final-slvt: $(CHECKED_LAYOUT)
 	tclsh scripts/slvt_share.tcl $(FINAL_NETLIST)
+
+check-spares: $(CHECKED_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/check_spares.tcl > $(CHECK_DIR)/check_spares.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|check_spares)" $(CHECK_DIR)/check_spares.log || status=1; exit $$status
 
 # ---------------------------------------------------------------- sign-off
 # grade-signoff rebuilds every stage of the grade named by GCDEC_GRADE that
@@ -308,7 +317,8 @@ endif
 
 # ---------------------------------------------------------------- bad inputs of the own checks
 # Each check is run on a case that breaks it; the target passes only if the
-# check fails there.
+# check fails there. The spare cell check must also pass on a sound island
+# and fail on a DEF that is missing.
 .PHONY: test-checks
 test-checks:
 	@mkdir -p $(FLOW_BUILD)
@@ -329,6 +339,17 @@ test-checks:
 	    openroad -exit -no_init scripts/c2v_slack.tcl > $(FLOW_BUILD)/c2v_slack_bad.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|c2v_slack)" $(FLOW_BUILD)/c2v_slack_bad.log; \
 	    test $$status -eq 1 && grep -q "^FAIL c2v_slack: CNU 0" $(FLOW_BUILD)/c2v_slack_bad.log
+	LAYOUT_DEF=tests/cases/spares_good.def openroad -exit -no_init scripts/check_spares.tcl \
+	    > $(FLOW_BUILD)/check_spares_good.log 2>&1 || { grep -E "^(FAIL|check_spares)" $(FLOW_BUILD)/check_spares_good.log; exit 1; }
+	LAYOUT_DEF=tests/cases/spares_bad.def openroad -exit -no_init scripts/check_spares.tcl \
+	    > $(FLOW_BUILD)/check_spares_bad.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|check_spares: [0-9])" $(FLOW_BUILD)/check_spares_bad.log; test $$status -eq 1 \
+	    && for item in fixed ties flop_ties clocks chains "flop_reach clk" island_reach; do \
+	        grep -q "^FAIL $$item:" $(FLOW_BUILD)/check_spares_bad.log || { echo "check_spares passed $$item"; exit 1; }; \
+	    done
+	LAYOUT_DEF=tests/cases/no_such.def openroad -exit -no_init scripts/check_spares.tcl \
+	    > $(FLOW_BUILD)/check_spares_missing.log 2>&1; \
+	    status=$$?; grep "^FAIL read" $(FLOW_BUILD)/check_spares_missing.log; test $$status -eq 1
 
 # ---------------------------------------------------------------- checks made elsewhere
 # The scan shift simulation and the four-state check belong to the

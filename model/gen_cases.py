@@ -1080,7 +1080,9 @@ def readme_text(top, early, cnu_checks_used, sequence):
         "``python3 -m model.selftest``. Edit the generator, never the files.", "",
         "The loose files beside the folders are written by hand: each is a bad input",
         "on which one of the project's own layout checks must fail (``*_bad.*``,",
-        "``slvt_over_limit.v``), and ``make test-checks`` runs them.", ""]
+        "``slvt_over_limit.v``), and ``make test-checks`` runs them. The same target",
+        "runs the spare cell check on ``spares_good.def``, a sound spare island on",
+        "which it must pass.", ""]
 
     lines += heading("2 File formats", "=")
     lines += [
