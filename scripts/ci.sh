@@ -41,6 +41,7 @@ step place        make place
 step equivalence  make equiv
 step early        make early
 step layout-rules make check-layout check-slvt
+step spare-cells  make check-spares-placed
 step scan-chains  make scan-sim
 step own-checks   make test-checks scan-sim-bad
 
