@@ -1,0 +1,186 @@
+.. ============================================================================
+.. release_notes.rst : releases of gcdec and what each changed
+.. ============================================================================
+
+===================================
+Ashgabat-GCD decoder: release notes
+===================================
+
+1 Releases
+==========
+
+The table lists the releases with the layout runs that each ships and the
+commit from which its figures were built.
+
+=======  ==========================================  ==================  ============
+Release  Levels                                      Layout runs         Figures from
+=======  ==========================================  ==================  ============
+1.0      900 MHz, revisions A and B                  route-7, eco-2      99f5e5d
+1.1      900 MHz, revisions A and B                  gate-5, eco-6       42e5fd5
+1.2      900 MHz, revisions A and B, and 1 GHz       gate-6, eco-7,      62bf556
+                                                     ghz-3
+=======  ==========================================  ==================  ============
+
+2 Release 1.2
+=============
+
+2.1 Content
+-----------
+
+Release 1.2 adds a 1 GHz speed grade for 4,000 MT/s channels, whose core
+clock is the channel rate divided by four, and keeps the 900 MHz grade with
+its two revisions signed off. Both grades are built from one RTL with one
+flow. ``GCDEC_GRADE`` (``900`` or ``1ghz``) selects the period and the port
+budgets in the constraints and the few flow settings that the 1 GHz layout
+needed, and each grade builds in its own folder. The 1 GHz grade keeps the
+outline, pins and pin order of the 900 MHz grade, so that one abstract
+serves both controllers (the two LEF views of run release-1.2 are
+identical), and its C2V write stage keeps the 350 ps reserve for the
+threshold ECO. Revision B is not built at 1 GHz in this release.
+
+The picture shows the 1 GHz layout of run ghz-3.
+
+.. image:: ../runs/gcdec_1ghz_layout.png
+   :width: 480px
+   :alt: layout of run ghz-3
+
+2.2 Sign-off
+------------
+
+One ``make signoff`` from a clean checkout of commit 62bf556 (run
+release-1.2, 85 minutes) rebuilt all three levels and gave SIGNOFF PASS for
+``gcdec`` (28 checks), ``gcdec_eco`` (29 checks) and ``gcdec_1ghz`` (29
+checks). Every own check of the three passed, the equivalence proofs of the
+three routed netlists included. The layouts are those of runs gate-6, eco-7
+and ghz-3 (the same DEF files), and ``runs/signoff.csv`` holds the figures
+that the run recorded (rows ``gcdec``, ``gcdec_eco`` and ``gcdec_1ghz``).
+``make release`` on that build then passed the release bars of all three
+(29, 30 and 30 checks). The commits after 62bf556 change documents only. The
+runs are described in the run record of release 1.2.
+
+Release 1.2 changes no RTL, so no unit has anything to prove against release
+1.1's RTL, and ``make equiv-release`` still proves the changed units of
+release 1.1 against release 1.0. The locked bench passes unchanged in both
+grades.
+
+2.3 Changes
+-----------
+
+The changes of release 1.2 and their reasons are the following.
+
+- The 1 GHz grade has its own limits (locked), sign-off configuration,
+  build folder and ``design_1ghz.json``, a copy of ``design.json`` with only
+  the clock period changed, written by ``scripts/grade_design.py`` (CI checks
+  that it is current). The gate-5 layout timed at 1 GHz failed on 84 end
+  points in every group but the C2V stage and the ports (WNS -60.3 ps),
+  because synthesis had spent the spare time of every path on area. Synthesis, placement and repair at the period of the grade
+  met timing without an RTL change (specification, section 10.7).
+- The clock tree of the 1 GHz grade takes leaf clusters of 24 sinks within
+  12 um. Its first layout (run ghz-1) gave the tree of the codeword buffer an
+  extra level and came to 384.1 ps of insertion with the late derate,
+  against 350 ps.
+- In both grades the clock tree stage brings the registers that the root
+  drives directly (the ``axi_phase`` register and the reset synchronizers)
+  to the mean register arrival instead of the latest. Input budgets count
+  from the mean, and the ``axi_phase`` input had only 7.0 ps of hold at TT in
+  gate-5.
+- The clock tree check judges the insertion delay with the late derate, as
+  the specification states it. It had judged the nominal figure.
+- Revision B's ECO stage starts each copied cell at the median of its pins
+  instead of the mean, and its repair no longer sizes down or swaps the
+  threshold voltage of revision A's gates. Revision B's worst path in eco-6
+  (``u_cwbuf.redecode_bank_stage[3][0]`` to ``u_redecode.weak_count[0]``,
+  +13.6 ps) ran through a copied gate placed 34 um from its flop and through
+  the read select gates of revision A, which the repair before routing had
+  made 142 ps slower on placement estimates. The hold target of 20 ps was
+  not the cause. Revision B is made again by its ECO on the new revision A.
+- ``make report-slack-groups`` sorts the setup end points of a layout by
+  path group. ``make signoff``, ``make release`` and ``make views`` cover all
+  three levels, and CI checks the lock, placement and early sign-off of the
+  new level.
+
+2.4 Closed
+----------
+
+Release 1.2 closed the following items.
+
+- The 1 GHz grade, signed off from the same RTL as the 900 MHz grade, with
+  the same outline, pins and pin order (frozen check against the 900 MHz
+  routed layout), its clock tree within the 350 ps insertion limit with the
+  late derate, and its C2V write stage above the 350 ps reserve.
+- Revision B's worst path, named, and its cause in the ECO stage fixed.
+- The ``axi_phase`` hold at TT (table in section 2.5). The worst hold of
+  revision A over all corners is now at FF on ``scan_in[3]``.
+- The clock tree check, which now judges the derated limit of the
+  specification.
+
+2.5 Against release 1.1
+-----------------------
+
+The table compares the two releases of the 900 MHz grade.
+
+==================================  ======================  ======================
+Figure                              Release 1.1             Release 1.2
+==================================  ======================  ======================
+revision A run                      gate-5                  gate-6
+revision A setup WNS at SS          +56.8 ps                +53.7 ps
+revision A worst hold               +7.0 ps (TT)            +8.9 ps (FF)
+``axi_phase`` hold at TT            +7.0 ps                 +10.6 ps
+clock insertion, SS, late derate    313.5 ps                313.0 ps
+clock skew, all sinks               73.9 ps                 67.8 ps
+revision A power                    49.5 mW                 49.5 mW
+revision B run                      eco-6                   eco-7
+revision B setup WNS at SS          +13.6 ps                +30.8 ps
+revision B worst hold               +10.3 ps                +11.9 ps (FF shift)
+ECO cells added / resized / moved   3,052 / 825 / 88        3,249 / 163 / 62
+1 GHz grade                         none                    ghz-3, +22.8 ps
+==================================  ======================  ======================
+
+By the design's bench alone, which is what a release counts, revision A
+catches 26 mutants of 30 over all modules and 17 of 20 in control logic in
+release 1.2, against 27 and 18 in release 1.0.
+
+3 Release 1.1
+=============
+
+Release 1.1 is the hand-off of the 900 MHz grade at commit 91ee440, with its
+figures from commit 42e5fd5 (runs gate-5 and eco-6). It closed the starting
+utilization (49.16% as synthesized against 52%), added register-group clock
+gates with a 34% cut in clock and register power, and made revision B again
+on the gated layout. It also closed one ``make signoff`` of both revisions
+from a clean checkout and the equivalence proofs of both routed netlists.
+
+4 Release 1.0
+=============
+
+Release 1.0 closed the outer iteration goal, the fixed outline, the SRAM
+clock trim on the routed layout, the revision B ECO with its own sign-off
+configuration and the hand-off views.
+
+5 RTL freeze and later changes
+==============================
+
+The RTL was frozen at the commit that set NUM_CNU to 1 and dropped the
+unused package constants, and the outline was derived from that netlist (die
+266.76 x 133.38 um). Each later change is named with its reason in its
+commit. The table lists them by release.
+
+=======  ===================================  ==============================================
+Release  Change                               Reason
+=======  ===================================  ==============================================
+1.0      The CNU overlaps consecutive         The bench's outer iteration took 810 cycles a
+         checks.                              sweep against the target of about 640.
+1.0      The weak-position registers of the   The sign-off RTL check pairs them without an
+         ingest unit are named alike in the   exception.
+         RTL and the netlist.
+1.1      Register-group clock gates.          The netlist started above the 52% for which
+                                              the outline was sized, and the held registers
+                                              spent clock and register power.
+1.1      The list registers of the CNU and    Their elements have gates of their own, and
+         the power tables of the row          the sign-off RTL check could not read them as
+         decoder are packed arrays.           unpacked arrays.
+1.2      None.
+=======  ===================================  ==============================================
+
+Revision B's RTL, model and testbench changes are patches in ``eco/``, which
+the build applies to a copy, so that ``make`` still rebuilds revision A.
