@@ -444,6 +444,10 @@ gate-activity: $(ACTIVITY_BUILD)/gcdec_tb $(SYNTH_NETLIST)
 include eco/source.mk
 include eco/layout.mk
 
+# ---------------------------------------------------------------- revision A1
+# STATUS bit 3 and the new ID: the patched sources and their bench runs.
+include eco_a1/source.mk
+
 # ---------------------------------------------------------------- release 1.1 against release 1.0
 # Each unit of the release 1.1 RTL proved equal to its release 1.0 RTL
 # (make equiv-release).
