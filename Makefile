@@ -447,6 +447,7 @@ include eco/layout.mk
 # ---------------------------------------------------------------- revision A1
 # STATUS bit 3 and the new ID: the patched sources and their bench runs.
 include eco_a1/source.mk
+include eco_a1/layout.mk
 
 # ---------------------------------------------------------------- release 1.1 against release 1.0
 # Each unit of the release 1.1 RTL proved equal to its release 1.0 RTL

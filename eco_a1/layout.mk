@@ -1,0 +1,119 @@
+# ============================================================================
+# layout.mk : revision A1 synthesis, metal-only ECO, views and checks
+# ============================================================================
+
+# ---------------------------------------------------------------- folders
+A1_FLOW          = $(A1_BUILD)/flow
+A1_SYNTH_DIR     = $(A1_FLOW)/synth
+A1_SYNTH_NETLIST = $(A1_SYNTH_DIR)/gcdec_synth.v
+A1_ORFS_WORK     = $(A1_FLOW)/orfs
+A1_RESULTS       = $(A1_ORFS_WORK)/results/asap7/gcdec/base
+A1_LOGS          = $(A1_ORFS_WORK)/logs/asap7/gcdec/base
+A1_REPORTS       = $(A1_ORFS_WORK)/reports/asap7/gcdec/base
+A1_ECO_DIR       = $(A1_FLOW)/eco
+A1_FINAL_DEF     = $(A1_FLOW)/final.def
+A1_FINAL_GDS     = $(A1_FLOW)/final.gds
+A1_VIEW_DIR      = $(A1_FLOW)/views
+
+A1_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+include tools/eco_a1.mk
+
+# ---------------------------------------------------------------- synthesis
+# The patched RTL synthesized as revision A's, for the equivalence proofs.
+$(A1_FLOW)/synth.sum: $(A1_SRC)/design.json FORCE
+	$(call content_sum,$(A1_DESIGN_FILES) constraints/gcdec_func.sdc tools/synth.tcl)
+
+$(A1_SYNTH_NETLIST): $(A1_FLOW)/synth.sum
+	test -n "$(A1_DESIGN_FILES)" || (echo "no sources in $(A1_SRC)/design.json"; exit 1)
+	$(call synth_run,$(A1_SYNTH_DIR),$(A1_DESIGN_FILES))
+
+.PHONY: a1-synth
+a1-synth: $(A1_SYNTH_NETLIST)
+
+# ---------------------------------------------------------------- metal-only ECO
+# The patch's gates and registers go onto spare cells of revision A's routed
+# database, the touched nets are routed on M2 to M4 in a copy where every
+# other net is held, and their routes are copied into the patched layout.
+A1_ECO_INPUTS = $(FLOW_BUILD)/finish.sum eco_a1/metal_patch.tcl flow/eco_a1.tcl flow/eco_a1_route.tcl \
+                flow/eco_a1_finish.tcl scripts/def_splice.py tools/eco_a1.mk
+
+$(A1_FLOW)/eco.sum: $(FLOW_BUILD)/finish.sum FORCE
+	$(call content_sum,$(A1_ECO_INPUTS))
+
+.PHONY: a1-eco
+a1-eco: $(A1_FLOW)/eco.done
+
+$(A1_FLOW)/eco.done: $(A1_FLOW)/eco.sum $(FLOW_BUILD)/finish.done
+	rm -rf $(A1_ECO_DIR) && mkdir -p $(A1_ECO_DIR)
+	$(call a1_flow_script,flow/eco_a1.tcl,5_4_eco_a1)
+	grep "^eco_a1:" $(A1_LOGS)/5_4_eco_a1.log
+	$(call a1_flow_script,flow/eco_a1_route.tcl,5_4_eco_a1_route)
+	grep "^eco_a1_route:" $(A1_LOGS)/5_4_eco_a1_route.log
+	python3 scripts/def_splice.py $(A1_ECO_DIR)/patched.def $(A1_ECO_DIR)/routed_scratch.def \
+	    $(A1_ECO_DIR)/touched_nets.txt $(A1_ECO_DIR)/spliced.def
+	$(call a1_flow_script,flow/eco_a1_finish.tcl,5_4_eco_a1_finish)
+	grep "^eco_a1:" $(A1_LOGS)/5_4_eco_a1_finish.log
+	touch $@
+
+# ---------------------------------------------------------------- finish
+.PHONY: a1-finish
+a1-finish: $(A1_FLOW)/finish.done
+
+$(A1_FLOW)/finish.done: private ORFS_WORK = $(A1_ORFS_WORK)
+$(A1_FLOW)/finish.done: $(A1_FLOW)/eco.done
+	$(flow_finish)
+	cp $(A1_RESULTS)/6_final.def $(A1_FINAL_DEF)
+	cp $(A1_RESULTS)/6_final.gds $(A1_FINAL_GDS)
+	cp $(A1_RESULTS)/6_final.v $(A1_FLOW)/final.v
+	touch $@
+
+# ---------------------------------------------------------------- masks
+# Layers of revision A's and revision A1's GDS that differ, by XOR.
+.PHONY: a1-masks
+a1-masks: $(A1_FLOW)/finish.done $(FLOW_BUILD)/finish.done
+	$(PYTHON_EXE) scripts/gds_layer_xor.py $(FINAL_GDS) $(A1_FINAL_GDS) | tee $(A1_FLOW)/masks.txt
+
+# ---------------------------------------------------------------- hand-off views
+.PHONY: a1-views
+a1-views: $(A1_FLOW)/views.done
+
+$(A1_FLOW)/views.done: private ORFS_WORK = $(A1_ORFS_WORK)
+$(A1_FLOW)/views.done: private VIEW_DIR = $(A1_VIEW_DIR)
+$(A1_FLOW)/views.done: $(A1_FLOW)/finish.done flow/views.tcl flow/views_shift.tcl \
+                       constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
+	$(flow_views)
+	cp $(A1_FINAL_GDS) $(A1_VIEW_DIR)/gcdec.gds
+	cp $(REVA_PIN_ORDER) $(A1_VIEW_DIR)/gcdec_pin_order.txt
+	ls $(A1_VIEW_DIR)
+	touch $@
+
+# ---------------------------------------------------------------- checks
+# Revision A's final-layout checks on revision A1's files, with the C2V
+# reserve kept, then the scan shift, the four-state bench, the equivalence
+# proof of the routed netlist and the masks.
+A1_CHECK_VARIABLES = FINAL_DEF=$(A1_FINAL_DEF) FINAL_NETLIST=$(A1_FLOW)/final.v \
+                     VIEW_DIR=$(A1_VIEW_DIR) CHECK_DIR=$(A1_FLOW)/checks \
+                     CHECKED_LAYOUT=$(A1_FLOW)/finish.done CHECKED_VIEWS=$(A1_FLOW)/views.done \
+                     C2V_REQUIRED=350 REVA_DONE=
+
+.PHONY: a1-checks a1-equiv
+a1-equiv: $(A1_FLOW)/finish.done $(A1_SYNTH_NETLIST)
+	$(a1_equiv_run)
+
+a1-checks: $(A1_FLOW)/views.done
+	status=0; \
+	for target in final-checks a1-scan-sim a1-bench-fourstate a1-equiv a1-masks; do \
+	    $(MAKE) --no-print-directory -k $$target $(A1_CHECK_VARIABLES) || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------- sign-off
+A1_SIGNOFF_OUT = $(BUILD)/signoff/gcdec_a1
+
+.PHONY: a1-signoff
+a1-signoff: $(A1_FLOW)/views.done $(A1_SYNTH_NETLIST)
+	status=0; \
+	signoff run signoff/gcdec_a1.toml -j $(SIGNOFF_JOBS) --record --out $(A1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory a1-checks || status=1; \
+	exit $$status

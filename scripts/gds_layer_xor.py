@@ -1,0 +1,55 @@
+# ============================================================================
+# gds_layer_xor.py : layers that differ between two GDS files
+# ============================================================================
+"""Print, for every layer and datatype of either file, the area of the XOR
+of the two top cells' flattened shapes, and the layers that differ.
+
+    python gds_layer_xor.py FIRST.gds SECOND.gds
+"""
+
+import sys
+
+import klayout.db as db
+
+# Drawing layers of the kit's layer map, by GDS layer number.
+LAYER_NAMES = {
+    1: "well", 2: "fin", 7: "gate", 8: "dummy", 10: "gcut", 11: "active", 12: "nselect",
+    13: "pselect", 16: "LIG", 17: "LISD", 18: "V0", 19: "M1", 20: "M2", 21: "V1",
+    25: "V2", 30: "M3", 35: "V3", 40: "M4", 45: "V4", 50: "M5", 55: "V5", 60: "M6",
+    65: "V6", 70: "M7", 75: "V7", 80: "M8", 85: "V8", 90: "M9", 95: "V9", 88: "SDT",
+    97: "SLVT", 98: "LVT", 99: "SRAMDRC", 100: "boundary", 101: "text", 110: "SRAMVT",
+}
+
+
+def flat_regions(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    regions = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        region = db.Region(top.begin_shapes_rec(index))
+        regions[(info.layer, info.datatype)] = region
+    return layout.dbu, regions
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    dbu, first = flat_regions(sys.argv[1])
+    _, second = flat_regions(sys.argv[2])
+    differing = []
+    for key in sorted(set(first) | set(second)):
+        left = first.get(key, db.Region())
+        right = second.get(key, db.Region())
+        area = (left ^ right).area() * dbu * dbu
+        name = f"{LAYER_NAMES.get(key[0], 'layer')} {key[0]}/{key[1]}"
+        print(f"gds_layer_xor: {name} xor area {area:.4f} um2")
+        if area > 0:
+            differing.append(name.replace(" ", "("))
+            differing[-1] += ")"
+    print(f"gds_layer_xor: {len(differing)} layers differ: {' '.join(differing) if differing else 'none'}")
+
+
+if __name__ == "__main__":
+    main()
