@@ -1,0 +1,22 @@
+# ============================================================================
+# eco_a1.mk : tool commands of the revision A1 metal-only ECO
+# ============================================================================
+
+A1_ORFS_MAKE = $(ORFS_MAKE) WORK_HOME=$(abspath $(A1_ORFS_WORK)) SYNTH_NETLIST=$(abspath $(A1_SYNTH_NETLIST))
+
+# $(call a1_flow_script,SCRIPT,LOG_STEM) runs a script of the layout's in the
+# router with the flow's settings, on revision A's routed database.
+define a1_flow_script
+	mkdir -p $(A1_RESULTS) $(A1_LOGS) $(A1_REPORTS)
+	$(A1_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
+	    ECO_START_DB=$(abspath $(ORFS_RESULTS))/6_final.odb ECO_DIR=$(abspath $(A1_ECO_DIR)) \
+	    > $(A1_ORFS_WORK)/$(2).log 2>&1 || (tail -30 $(A1_ORFS_WORK)/$(2).log; exit 1)
+endef
+
+# Revision A1's routed netlist against the patched RTL, in the two proofs of
+# revision A's routed netlist.
+A1_EQUIV_DIR = $(or $(realpath $(A1_FLOW)),$(abspath $(A1_FLOW)))/equiv
+
+define a1_equiv_run
+	$(call routed_equiv_run,$(A1_EQUIV_DIR),$(A1_DESIGN_FILES),$(A1_SYNTH_DIR),$(A1_ORFS_MAKE),$(A1_RESULTS)/6_final.odb)
+endef
