@@ -41,3 +41,25 @@ endef
 # ---------------------------------------------------------------- ECO stage
 # Repair settings of the router's own, which the ECO script sources.
 REVB_ECO_SETTINGS = $(CURDIR)/tools/eco_settings.tcl
+
+# ---------------------------------------------------------------- changed end points
+# $(call eco_compare_proof,FOLDER,EXIT) proves the two netlists that the
+# compare wrote to FOLDER/in, each cut at the listed end points, equal
+# register by register, and passes when the checker exits with EXIT. A
+# change that the compare left off the list makes the proof fail.
+define eco_compare_proof
+	libraries=$$(printf "'%s', " $(SYNTH_LIBS)); \
+	{ echo "input_paths: ['in/a.v', 'in/b.v']"; \
+	  echo "verilog_design1_top: 'gcdec'"; \
+	  echo "verilog_design2_top: 'gcdec'"; \
+	  echo "liberty_files: [$${libraries%, }]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk']"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "report_json: 'equiv.json'"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; result=$$?; \
+	    tail -1 equiv.log | cut -c1-240; echo "eco_compare: proof of the end points left off the list exit $$result"; \
+	    test $$result -eq $(2)
+endef
