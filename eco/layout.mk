@@ -40,17 +40,52 @@ $(REVB_SYNTH_NETLIST): $(REVB_SRC)/design.json $(REVB_DESIGN_FILES) constraints/
 	test -n "$(REVB_DESIGN_FILES)" || (echo "no sources in $(REVB_SRC)/design.json"; exit 1)
 	$(call synth_run,$(REVB_SYNTH_DIR),$(REVB_DESIGN_FILES))
 
-# ---------------------------------------------------------------- changed registers
-# Registers, clock gates, macros and output ports whose fan-in differs
-# between revision A's synthesized netlist and revision B's, and the new ones.
+# ---------------------------------------------------------------- changed end points
+# Registers, clock gates, macro inputs and output ports whose function over
+# the register outputs and ports differs between revision A's synthesized
+# netlist and revision B's, and the new ones. The compare sweeps a miter of
+# every end point pair with SAT, and the equivalence checker then proves
+# both netlists, cut at the listed end points, equal. The list is written
+# only when that proof passes. A later ECO reuses the same two calls.
+define eco_compare
+	mkdir -p $(dir $(3))proof/in
+	python3 flow/eco_compare.py --cut $(dir $(3))proof/in $(4) $(1) $(2) $(3).new $(SYNTH_LIBS) \
+	    > $(dir $(3))compare.log 2>&1 || { tail -20 $(dir $(3))compare.log; exit 1; }
+	grep -v -E "^eco_compare: (new|changed) " $(dir $(3))compare.log
+endef
+
 REVB_ECO_DIR  = $(REVB_FLOW)/eco
 REVB_ECO_LIST = $(REVB_ECO_DIR)/changed.txt
 
-$(REVB_ECO_LIST): $(REVB_SYNTH_NETLIST) $(REVA_DONE) flow/eco_revb_compare.tcl flow/eco_revb_netlist.tcl
-	mkdir -p $(REVB_ECO_DIR)
-	tclsh flow/eco_revb_compare.tcl $(REVA_SYNTH_NETLIST) $(REVB_SYNTH_NETLIST) $@ $(SYNTH_LIBS) \
-	    > $(REVB_ECO_DIR)/compare.log 2>&1 || (tail -20 $(REVB_ECO_DIR)/compare.log; exit 1)
-	cat $(REVB_ECO_DIR)/compare.log
+.PHONY: revb-compare
+revb-compare: $(REVB_ECO_LIST)
+
+$(REVB_ECO_LIST): $(REVB_SYNTH_NETLIST) $(REVA_DONE) flow/eco_compare.py
+	$(call eco_compare,$(REVA_SYNTH_NETLIST),$(REVB_SYNTH_NETLIST),$@)
+	$(call eco_compare_proof,$(REVB_ECO_DIR)/proof,0)
+	mv $@.new $@
+
+# A copy of revision A's netlist with the data input of its first flop tied
+# to that flop's own output must give exactly that end point, and the proof
+# must pass. Left off the list, the same end point must fail the proof.
+REVB_COMPARE_TEST = $(REVB_ECO_DIR)/test
+
+.PHONY: revb-test-compare
+revb-test-compare: $(REVA_DONE)
+	rm -rf $(REVB_COMPARE_TEST) && mkdir -p $(REVB_COMPARE_TEST)/found $(REVB_COMPARE_TEST)/missed
+	awk -v expected=$(REVB_COMPARE_TEST)/expected.txt \
+	    '!done && $$1 ~ /^DFFHQN/ { name = $$2; sub(/^\\/, "", name) } \
+	     !done && name != "" && /\.QN\(/ { output = $$0; sub(/.*\.QN\(/, "", output); sub(/\).*/, "", output) } \
+	     !done && name != "" && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" output ")"); done = 1; print "changed " name "/D" > expected } \
+	     { print }' $(REVA_SYNTH_NETLIST) > $(REVB_COMPARE_TEST)/mutant.v
+	cat $(REVB_COMPARE_TEST)/expected.txt
+	$(call eco_compare,$(REVA_SYNTH_NETLIST),$(REVB_COMPARE_TEST)/mutant.v,$(REVB_COMPARE_TEST)/found/changed.txt)
+	cmp $(REVB_COMPARE_TEST)/expected.txt $(REVB_COMPARE_TEST)/found/changed.txt.new
+	$(call eco_compare_proof,$(REVB_COMPARE_TEST)/found/proof,0)
+	$(call eco_compare,$(REVA_SYNTH_NETLIST),$(REVB_COMPARE_TEST)/mutant.v,$(REVB_COMPARE_TEST)/missed/changed.txt, \
+	    --omit "$$(cut -d' ' -f2 $(REVB_COMPARE_TEST)/expected.txt)")
+	test ! -s $(REVB_COMPARE_TEST)/missed/changed.txt.new
+	$(call eco_compare_proof,$(REVB_COMPARE_TEST)/missed/proof,1)
 
 # ---------------------------------------------------------------- ECO stage
 # Revision A's final database is the start: 6_final.odb is the routed and
