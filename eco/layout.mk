@@ -32,11 +32,37 @@ REVA_DONE          ?= $(FLOW_BUILD)/views.done
 
 include tools/eco.mk
 
+# ---------------------------------------------------------------- content sums
+# Each stage of revision B runs again only when the content of its inputs
+# changes, as revision A's do. Revision A's netlist and database are summed
+# themselves, so that a copy of an earlier run counts by its content too.
+REVB_ECO_DIR  = $(REVB_FLOW)/eco
+REVB_ECO_LIST = $(REVB_ECO_DIR)/changed.txt
+
+REVB_SYNTH_INPUTS   = $(REVB_SRC)/design.json $(REVB_DESIGN_FILES) constraints/gcdec_func.sdc tools/synth.tcl
+REVB_COMPARE_INPUTS = $(REVA_SYNTH_NETLIST) $(REVB_SYNTH_NETLIST) flow/eco_compare.py
+REVB_ECO_INPUTS     = $(REVB_ECO_LIST) $(REVB_SYNTH_NETLIST) $(REVA_RESULTS)/6_final.odb \
+                      flow/eco_revb.tcl flow/eco_revb_netlist.tcl $(REVB_ECO_SETTINGS)
+REVB_FINISH_INPUTS  = $(REVB_FLOW)/eco.sum tools/export.tcl
+REVB_VIEWS_INPUTS   = $(REVB_FLOW)/finish.sum $(REVA_PIN_ORDER) flow/views.tcl flow/views_shift.tcl \
+                      constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
+
+$(REVB_FLOW)/synth.sum: $(REVB_SRC)/design.json FORCE
+	$(call content_sum,$(REVB_SYNTH_INPUTS))
+$(REVB_FLOW)/compare.sum: $(REVB_SYNTH_NETLIST) $(REVA_DONE) FORCE
+	$(call content_sum,$(REVB_COMPARE_INPUTS))
+$(REVB_FLOW)/eco.sum: $(REVB_ECO_LIST) FORCE
+	$(call content_sum,$(REVB_ECO_INPUTS))
+$(REVB_FLOW)/finish.sum: $(REVB_FLOW)/eco.sum FORCE
+	$(call content_sum,$(REVB_FINISH_INPUTS))
+$(REVB_FLOW)/views.sum: $(REVB_FLOW)/finish.sum FORCE
+	$(call content_sum,$(REVB_VIEWS_INPUTS))
+
 # ---------------------------------------------------------------- synthesis
 .PHONY: revb-synth
 revb-synth: $(REVB_SYNTH_NETLIST)
 
-$(REVB_SYNTH_NETLIST): $(REVB_SRC)/design.json $(REVB_DESIGN_FILES) constraints/gcdec_func.sdc tools/synth.tcl
+$(REVB_SYNTH_NETLIST): $(REVB_FLOW)/synth.sum
 	test -n "$(REVB_DESIGN_FILES)" || (echo "no sources in $(REVB_SRC)/design.json"; exit 1)
 	$(call synth_run,$(REVB_SYNTH_DIR),$(REVB_DESIGN_FILES))
 
@@ -54,13 +80,10 @@ define eco_compare
 	grep -v -E "^eco_compare: (new|changed) " $(dir $(3))compare.log
 endef
 
-REVB_ECO_DIR  = $(REVB_FLOW)/eco
-REVB_ECO_LIST = $(REVB_ECO_DIR)/changed.txt
-
 .PHONY: revb-compare
 revb-compare: $(REVB_ECO_LIST)
 
-$(REVB_ECO_LIST): $(REVB_SYNTH_NETLIST) $(REVA_DONE) flow/eco_compare.py
+$(REVB_ECO_LIST): $(REVB_FLOW)/compare.sum
 	$(call eco_compare,$(REVA_SYNTH_NETLIST),$(REVB_SYNTH_NETLIST),$@)
 	$(call eco_compare_proof,$(REVB_ECO_DIR)/proof,0)
 	mv $@.new $@
@@ -99,7 +122,7 @@ REVB_ECO_VARIABLES = ECO_START_DB=$(abspath $(REVA_RESULTS))/6_final.odb \
 .PHONY: revb-eco
 revb-eco: $(REVB_FLOW)/eco.done
 
-$(REVB_FLOW)/eco.done: $(REVB_ECO_LIST) flow/eco_revb.tcl flow/eco_revb_netlist.tcl $(REVB_ECO_SETTINGS)
+$(REVB_FLOW)/eco.done: $(REVB_FLOW)/eco.sum
 	$(call revb_flow_script,flow/eco_revb.tcl,5_4_eco_revb,$(REVB_ECO_VARIABLES))
 	grep "^eco_revb:" $(REVB_LOGS)/5_4_eco_revb.log
 	touch $@
@@ -110,7 +133,7 @@ $(REVB_FLOW)/eco.done: $(REVB_ECO_LIST) flow/eco_revb.tcl flow/eco_revb_netlist.
 revb-finish: $(REVB_FLOW)/finish.done
 
 $(REVB_FLOW)/finish.done: private ORFS_WORK = $(REVB_ORFS_WORK)
-$(REVB_FLOW)/finish.done: $(REVB_FLOW)/eco.done
+$(REVB_FLOW)/finish.done: $(REVB_FLOW)/finish.sum $(REVB_FLOW)/eco.done
 	$(flow_finish)
 	cp $(REVB_RESULTS)/6_final.def $(REVB_FINAL_DEF)
 	cp $(REVB_RESULTS)/6_final.gds $(REVB_FINAL_GDS)
@@ -130,8 +153,7 @@ revb-views: $(REVB_FLOW)/views.done
 
 $(REVB_FLOW)/views.done: private ORFS_WORK = $(REVB_ORFS_WORK)
 $(REVB_FLOW)/views.done: private VIEW_DIR = $(REVB_VIEW_DIR)
-$(REVB_FLOW)/views.done: $(REVB_FLOW)/finish.done flow/views.tcl flow/views_shift.tcl \
-                         constraints/gcdec_func.sdc constraints/gcdec_shift.sdc
+$(REVB_FLOW)/views.done: $(REVB_FLOW)/views.sum $(REVB_FLOW)/finish.done
 	$(flow_views)
 	cp $(REVB_FINAL_GDS) $(REVB_VIEW_DIR)/gcdec.gds
 	cp $(REVA_PIN_ORDER) $(REVB_VIEW_DIR)/gcdec_pin_order.txt

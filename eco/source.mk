@@ -20,12 +20,24 @@ REVB_ORIGINALS = $(shell find $(REVB_FOLDERS) -type f -not -path '*/__pycache__/
 REVB_RELATIVE  = $(shell realpath -m --relative-to=. $(REVB_SRC))
 REVB_CASES     = $(REVB_RELATIVE)/tests/cases
 
+# ---------------------------------------------------------------- content sums
+# As in revision A's flow, a stage runs again only when the content of its
+# inputs changes. The copy's own files are summed after it is made, so a
+# change that leaves them alike stops there.
+REVB_SRC_INPUTS = $(REVB_PATCHES) $(REVB_ORIGINALS) design.json eco/source.mk
+REVB_TB_INPUTS  = $(REVB_SRC)/design.json $(sort $(shell find $(REVB_SRC)/rtl $(REVB_SRC)/tb $(REVB_SRC)/models -type f)) tb/bench.mk
+
+$(REVB_BUILD)/src.sum: FORCE
+	$(call content_sum,$(REVB_SRC_INPUTS))
+$(REVB_BUILD)/tb.sum: $(REVB_SRC)/design.json FORCE
+	$(call content_sum,$(REVB_TB_INPUTS))
+
 # ---------------------------------------------------------------- patched copy
 # A patch that does not apply exactly, with no fuzz, stops the build.
 .PHONY: revb-src
 revb-src: $(REVB_SRC)/design.json
 
-$(REVB_SRC)/design.json: $(REVB_PATCHES) $(REVB_ORIGINALS) design.json eco/source.mk
+$(REVB_SRC)/design.json: $(REVB_BUILD)/src.sum
 	rm -rf $(REVB_SRC)
 	mkdir -p $(REVB_SRC)
 	cp -r $(REVB_FOLDERS) $(REVB_SRC)/
@@ -51,19 +63,19 @@ REVB_TOP_FILES   = $(REVB_RTL_FILES) $(REVB_MODEL_FILES) $(REVB_SRC)/tb/gcdec_tb
 REVB_CNU_FILES   = $(REVB_RTL_FILES) $(REVB_MODEL_FILES) $(REVB_SRC)/tb/gcdec_cnu_tb.sv
 
 # ---------------------------------------------------------------- builds
-$(REVB_TB_BUILD)/top/gcdec_tb: $(REVB_SRC)/design.json tb/bench.mk eco/source.mk
+$(REVB_TB_BUILD)/top/gcdec_tb: $(REVB_BUILD)/tb.sum
 	@mkdir -p $(REVB_TB_BUILD)/top
 	verilator $(TB_VERILATOR_FLAGS) --top-module gcdec_tb -Mdir $(REVB_TB_BUILD)/top/obj \
 	  -o ../gcdec_tb $(REVB_TOP_FILES) > $(REVB_TB_BUILD)/top/build.log 2>&1 \
 	  || (tail -30 $(REVB_TB_BUILD)/top/build.log; exit 1)
 
-$(REVB_TB_BUILD)/cnu/gcdec_cnu_tb: $(REVB_SRC)/design.json tb/bench.mk eco/source.mk
+$(REVB_TB_BUILD)/cnu/gcdec_cnu_tb: $(REVB_BUILD)/tb.sum
 	@mkdir -p $(REVB_TB_BUILD)/cnu
 	verilator $(TB_VERILATOR_FLAGS) --top-module gcdec_cnu_tb -Mdir $(REVB_TB_BUILD)/cnu/obj \
 	  -o ../gcdec_cnu_tb $(REVB_CNU_FILES) > $(REVB_TB_BUILD)/cnu/build.log 2>&1 \
 	  || (tail -30 $(REVB_TB_BUILD)/cnu/build.log; exit 1)
 
-$(REVB_TB_BUILD)/top.f: $(REVB_SRC)/design.json eco/source.mk
+$(REVB_TB_BUILD)/top.f: $(REVB_BUILD)/tb.sum
 	@mkdir -p $(REVB_TB_BUILD)
 	@printf '%s\n' $(REVB_TOP_FILES) > $@
 
