@@ -191,6 +191,8 @@ class Netlist:
     def read(self, text, cells):
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
         text = re.sub(r"//[^\n]*", " ", text)
+        if len(re.findall(r"^\s*module\b", text, re.M)) != 1:
+            fail(f"{self.path} is not a flat netlist of one module")
         self.module = re.search(r"\bmodule\s+(\\\S+|\w+)", text).group(1)
         body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
         for statement in body.split(";"):
