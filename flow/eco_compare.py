@@ -232,6 +232,8 @@ class Netlist:
                 master = keyword
                 name = tokens[1][1:] if tokens[1].startswith("\\") else tokens[1]
                 if master not in cells:
+                    if "." not in tokens:
+                        continue
                     fail(f"{self.path}: cell {master} of {name} is in no library")
                 cell = cells[master]
                 connections = {}
