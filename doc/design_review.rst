@@ -177,8 +177,8 @@ H4    medium    Revision B's ECO started copied cells at    Copied cells start a
                 flop) and its repair on placement           down or swap threshold voltage.
                 estimates slowed revision A's shared
                 gates by 142 ps: +13.6 ps in eco-6.
-H5    low       The ECO compare flags end points whose      Open: the stage copies those cones and      README, Closed and open
-                values agree as changed where a nearly      repair covers them.
-                constant net makes it compare structure;
-                72 such end points lie in unedited units.
+H5    low       The ECO compare flags end points whose      The compare decides each end point by a     ``make revb-test-compare``,
+                values agree as changed where a nearly      SAT proof, and the equivalence checker      run eco-8: 132 changed end
+                constant net makes it compare structure;    proves the netlists equal with the listed   points, none in an unedited
+                72 such end points lie in unedited units.   end points cut.                             unit
 ====  ========  ==========================================  ==========================================  ===========================

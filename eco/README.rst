@@ -50,7 +50,10 @@ otherwise be a second copy of it to keep in step. The new cases are these:
 =======
 
 eco/source.mk is included by the Makefile after the bench's make file. Its
-targets are listed below. The copy lives in $(BUILD)/revb/src.
+targets are listed below. The copy lives in $(BUILD)/revb/src. It is made
+again only when the content of the patches, revision A's sources or the
+make file changes, and the bench builds only when the copy's own sources
+differ.
 
 ====================  ========================================================
 Target                Action

@@ -43,6 +43,7 @@ ghz-3          sign-off      +22.8 ps   0      +14.3 ps  0         0      9,369 
 gate-6         sign-off      +53.7 ps   0      +8.9 ps   0         0      9,304 um2     grade_release_1_2.rst
 eco-7          sign-off      +30.8 ps   0      +11.9 ps  0         0      n/a           grade_release_1_2.rst
 release-1.2    sign-off      +22.8 ps   0      +14.3 ps  0         0      9,369 um2     grade_release_1_2.rst
+eco-8          slack         +49.3 ps   0      +12.2 ps  0         0      n/a           eco_compare_revision_b.rst
 =============  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -83,3 +84,7 @@ ECO stage with copied cells at the median of their pins and no downsizing
 in its repair. Their figures are from the sign-off command. Run release-1.2
 is ``make signoff`` from a clean checkout, which rebuilt all three and
 signed them off; its row gives the 1 GHz grade's figures.
+
+Run eco-8 is revision B made again on gate-6's database with the ECO compare
+that decides each end point by proof. Its slack and hold are from the
+sign-off command's slack check, and it was not signed off as a whole.
