@@ -31,14 +31,29 @@ $(A1_SYNTH_NETLIST): $(A1_FLOW)/synth.sum
 .PHONY: a1-synth
 a1-synth: $(A1_SYNTH_NETLIST)
 
+# ---------------------------------------------------------------- changed end points
+# Revision A's and revision A1's synthesized netlists compared by proof.
+A1_ECO_LIST = $(A1_FLOW)/compare/changed.txt
+
+$(A1_FLOW)/compare.sum: $(A1_SYNTH_NETLIST) $(FLOW_BUILD)/finish.done FORCE
+	$(call content_sum,$(SYNTH_NETLIST) $(A1_SYNTH_NETLIST) flow/eco_compare.py)
+
+.PHONY: a1-compare
+a1-compare: $(A1_ECO_LIST)
+
+$(A1_ECO_LIST): $(A1_FLOW)/compare.sum
+	$(call eco_compare,$(SYNTH_NETLIST),$(A1_SYNTH_NETLIST),$@)
+	$(call eco_compare_proof,$(A1_FLOW)/compare/proof,0)
+	mv $@.new $@
+
 # ---------------------------------------------------------------- metal-only ECO
 # The patch's gates and registers go onto spare cells of revision A's routed
 # database, the touched nets are routed on M2 to M4 in a copy where every
 # other net is held, and their routes are copied into the patched layout.
-A1_ECO_INPUTS = $(FLOW_BUILD)/finish.sum eco_a1/metal_patch.tcl flow/eco_a1.tcl flow/eco_a1_route.tcl \
-                flow/eco_a1_finish.tcl scripts/def_splice.py tools/eco_a1.mk
+A1_ECO_INPUTS = $(FLOW_BUILD)/finish.sum $(A1_ECO_LIST) eco_a1/metal_patch.tcl flow/eco_a1.tcl flow/eco_a1_route.tcl \
+                flow/eco_a1_finish.tcl scripts/def_splice.py scripts/def_wires.py tools/eco_a1.mk
 
-$(A1_FLOW)/eco.sum: $(FLOW_BUILD)/finish.sum FORCE
+$(A1_FLOW)/eco.sum: $(FLOW_BUILD)/finish.sum $(A1_ECO_LIST) FORCE
 	$(call content_sum,$(A1_ECO_INPUTS))
 
 .PHONY: a1-eco
@@ -48,10 +63,13 @@ $(A1_FLOW)/eco.done: $(A1_FLOW)/eco.sum $(FLOW_BUILD)/finish.done
 	rm -rf $(A1_ECO_DIR) && mkdir -p $(A1_ECO_DIR)
 	$(call a1_flow_script,flow/eco_a1.tcl,5_4_eco_a1)
 	grep "^eco_a1:" $(A1_LOGS)/5_4_eco_a1.log
+	python3 scripts/def_wires.py trim $(A1_ECO_DIR)/patched.def $(A1_ECO_DIR)/cut_pins.txt $(A1_ECO_DIR)/patched_trimmed.def
 	$(call a1_flow_script,flow/eco_a1_route.tcl,5_4_eco_a1_route)
 	grep "^eco_a1_route:" $(A1_LOGS)/5_4_eco_a1_route.log
-	python3 scripts/def_splice.py $(A1_ECO_DIR)/patched.def $(A1_ECO_DIR)/routed_scratch.def \
-	    $(A1_ECO_DIR)/touched_nets.txt $(A1_ECO_DIR)/spliced.def
+	python3 scripts/def_splice.py $(A1_ECO_DIR)/patched_trimmed.def $(A1_ECO_DIR)/routed_scratch.def \
+	    $(A1_ECO_DIR)/touched_nets.txt $(A1_ECO_DIR)/spliced.def $(A1_ECO_DIR)/branches.txt
+	python3 scripts/def_wires.py held $(A1_ECO_DIR)/patched.def $(A1_ECO_DIR)/spliced.def \
+	    $(A1_ECO_DIR)/kept_nets.txt M1 V4 M5 V5 M6 V6 M7
 	$(call a1_flow_script,flow/eco_a1_finish.tcl,5_4_eco_a1_finish)
 	grep "^eco_a1:" $(A1_LOGS)/5_4_eco_a1_finish.log
 	touch $@

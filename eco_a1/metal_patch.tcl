@@ -42,12 +42,13 @@ set patch_inputs {
 }
 
 # ---------------------------------------------------------------- registers
-# The three registers of revision A1, on spare scan flops of their clock.
-# The flops have an inverted output only, which the patch reads as *_n.
+# The three registers of revision A1, on spare scan flops of their clock:
+# RTL name, clock, next state and output. The flops have an inverted output
+# only, which the patch reads as *_n.
 set patch_registers {
-    clear_request  {clk_axi  request_d  request_n}
-    clear_seen     {clk      request_q  seen_n}
-    uncorrectable  {clk      sticky_d   sticky_n}
+    u_csr.uncorrectable_clear_request_q  {clk_axi  request_d  request_n}
+    u_csr.uncorrectable_clear_seen_q     {clk      request_q  seen_n}
+    u_csr.uncorrectable_q                {clk      sticky_d   sticky_n}
 }
 
 # ---------------------------------------------------------------- gates

@@ -77,28 +77,112 @@ proc driver_point {net} {
     error "eco_a1: net [$net getName] has no driver"
 }
 
-# Nets that carry the same value as a net: itself and the outputs of the
-# buffers behind it.
-proc same_value_nets {net} {
-    set found [list $net]
-    set queue [list $net]
+# Nets that carry a net's value or its inverse, through buffers and
+# inverters: pairs of net and polarity (1 for the same value).
+proc value_nets {net} {
+    set found [list [list $net 1]]
+    set queue [list [list $net 1]]
     while {[llength $queue]} {
-        set queue [lassign $queue current]
+        set queue [lassign $queue entry]
+        lassign $entry current polarity
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match spare_* [$inst getName]] || ![regexp {^(BUF|INV)x} $master]} continue
             set next [[output_iterm $inst] getNet]
-            if {$next ne "NULL" && $next ni $found} {
-                lappend found $next
-                lappend queue $next
-            }
+            if {$next eq "NULL" || [lsearch -exact -index 0 $found $next] >= 0} continue
+            set next_polarity [expr {[string match INV* $master] ? 1 - $polarity : $polarity}]
+            lappend found [list $next $next_polarity]
+            lappend queue [list $next $next_polarity]
         }
     }
     return $found
 }
 
+# Only V1, M2, V2, M3, V3 and M4 may change, so a net that the patch
+# touches must have wires on these alone.
+set allowed_layers {V1 M2 V2 M3 V3 M4}
+set path_itr   [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc wire_layers {net} {
+    global path_itr path path_shape
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [string map {M V} [[$via getBottomLayer] getName]]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni $layers} { lappend layers $layer }
+        }
+    }
+    return $layers
+}
+
+proc layers_allowed {net} {
+    global allowed_layers
+    foreach layer [wire_layers $net] {
+        if {$layer ni $allowed_layers} { return 0 }
+    }
+    return 1
+}
+
+# The nearest net of a list to a point, by its nearest pin.
+proc nearest_net {entries target} {
+    set best ""
+    foreach entry $entries {
+        set net [lindex $entry 0]
+        foreach iterm [$net getITerms] {
+            set cost [distance [centre [$iterm getInst]] $target]
+            if {$best eq "" || $cost < [lindex $best 1]} { set best [list $entry $cost] }
+        }
+    }
+    return $best
+}
+
+# ---------------------------------------------------------------- patch against the compare
+# The end points that the compare of the two synthesized netlists finds
+# new or changed must be exactly the patch's registers and outputs.
+set expected {}
+dict for {register entry} $patch_registers {
+    lappend expected "new $register/CLK" "new $register/D"
+}
+dict for {signal pin} $patch_outputs {
+    lappend expected "changed [join $pin /]"
+}
+set file [open $::env(ECO_LIST)]
+set found {}
+foreach line [split [string trim [read $file]] \n] {
+    lassign $line kind end
+    regsub {\$[^/]*/} $end / end
+    lappend found "$kind $end"
+}
+close $file
+foreach item $found {
+    if {$item ni $expected} { error "eco_a1: the patch leaves out $item" }
+}
+foreach item $expected {
+    if {$item ni $found} { error "eco_a1: the patch changes [lindex $item 1], which the compare finds unchanged" }
+}
+puts "eco_a1: the patch covers the [llength $found] new and changed end points of the compare"
+
 # ---------------------------------------------------------------- patch inputs
+# The resets reach the whole core, so they do not pull the patch towards
+# their synchronizers. They are taken from the copy of their tree nearest
+# the rest of the patch's inputs, through an inverter of the patch's own
+# where that copy is inverted.
+set global_inputs {axi_reset core_reset}
+
 set input_nets {}
 set input_home {}
 dict for {signal anchor} $patch_inputs {
@@ -106,19 +190,53 @@ dict for {signal anchor} $patch_inputs {
     switch $kind {
         qn {
             set net [[[find_inst $object] findITerm QN] getNet]
-            dict set input_nets $signal [same_value_nets $net]
+            dict set input_nets $signal [value_nets $net]
         }
         port {
             set net [[$block findBTerm $object] getNet]
-            dict set input_nets $signal [same_value_nets $net]
+            dict set input_nets $signal [value_nets $net]
         }
         pin {
             set net [[[find_inst $object] findITerm $pin] getNet]
-            dict set input_nets $signal [list $net]
+            dict set input_nets $signal [list [list $net 1]]
         }
     }
     if {$net eq "NULL"} { error "eco_a1: input $signal ($anchor) has no net" }
     dict set input_home $signal [driver_point $net]
+}
+
+dict for {signal entries} $input_nets {
+    set text {}
+    foreach entry $entries {
+        lassign $entry net polarity
+        lappend text "[$net getName]:$polarity:[join [wire_layers $net] ,]"
+    }
+    puts "eco_a1: candidates $signal [join $text { }]"
+}
+
+set patch_centre [mean_point [lmap signal [dict keys $input_home] {
+    expr {$signal in $global_inputs ? [continue] : [dict get $input_home $signal]}
+}]]
+foreach signal $global_inputs {
+    set best [nearest_net [dict get $input_nets $signal] $patch_centre]
+    if {$best eq ""} { error "eco_a1: no copy of $signal on the allowed layers" }
+    lassign [lindex $best 0] net polarity
+    if {$polarity} {
+        dict set input_nets $signal [list [list $net 1]]
+        dict set input_home $signal [driver_point $net]
+    } else {
+        set inverted "${signal}_inverted"
+        dict unset input_nets $signal
+        dict unset input_home $signal
+        dict set patch_inputs $inverted [dict get $patch_inputs $signal]
+        dict unset patch_inputs $signal
+        dict set input_nets $inverted [list [list $net 1]]
+        dict set input_home $inverted [driver_point $net]
+        set gates [linsert $gates 0 [list INV $signal [list $inverted]]]
+        lappend global_inputs $inverted
+    }
+    puts [format "eco_a1: %s from net %s, %.1f um from the patch's centre%s" $signal [$net getName] \
+        [expr {[lindex $best 1] / 1000.0}] [expr {$polarity ? "" : ", inverted"}]]
 }
 
 # ---------------------------------------------------------------- free spares
@@ -178,10 +296,6 @@ proc take_spare {kinds target} {
     return [list [lindex $best 0] [lindex $best 2]]
 }
 
-# The resets reach the whole core, so they do not pull the patch towards
-# their synchronizers.
-set global_inputs {axi_reset core_reset}
-
 # ---------------------------------------------------------------- registers
 # Each register goes to the nearest free spare flop of its clock, to the
 # mean place of the patch inputs that its next state reads.
@@ -228,7 +342,7 @@ foreach {register entry} $patch_registers {
     dict set register_spares $register $inst
     dict set signal_point $output [centre $inst]
     dict set signal_net $output [[$inst findITerm QN] getNet]
-    puts [format "eco_a1: register %-15s on %s, %.1f um from its inputs" $register $name [expr {[lindex $best 1] / 1000.0}]]
+    puts [format "eco_a1: register %-36s on %s, %.1f um from its inputs" $register $name [expr {[lindex $best 1] / 1000.0}]]
 }
 
 # ---------------------------------------------------------------- gates
@@ -254,6 +368,7 @@ foreach gate $gates {
         }
     }
     if {[dict exists $output_sinks $output]} { lappend points [dict get $output_sinks $output] }
+    if {![llength $points]} { lappend points $patch_centre }
     set target [mean_point $points]
     set choices [dict get $implementations $function]
     lassign [take_spare [lmap choice $choices { lindex $choice 0 }] $target] name kind
@@ -278,21 +393,21 @@ foreach gate $gates {
         }
     }
 }
-dict for {signal nets} $input_nets {
+dict for {signal entries} $input_nets {
     if {![dict exists $readers $signal]} { error "eco_a1: input $signal is read by no gate" }
-    set target [mean_point [dict get $readers $signal]]
-    set best ""
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set cost [distance [centre [$iterm getInst]] $target]
-            if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost] }
-        }
-    }
-    dict set signal_net $signal [lindex $best 0]
+    set same [lmap entry $entries { expr {[lindex $entry 1] ? $entry : [continue]} }]
+    set best [nearest_net $same [mean_point [dict get $readers $signal]]]
+    if {$best eq ""} { error "eco_a1: no net of $signal on the allowed layers" }
+    dict set signal_net $signal [lindex $best 0 0]
 }
 
 # ---------------------------------------------------------------- connections
+# A net that loses a pin is routed again whole, or keeps its wires without
+# the stub to that pin; a net that only gains pins keeps its wires and gets
+# branches to them.
 set touched {}
+set cut_pins {}
+set gained_pins {}
 proc touch {net} {
     global touched
     if {$net ne "NULL" && [$net getName] ni $touched} { lappend touched [$net getName] }
@@ -313,11 +428,28 @@ proc island_tie {inst value} {
     [ord::get_db_block] findNet "${island}_$value"
 }
 
+# Spare cells and their tie nets are protected from the flow's repair.
+# The protection is lifted for the edit and put back after it.
 proc connect {iterm net} {
-    touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    touch $net
+    set inst [$iterm getInst]
+    set protected [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach other [list [$iterm getNet] $net] {
+        if {$other ne "NULL"} { $other setDoNotTouch 0 }
+    }
+    set old_net [$iterm getNet]
+    if {$old_net ne $net} {
+        touch $old_net
+        if {$old_net ne "NULL"} {
+            set box [$iterm getBBox]
+            dict lappend ::cut_pins [$old_net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        $iterm disconnect
+        $iterm connect $net
+        touch $net
+        dict lappend ::gained_pins [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+    }
+    $inst setDoNotTouch $protected
 }
 
 dict for {output entry} $gate_spares {
@@ -349,45 +481,53 @@ dict for {signal pin} $patch_outputs {
     connect [[find_inst [lindex $pin 0]] findITerm [lindex $pin 1]] [signal_of $signal]
 }
 
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 # ---------------------------------------------------------------- wires of the touched nets
-# Only V1, M2, V2, M3, V3 and M4 may change. A touched net that has wires
-# on any other layer stops the stage.
-set allowed_layers {V1 M2 V2 M3 V3 M4}
-set path_itr  [odb::dbWirePathItr]
-set path      [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
+# New nets and nets whose wires lie on the allowed layers are routed again
+# whole. The others keep their wires: a stub to a pin that such a net lost
+# is cut off later, and the pins that it gained are joined to its wires.
+set rerouted {}
+set kept {}
 foreach name $touched {
     set net [$block findNet $name]
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-        while {[$path_itr getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                set layer [string map {M V} [[$via getBottomLayer] getName]]
-            } else {
-                set layer [[$shape getTechLayer] getName]
-            }
-            if {$layer ni $allowed_layers} {
-                error "eco_a1: touched net $name has wires on $layer"
-            }
-        }
+    if {$wire eq "NULL" || [layers_allowed $net]} {
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lappend rerouted $name
+    } else {
+        lappend kept $name
+        puts "eco_a1: $name keeps its wires on [join [wire_layers $net] {, }]"
     }
-    odb::dbWire_destroy $wire
 }
 
 # ---------------------------------------------------------------- report and results
-puts "eco_a1: [llength $gates] patch gates, [dict size $gate_spares] gates and [dict size $patch_registers] registers on spares, [llength $touched] nets to route"
+puts "eco_a1: [llength $gates] patch gates, [dict size $gate_spares] gates and [dict size $patch_registers] registers on spares, [llength $touched] nets touched, [llength $rerouted] routed again whole, [llength $kept] keep their wires"
 dict for {kind count} $used_kinds { puts [format "eco_a1: used %-8s %d" $kind $count] }
 dict for {output entry} $gate_spares {
     lassign $entry inst pins args function
     puts [format "eco_a1: %-15s %-6s on %s" $output $function [$inst getName]]
 }
 
-set file [open $eco_dir/touched_nets.txt w]
-puts $file [join $touched \n]
+foreach {file_name names} [list touched_nets.txt $touched rerouted_nets.txt $rerouted kept_nets.txt $kept] {
+    set file [open $eco_dir/$file_name w]
+    puts $file [join $names \n]
+    close $file
+}
+set file [open $eco_dir/gained_pins.txt w]
+foreach name $kept {
+    if {[dict exists $gained_pins $name]} {
+        foreach pin [dict get $gained_pins $name] { puts $file "$name $pin" }
+    }
+}
+close $file
+set file [open $eco_dir/cut_pins.txt w]
+foreach name $kept {
+    if {[dict exists $cut_pins $name]} {
+        foreach box [dict get $cut_pins $name] { puts $file "$name $box" }
+    }
+}
 close $file
 write_def $eco_dir/patched.def

@@ -4,6 +4,7 @@
 
 set eco_dir $::env(ECO_DIR)
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }

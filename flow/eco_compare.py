@@ -603,6 +603,8 @@ def main():
         fail(f"Liberty function not understood: {error}")
     netlist_a = Netlist(arguments.netlist_a, cells)
     netlist_b = Netlist(arguments.netlist_b, cells)
+    for name_b, name_a in pair_by_stem(netlist_a, netlist_b):
+        print(f"eco_compare: {name_b} of B paired with {name_a} of A by the name before its synthesis suffix")
     ends_a = netlist_a.end_points()
     ends_b = netlist_b.end_points()
     print(f"eco_compare: {len(ends_a)} end points in A, {len(ends_b)} in B ({time.time() - start:.1f} s)")
@@ -663,6 +665,35 @@ def main():
     if removed:
         print("eco_compare: revision B drops end points, which the ECO stage does not remove")
         sys.exit(1)
+
+
+def sequential_names(netlist):
+    return {name for name, (cell, _) in netlist.instances.items()
+            if cell != "assign" and not cell.combinational()}
+
+
+def pair_by_stem(netlist_a, netlist_b):
+    """Synthesis names a register after its kind of reset or enable, so a
+    register whose reset value changed comes out under another suffix. Such
+    a register of B takes the name of A's register with the same name
+    before the dollar sign, where each side has exactly one."""
+    only_a = sequential_names(netlist_a) - sequential_names(netlist_b)
+    only_b = sequential_names(netlist_b) - sequential_names(netlist_a)
+    stems_a, stems_b = {}, {}
+    for name in only_a:
+        stems_a.setdefault(name.split("$")[0], []).append(name)
+    for name in only_b:
+        stems_b.setdefault(name.split("$")[0], []).append(name)
+    pairs = []
+    for stem, names in sorted(stems_b.items()):
+        if "$" in names[0] and len(names) == 1 and len(stems_a.get(stem, [])) == 1:
+            pairs.append((names[0], stems_a[stem][0]))
+    for old, new in pairs:
+        netlist_b.instances[new] = netlist_b.instances.pop(old)
+        for net, (instance, pin) in list(netlist_b.driver.items()):
+            if instance == old:
+                netlist_b.driver[net] = (new, pin)
+    return pairs
 
 
 def cell_kind(cell):

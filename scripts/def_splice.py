@@ -4,10 +4,12 @@
 # ============================================================================
 """Copy the NETS entries of the named nets from one DEF into another.
 
-    def_splice.py TARGET.def SOURCE.def NETS.txt OUT.def
+    def_splice.py TARGET.def SOURCE.def NETS.txt OUT.def [BRANCHES.txt]
 
 Every named net must be in the NETS section of both files, and the entry
-taken from SOURCE must carry its pins unchanged and a route.
+taken from SOURCE must carry its pins unchanged and a route. A line
+"BRANCH NET" of BRANCHES.txt adds the wiring of SOURCE's net BRANCH to
+TARGET's net NET, which keeps its own.
 """
 
 import re
@@ -35,9 +37,15 @@ def pins(entry):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__)
-    target_path, source_path, names_path, out_path = sys.argv[1:]
+    target_path, source_path, names_path, out_path = sys.argv[1:5]
+    branches = {}
+    if len(sys.argv) == 6:
+        for line in open(sys.argv[5]):
+            if line.split():
+                branch, net = line.split()
+                branches[net] = branch
     target = open(target_path).read()
     source = open(source_path).read()
     names = [line.strip() for line in open(names_path) if line.strip()]
@@ -47,6 +55,18 @@ def main():
     start, end, target_entries, order = net_entries(target)
     _, _, source_entries, _ = net_entries(source)
     for name in names:
+        if name in branches:
+            branch = source_entries.get(branches[name])
+            if branch is None or "+ ROUTED" not in branch:
+                sys.exit(f"def_splice: branch {branches[name]} of {name} has no route in {source_path}")
+            wiring = branch[branch.index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";")
+            entry = target_entries[name].rstrip().rstrip(";").rstrip()
+            if "+ ROUTED" in entry:
+                entry += "\n      NEW" + wiring
+            else:
+                entry += "\n      + ROUTED" + wiring
+            target_entries[name] = entry + " ;\n"
+            continue
         if name not in target_entries or name not in source_entries:
             sys.exit(f"def_splice: net {name} missing")
         entry = source_entries[name]
@@ -59,7 +79,7 @@ def main():
     header_end = target.index("\n", start + 1) + 1
     spliced = target[:header_end] + "".join(target_entries[name] for name in order) + target[end + 1:]
     open(out_path, "w").write(spliced)
-    print(f"def_splice: {len(names)} nets copied from {source_path}")
+    print(f"def_splice: {len(names) - len(branches)} nets copied and {len(branches)} branches added from {source_path}")
 
 
 if __name__ == "__main__":
