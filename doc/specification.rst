@@ -907,6 +907,68 @@ halo, and is placed with its pins on the M4 tracks. Signals route on M2 to
 M7, and the power grid ends on M7 with M7 straps as the block's supply pins,
 M5 and M6 straps, and M5 straps over each SRAM's M4 rails.
 
+11.3 Spare cells
+----------------
+
+Spare cells in the base layers let a late fix be made in a few metal masks.
+Their count follows from the size of such a fix. Revision A1 (section 14)
+needs 3 flops and 41 two-input gates and inverters, within about 30 um of
+the register block. A fix of a few register bits or a status flag elsewhere
+needs about 4 flops and 20 gates within reach of its unit. The netlist's own
+cell usage sets the mix: inverters and buffers are 29% of its cells, and most
+other logic is AND-OR and OR-AND forms. A spare NAND2, NOR2, AOI or OAI can
+stand in for each other with one input tied, so these form most of an
+island. The kit has no two-input multiplexer, so AO22 with an inverter is
+the island's multiplexer.
+
+The islands stand on a grid of 14 by 7 squares over the core, each 18.7 x
+18.4 um, so every point of the core lies within 18.6 um (Manhattan) of its
+square's centre. The bounds are a spare flop of its own clock within 30 um of
+every register, and an island with every gate kind within 20 um of every
+cell. The table lists one island.
+
+==========================  ======  ==========================================
+Cell                        Count   Purpose
+==========================  ======  ==========================================
+NAND2x1, NOR2x1             2, 2    two-input logic
+AOI21x1, OAI21x1            1, 1    three-input logic, or two-input with a tie
+AOI22x1, OAI22x1            1, 1    four-input logic, or two-input with ties
+XNOR2x1                     1       parity, or an inverter with a tie
+AO22x1                      1       multiplexer with an inverter, AND2, OR2
+INVx1, INVx3                2, 1    inverters of two drives
+BUFx2, BUFx4                1, 1    buffers of two drives
+TIEHIx1, TIELOx1            1, 1    the island's own ties
+SDFHx1 on ``clk``           1       spare register, in a scan chain
+SDFHx1 on ``clk_axi``       0 or 1  in the squares that hold AXI registers
+==========================  ======  ==========================================
+
+Every cell is RVT, so the islands lower the SLVT share. The 98 islands hold
+1,470 gates, 196 ties, 98 ``clk`` flops and 8 ``clk_axi`` flops, 195.8 um2
+or 0.58% of the core, which takes the starting utilization with scan flops
+from 51.99% to 52.57% in the 900 MHz grade and from 52.12% to 52.70% in the
+1 GHz grade.
+
+A stage after global placement places the islands by query over the
+floorplan. Each island takes two rows of free sites nearest its square's
+centre, clear of taps and of a two-row margin around each SRAM, and its cells
+are fixed there. Every gate input is tied through the island's own tie cells
+and every gate output is open. The flop's data input is tied low, its scan
+enable is ``scan_en``, and the chain stitching that follows takes it into
+one of the eight chains by place, so a flop used later changes no chain. A
+``clk`` spare flop hangs on a free-running branch of its own, built by the
+tree builder after the main tree from one buffer on the root's tree and
+levelled like a unit gate, so a change can give it any enable. As sinks of
+the root the flops took its tree from four levels to six and every register
+80 ps later. A ``clk_axi`` spare flop is a sink of the ``clk_axi`` tree, which
+no gate follows. The gates and ties are protected from repair, resizing and
+removal from the start, and the flops once the tree stands.
+
+The project's own spare check (``make check-spares``) reads the final layout
+of each level. It counts the spares by kind, used and unused, and fails
+where an unused gate input or flop data input is not tied, a spare flop is
+not on a free-running leaf of its clock or not in a chain, a spare is not
+fixed, or a register or cell lies beyond the bounds above.
+
 12 Verification
 ===============
 
@@ -1194,3 +1256,76 @@ every run of the testbench and both extra runs: each run passed and ended
 in the same cycle as without it, while the RTL's assertion on a waiting
 record write fired in every run (64 to 362 times). The mutant run leaves
 assertions out, so nothing it judges changes.
+
+14 Revision A1
+==============
+
+14.1 Function
+-------------
+
+Revision A1 is revision A of the 900 MHz grade with STATUS bit 3
+(``uncorrectable``) and the ID 0x4743_0002, as the interface datasheet gives
+them in its section 4. The register block gains three flops, which mirror
+the framing error's: a clear request on ``clk_axi``, set by a STATUS write
+with byte lane 0 and bit 3 written 1 and cleared by the AXI reset, its copy
+on ``clk`` one cycle later, and the sticky bit on ``clk``. The sticky bit is
+set by an event whose status bit 0 is set, at the point where UNCORR_COUNT
+counts, cleared by a request seen for the first time, with the set taking
+precedence, and cleared by the core reset. The register block's clock
+enable also holds while a request or its copy is high, as for the framing
+error's. The changes are a patch on revision A's RTL, model and testbench,
+applied to a copy, so the build still makes revision A from its own sources.
+
+14.2 Metal-only change
+----------------------
+
+Revision A1 is made on revision A's routed database by spare cells and
+wiring alone: no cell is added, removed, moved or resized, fill included, and
+M1 with every layer below it, and M5 to M7 with V4 to V6, are unchanged. The
+masks that can change are V1, M2, V2, M3, V3 and M4. The stage has four
+steps.
+
+1. The patch. The changed end points are found by a SAT proof of revision
+   A's synthesized netlist against revision A1's (the compare of section
+   13.4): the three new registers, the data inputs of ``s_axi_rdata[0]``,
+   ``[1]`` and ``[3]``, and the enable of the register block's clock gate.
+   The patch lists the logic for exactly these over signals of revision A:
+   register outputs, the address ports behind their buffers, and the nets
+   that drive the changed pins. It has 41 two-input gates and inverters,
+   the two reset inverters included, and the stage stops unless its
+   registers and outputs are exactly the compare's end points.
+2. Mapping. Each register takes the nearest free spare flop of its clock,
+   and each gate the nearest free spare that can serve its function (a
+   NAND2 on a NAND2, or on an OAI21 or OAI22 with inputs tied; a NOR2 on a
+   NOR2, AOI21 or AOI22; an inverter on an INV, an XNOR2 or a two-input
+   gate; AND2 and OR2 on AO22). A patch input is taken from the copy of its
+   signal through buffers nearest the gates that read it, and a reset from
+   the nearest copy of its tree, through an inverter of the patch where that
+   copy is inverted.
+3. Routing. The touched nets are routed on M2 to M4 in a copy of the layout
+   where every other net is held as fixed shapes. A touched net with wires
+   only on V1 to M4 is routed again whole. A net with wires on other layers
+   keeps them: the stub to a pin that it lost is cut back on M2 to M4, and a
+   branch joins its new pins to its nearest cell pin. The routes are copied
+   into the patched layout, and the held layers of the kept nets are
+   compared before and after.
+4. Finish. The flow's finish and GDS steps run on the result.
+
+The C2V write stage keeps its 350 ps reserve in revision A1, since the
+threshold logic is revision B's. Revision A1 needs no new hold buffer: its
+new paths start and end at registers of the register block, three to eight
+gates apart, and its flops hang on free-running leaves levelled with the
+rest of the tree. Revision A1 is made in the 900 MHz grade on revision A
+only; it is not built in the 1 GHz grade or on revision B.
+
+14.3 Verification
+-----------------
+
+The testbench checks of revision A1 are written from the interface
+datasheet as a patch on the testbench. The sign-off command runs the bench,
+coverage and mutants on revision A1's RTL, proves the routed netlist equal
+to the resynthesized RTL and to the RTL, and judges the frozen layers and
+cells against revision A's routed layout. The project proves the routed
+netlist equal to the RTL in its two proofs, simulates the scan shift and the
+four-state bench on revision A1, and lists the masks that differ by a
+per-layer XOR of the two GDS files.
