@@ -50,10 +50,16 @@ $(A1_SRC)/design.json: $(A1_SOURCE_SUM)
 	tail -1 $(A1_SRC)/gen_cases.log
 	sed -e 's#"\(rtl\|models\|model\|tb\)/#"$(A1_RELATIVE)/\1/#' \
 	    -e 's#"tests/cases"#"$(A1_CASES)"#' \
+	    -e 's#"+test=framing\( +seed=2\)\?"#"+test=status\1"#' \
 	    -e 's#"\(+test=[^"]*\)"#"\1 +cases=$(A1_CASES)"#' \
 	    design.json > $@.new
 	python3 -c 'import json, sys; json.load(open(sys.argv[1]))' $@.new
 	mv $@.new $@
+
+# ---------------------------------------------------------------- runs
+# The bench holds twelve runs at most. Revision A1's status run starts with
+# the framing run, so the two status runs take the two framing runs' places.
+A1_BENCH_RUNS = $(subst test=framing,test=status,$(BENCH_RUNS))
 
 # ---------------------------------------------------------------- sources
 A1_RTL_FILES   = $(addprefix $(A1_SRC)/,$(DESIGN_FILES))
@@ -93,7 +99,7 @@ $(A1_TB_BUILD)/top.f: $(A1_TOP_SUM)
 a1-bench: $(A1_TB_BUILD)/top/gcdec_tb
 	@mkdir -p $(A1_TB_BUILD)/logs
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(A1_BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +cases=$(A1_CASES) +period_ns=$(TB_PERIOD_NS)"; \
 	  log=$(A1_TB_BUILD)/logs/$$run.log; \
 	  $(tb_start); \
@@ -120,7 +126,7 @@ a1-bench-fourstate: $(A1_TB_BUILD)/top.f
 	@mkdir -p $(A1_TB_BUILD)/logs
 	@test -n '$(SIM_FOURSTATE)' || (echo "SIM_FOURSTATE is not defined; include the tools' make file"; exit 1)
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(A1_BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +cases=$(A1_CASES) +period_ns=$(TB_PERIOD_NS)"; \
 	  log=$(A1_TB_BUILD)/logs/fourstate-$$run.log; \
 	  $(tb_start); \
