@@ -916,9 +916,9 @@ needs 3 flops and 41 two-input gates and inverters, within about 30 um of
 the register block. A fix of a few register bits or a status flag elsewhere
 needs about 4 flops and 20 gates within reach of its unit. The netlist's own
 cell usage sets the mix: inverters and buffers are 29% of its cells, and most
-other logic is AND-OR and OR-AND forms. A spare NAND2, NOR2, AOI or OAI can
-stand in for each other with one input tied, so these form most of an
-island. The kit has no two-input multiplexer, so AO22 with an inverter is
+other logic is AND-OR and OR-AND forms. With inputs tied, an OAI21, OAI22
+or AOI21 serves as a NAND2, an AOI21, AOI22 or OAI21 as a NOR2, and any of
+them with one input as an inverter, so these form most of an island. The kit has no two-input multiplexer, so AO22 with an inverter is
 the island's multiplexer.
 
 The islands stand on a grid of 14 by 7 squares over the core, each 18.7 x
@@ -1296,9 +1296,9 @@ steps.
    registers and outputs are exactly the compare's end points.
 2. Mapping. Each register takes the nearest free spare flop of its clock,
    and each gate the nearest free spare that can serve its function (a
-   NAND2 on a NAND2, or on an OAI21 or OAI22 with inputs tied; a NOR2 on a
-   NOR2, AOI21 or AOI22; an inverter on an INV, an XNOR2 or a two-input
-   gate; AND2 and OR2 on AO22). A patch input is taken from the copy of its
+   NAND2 on a NAND2, or on an OAI21, OAI22 or AOI21 with inputs tied; a NOR2
+   on a NOR2, AOI21, AOI22 or OAI21; an inverter on an INV, an XNOR2 or a
+   two-input gate; AND2 and OR2 on AO22). A patch input is taken from the copy of its
    signal through buffers nearest the gates that read it, and a reset from
    the nearest copy of its tree, through an inverter of the patch where that
    copy is inverted.
@@ -1312,10 +1312,16 @@ steps.
 4. Finish. The flow's finish and GDS steps run on the result.
 
 The C2V write stage keeps its 350 ps reserve in revision A1, since the
-threshold logic is revision B's. Revision A1 needs no new hold buffer: its
-new paths start and end at registers of the register block, three to eight
-gates apart, and its flops hang on free-running leaves levelled with the
-rest of the tree. Revision A1 is made in the 900 MHz grade on revision A
+threshold logic is revision B's. The new paths start at registers of the
+register block, at the two resets and at the read address ports, and end at
+the three new flops, three read data flops and the register block's clock
+gate, one to eight gates apart. Two of them cross between ``clk`` and
+``clk_axi`` (the clear request to its copy, and the sticky bit to read data
+bit 3). The spare flops' branch is levelled to the latest register of the
+clock, so a spare flop is clocked no earlier than the registers that it
+reads. Hold on these paths is judged by the sign-off command at every corner
+and mode, and a miss would be mended with the islands' spare buffers, never
+with a new cell. Revision A1 is made in the 900 MHz grade on revision A
 only; it is not built in the 1 GHz grade or on revision B.
 
 14.3 Verification

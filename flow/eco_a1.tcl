@@ -263,8 +263,8 @@ puts "eco_a1: [dict size $free_spares] free spare cells"
 # natural kind.
 set implementations {
     INV   {{INVx1 {A 0}} {INVx3 {A 0}} {XNOR2x1 {A 0 B lo}} {NAND2x1 {A 0 B hi}} {NOR2x1 {A 0 B lo}}}
-    NAND2 {{NAND2x1 {A 0 B 1}} {OAI21x1 {A1 0 A2 lo B 1}} {OAI22x1 {A1 0 A2 lo B1 1 B2 lo}}}
-    NOR2  {{NOR2x1 {A 0 B 1}} {AOI21x1 {A1 0 A2 hi B 1}} {AOI22x1 {A1 0 A2 hi B1 1 B2 hi}}}
+    NAND2 {{NAND2x1 {A 0 B 1}} {OAI21x1 {A1 0 A2 lo B 1}} {OAI22x1 {A1 0 A2 lo B1 1 B2 lo}} {AOI21x1 {A1 0 A2 1 B lo}}}
+    NOR2  {{NOR2x1 {A 0 B 1}} {AOI21x1 {A1 0 A2 hi B 1}} {AOI22x1 {A1 0 A2 hi B1 1 B2 hi}} {OAI21x1 {A1 0 A2 1 B hi}}}
     AND2  {{AO22x1 {A1 0 A2 1 B1 lo B2 lo}}}
     OR2   {{AO22x1 {A1 0 A2 hi B1 1 B2 hi}}}
     AOI21 {{AOI21x1 {A1 0 A2 1 B 2}} {AOI22x1 {A1 0 A2 1 B1 2 B2 hi}}}

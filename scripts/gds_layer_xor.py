@@ -22,22 +22,24 @@ LAYER_NAMES = {
 
 
 def flat_regions(path):
+    """The layout, whose regions read from it while it lives, and its
+    flattened region of each layer and datatype."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     regions = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        region = db.Region(top.begin_shapes_rec(index))
-        regions[(info.layer, info.datatype)] = region
-    return layout.dbu, regions
+        regions[(info.layer, info.datatype)] = db.Region(top.begin_shapes_rec(index))
+    return layout, regions
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
-    dbu, first = flat_regions(sys.argv[1])
-    _, second = flat_regions(sys.argv[2])
+    first_layout, first = flat_regions(sys.argv[1])
+    second_layout, second = flat_regions(sys.argv[2])
+    dbu = first_layout.dbu
     differing = []
     for key in sorted(set(first) | set(second)):
         left = first.get(key, db.Region())
