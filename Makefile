@@ -160,12 +160,13 @@ $(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.sum $(FLOW_BUILD)/trim.done
 # here and for revision B in its own flow folder (eco/layout.mk).
 VIEW_DIR = $(FLOW_BUILD)/views
 
-# In the 900 MHz grade, make views builds revision B's views and the 1 GHz
-# grade's as well; grade-views builds the views of the grade named alone.
+# In the 900 MHz grade, make views builds the views of revisions B and A1
+# and the 1 GHz grade's as well; grade-views builds the views of the grade
+# named alone.
 .PHONY: views grade-views
 grade-views: $(FLOW_BUILD)/views.done
 ifeq ($(GCDEC_GRADE),900)
-views: $(FLOW_BUILD)/views.done revb-views
+views: $(FLOW_BUILD)/views.done revb-views a1-views
 	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-views
 else
 views: grade-views
@@ -260,9 +261,13 @@ check-final-layout: $(CHECKED_LAYOUT)
 check-final-slvt: $(CHECKED_LAYOUT)
 	tclsh scripts/slvt_share.tcl $(FINAL_NETLIST)
 
+# After an ECO, SPARE_START_DEF names the layout that it started from.
+SPARE_START_DEF ?=
+
 check-spares: $(CHECKED_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
-	LAYOUT_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/check_spares.tcl > $(CHECK_DIR)/check_spares.log 2>&1; \
+	LAYOUT_DEF=$(FINAL_DEF) START_DEF=$(SPARE_START_DEF) openroad -exit -no_init scripts/check_spares.tcl \
+	    > $(CHECK_DIR)/check_spares.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|check_spares)" $(CHECK_DIR)/check_spares.log || status=1; exit $$status
 
 # ---------------------------------------------------------------- sign-off
@@ -271,8 +276,10 @@ check-spares: $(CHECKED_LAYOUT)
 # command whole on that grade's configuration, then the project's own checks,
 # the equivalence proof of the routed netlist, the scan shift simulation and
 # the four-state check. make signoff does that for the 900 MHz grade, then
-# for revision B, then for the 1 GHz grade, whose outline, pins and pin order
-# are judged against the 900 MHz grade's routed layout. Every part runs even
+# for revision B, then for revision A1, whose cells and held layers are
+# judged against revision A's routed layout, then for the 1 GHz grade, whose
+# outline, pins and pin order are judged against the 900 MHz grade's routed
+# layout. Every part runs even
 # when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT  = $(BUILD)/signoff/$(GRADE_LEVEL)
 SIGNOFF_JOBS = 8
@@ -291,6 +298,7 @@ signoff: $(FLOW_BUILD)/views.done
 	status=0; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -k revb-signoff || { echo "FAIL revb-signoff"; status=1; }; \
+	$(MAKE) --no-print-directory -k a1-signoff || { echo "FAIL a1-signoff"; status=1; }; \
 	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-signoff || { echo "FAIL 1 GHz grade-signoff"; status=1; }; \
 	exit $$status
 else
@@ -298,17 +306,19 @@ signoff: grade-signoff
 endif
 
 # ---------------------------------------------------------------- release
-# The release bars of the sign-off command for both revisions and the 1 GHz
-# grade, one run after the other: every check, and nothing may stand open.
+# The release bars of the sign-off command for revisions A, B and A1 and the
+# 1 GHz grade, one run after the other: every check, and nothing may stand
+# open.
 .PHONY: release grade-release
 grade-release: $(FLOW_BUILD)/views.done
 	signoff run signoff/$(GRADE_LEVEL).toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(GRADE_LEVEL)_release
 
 ifeq ($(GCDEC_GRADE),900)
-release: $(FLOW_BUILD)/views.done revb-views
+release: $(FLOW_BUILD)/views.done revb-views a1-views a1-synth
 	status=0; \
 	$(MAKE) --no-print-directory grade-release || status=1; \
 	signoff run signoff/gcdec_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_eco_release || status=1; \
+	signoff run signoff/gcdec_a1.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_a1_release || status=1; \
 	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-release || status=1; \
 	exit $$status
 else
@@ -350,6 +360,11 @@ test-checks:
 	LAYOUT_DEF=tests/cases/no_such.def openroad -exit -no_init scripts/check_spares.tcl \
 	    > $(FLOW_BUILD)/check_spares_missing.log 2>&1; \
 	    status=$$?; grep "^FAIL read" $(FLOW_BUILD)/check_spares_missing.log; test $$status -eq 1
+	sed 's/^\(    - spare_c00r00_nand2 .* ( \)20000 /\120054 /' tests/cases/spares_good.def > $(FLOW_BUILD)/spares_moved.def
+	! cmp -s tests/cases/spares_good.def $(FLOW_BUILD)/spares_moved.def
+	LAYOUT_DEF=tests/cases/spares_good.def START_DEF=$(FLOW_BUILD)/spares_moved.def openroad -exit -no_init \
+	    scripts/check_spares.tcl > $(FLOW_BUILD)/check_spares_moved.log 2>&1; \
+	    status=$$?; grep "^FAIL spares_kept" $(FLOW_BUILD)/check_spares_moved.log; test $$status -eq 1
 
 # ---------------------------------------------------------------- checks made elsewhere
 # The scan shift simulation and the four-state check belong to the

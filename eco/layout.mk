@@ -169,7 +169,7 @@ $(REVB_FLOW)/views.done: $(REVB_FLOW)/views.sum $(REVB_FLOW)/finish.done
 REVB_CHECK_VARIABLES = FINAL_DEF=$(REVB_FINAL_DEF) FINAL_NETLIST=$(REVB_FLOW)/final.v \
                        VIEW_DIR=$(REVB_VIEW_DIR) CHECK_DIR=$(REVB_FLOW)/checks \
                        CHECKED_LAYOUT=$(REVB_FLOW)/finish.done CHECKED_VIEWS=$(REVB_FLOW)/views.done \
-                       C2V_REQUIRED=0 REVA_DONE=
+                       C2V_REQUIRED=0 REVA_DONE= SPARE_START_DEF=$(REVA_FINAL_DEF)
 
 .PHONY: revb-checks revb-macros revb-test-checks
 revb-checks: $(REVB_FLOW)/views.done

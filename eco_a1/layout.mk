@@ -87,10 +87,35 @@ $(A1_FLOW)/finish.done: $(A1_FLOW)/eco.done
 	touch $@
 
 # ---------------------------------------------------------------- masks
-# Layers of revision A's and revision A1's GDS that differ, by XOR.
+# Layers of revision A's and revision A1's GDS that differ, by XOR. Only the
+# masks of V1 to M4 may.
+A1_MASKS = V1 M2 V2 M3 V3 M4
+
 .PHONY: a1-masks
 a1-masks: $(A1_FLOW)/finish.done $(FLOW_BUILD)/finish.done
-	$(PYTHON_EXE) scripts/gds_layer_xor.py $(FINAL_GDS) $(A1_FINAL_GDS) | tee $(A1_FLOW)/masks.txt
+	$(PYTHON_EXE) scripts/gds_layer_xor.py $(FINAL_GDS) $(A1_FINAL_GDS) $(A1_MASKS) > $(A1_FLOW)/masks.txt; \
+	    status=$$?; grep -v " 0.0000 um2" $(A1_FLOW)/masks.txt; exit $$status
+
+# ---------------------------------------------------------------- bad inputs of the stage's checks
+# The held-wire check must fail on a copy of the spliced layout with one
+# held M5 wire of a kept net moved by one unit, the mask check on the same
+# two GDS files with M2 alone allowed, and the patch check on a compare
+# list without one of its end points.
+.PHONY: a1-test-checks
+a1-test-checks: $(A1_FLOW)/finish.done
+	@mkdir -p $(A1_FLOW)/test
+	head -1 $(A1_ECO_DIR)/kept_nets.txt > $(A1_FLOW)/test/net.txt
+	awk -v net="$$(cat $(A1_FLOW)/test/net.txt)" '$$1 == "-" { inside = ($$2 == net) } \
+	    inside && !moved && $$2 == "M5" && $$3 == "(" { $$4 += 1; moved = 1 } { print }' \
+	    $(A1_ECO_DIR)/spliced.def > $(A1_FLOW)/test/moved.def
+	! cmp -s $(A1_ECO_DIR)/spliced.def $(A1_FLOW)/test/moved.def
+	! python3 scripts/def_wires.py held $(A1_ECO_DIR)/patched.def $(A1_FLOW)/test/moved.def \
+	    $(A1_FLOW)/test/net.txt M1 V4 M5 V5 M6 V6 M7
+	! $(PYTHON_EXE) scripts/gds_layer_xor.py $(FINAL_GDS) $(A1_FINAL_GDS) M2 > $(A1_FLOW)/test/masks.txt
+	grep "^FAIL" $(A1_FLOW)/test/masks.txt
+	sed 1d $(A1_ECO_LIST) > $(A1_FLOW)/test/short_list.txt
+	! $(call a1_map_check,$(A1_FLOW)/test/short_list.txt,$(A1_FLOW)/test/eco)
+	grep "eco_a1: the patch" $(A1_FLOW)/test/eco/map.log
 
 # ---------------------------------------------------------------- hand-off views
 .PHONY: a1-views
@@ -113,7 +138,7 @@ $(A1_FLOW)/views.done: $(A1_FLOW)/finish.done flow/views.tcl flow/views_shift.tc
 A1_CHECK_VARIABLES = FINAL_DEF=$(A1_FINAL_DEF) FINAL_NETLIST=$(A1_FLOW)/final.v \
                      VIEW_DIR=$(A1_VIEW_DIR) CHECK_DIR=$(A1_FLOW)/checks \
                      CHECKED_LAYOUT=$(A1_FLOW)/finish.done CHECKED_VIEWS=$(A1_FLOW)/views.done \
-                     C2V_REQUIRED=350 REVA_DONE=
+                     C2V_REQUIRED=350 REVA_DONE= SPARE_START_DEF=$(REVA_FINAL_DEF)
 
 .PHONY: a1-checks a1-equiv
 a1-equiv: $(A1_FLOW)/finish.done $(A1_SYNTH_NETLIST)
@@ -121,7 +146,7 @@ a1-equiv: $(A1_FLOW)/finish.done $(A1_SYNTH_NETLIST)
 
 a1-checks: $(A1_FLOW)/views.done
 	status=0; \
-	for target in final-checks a1-scan-sim a1-bench-fourstate a1-equiv a1-masks; do \
+	for target in final-checks a1-scan-sim a1-bench-fourstate a1-equiv a1-masks a1-test-checks; do \
 	    $(MAKE) --no-print-directory -k $$target $(A1_CHECK_VARIABLES) || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -538,5 +538,38 @@ if {![llength $complete_centres]} {
             [llength $cells] [um $farthest] [at $worst] $target $beyond $island_reach_um]
 }
 
+# ---------------------------------------------------------------- spares against the start
+# After an ECO, every spare keeps its master, place and orientation from
+# the layout that the ECO started from.
+if {[info exists ::env(START_DEF)] && $::env(START_DEF) ne ""} {
+    if {![file readable $::env(START_DEF)]} {
+        give_up "no readable start DEF $::env(START_DEF)"
+    }
+    set file [open $::env(START_DEF)]
+    set text [read $file]
+    close $file
+    set start_spares {}
+    foreach {- name master x y orient} [regexp -all -inline -line \
+            {^\s*- (spare_\S+) (\S+) \+ (?:FIXED|PLACED|FIRM|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)} $text] {
+        dict set start_spares $name [list $master $x $y $orient]
+    }
+    set changed {}
+    dict for {name entry} $start_spares {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend changed "$name removed"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set orient [string map {MXR90 FW MYR90 FE R0 N R180 S R90 W R270 E MX FS MY FN} [$inst getOrient]]
+        set now [list [[$inst getMaster] getName] $x $y $orient]
+        if {$now ne $entry} { lappend changed "$name [lindex $entry 0] at [lrange $entry 1 end], now $now" }
+    }
+    verdict spares_kept [expr {[dict size $start_spares] > 0 && ![llength $changed]}] \
+        [format "%d of %d spares of the start layout with their master, place and orientation%s" \
+            [expr {[dict size $start_spares] - [llength $changed]}] [dict size $start_spares] \
+            [expr {[llength $changed] ? "; [lindex $changed 0]" : ""}]]
+}
+
 puts "check_spares: $passed passed, $failed failed"
 if {$failed} { exit 1 }

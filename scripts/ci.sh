@@ -36,6 +36,10 @@ step bench-cnu make bench-cnu
 # ---------------------------------------------------------------- revision B function
 step revision-b make revb-src revb-model revb-bench revb-bench-cnu
 
+# ---------------------------------------------------------------- revision A1 function
+step revision-a1 make a1-src a1-model a1-bench a1-bench-cnu
+step signoff-a1  signoff run signoff/gcdec_a1.toml --only lock,design --out build/signoff/ci_a1
+
 # ---------------------------------------------------------------- flow through placement
 step place        make place
 step equivalence  make equiv
@@ -44,6 +48,7 @@ step layout-rules make check-layout check-slvt
 step spare-cells  make check-spares-placed
 step scan-chains  make scan-sim
 step own-checks   make test-checks scan-sim-bad
+step eco-compare  make revb-test-compare REVA_DONE=build/flow/synth/gcdec_synth.v
 
 # ---------------------------------------------------------------- 1 GHz grade through placement
 step place-1ghz   make place GCDEC_GRADE=1ghz

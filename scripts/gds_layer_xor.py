@@ -4,7 +4,10 @@
 """Print, for every layer and datatype of either file, the area of the XOR
 of the two top cells' flattened shapes, and the layers that differ.
 
-    python gds_layer_xor.py FIRST.gds SECOND.gds
+    python gds_layer_xor.py FIRST.gds SECOND.gds [ALLOWED_LAYER...]
+
+With allowed layers named (M2, V1 and so on), a difference on any other
+layer fails.
 """
 
 import sys
@@ -35,8 +38,9 @@ def flat_regions(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) < 3:
         sys.exit(__doc__)
+    allowed = set(sys.argv[3:])
     first_layout, first = flat_regions(sys.argv[1])
     second_layout, second = flat_regions(sys.argv[2])
     dbu = first_layout.dbu
@@ -51,6 +55,12 @@ def main():
             differing.append(name.replace(" ", "("))
             differing[-1] += ")"
     print(f"gds_layer_xor: {len(differing)} layers differ: {' '.join(differing) if differing else 'none'}")
+    if allowed:
+        outside = [name for name in differing if name.split("(")[0] not in allowed]
+        if outside:
+            print(f"FAIL gds_layer_xor: layers outside {' '.join(sorted(allowed))} differ: {' '.join(outside)}")
+            sys.exit(1)
+        print(f"PASS gds_layer_xor: only {' '.join(sorted(allowed))} may differ")
 
 
 if __name__ == "__main__":
