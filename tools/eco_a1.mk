@@ -20,3 +20,11 @@ A1_EQUIV_DIR = $(or $(realpath $(A1_FLOW)),$(abspath $(A1_FLOW)))/equiv
 define a1_equiv_run
 	$(call routed_equiv_run,$(A1_EQUIV_DIR),$(A1_DESIGN_FILES),$(A1_SYNTH_DIR),$(A1_ORFS_MAKE),$(A1_RESULTS)/6_final.odb)
 endef
+
+# $(call a1_map_check,LIST,FOLDER) runs the stage's first step alone with
+# another compare list, into another folder.
+define a1_map_check
+	rm -rf $(2) && mkdir -p $(2) && $(A1_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_a1.tcl RUN_LOG_NAME_STEM=eco_a1_check \
+	    ECO_START_DB=$(abspath $(ORFS_RESULTS))/6_final.odb ECO_DIR=$(abspath $(2)) ECO_LIST=$(abspath $(1)) \
+	    > $(2)/map.log 2>&1
+endef
