@@ -28,7 +28,13 @@ requirements, the changed sections and the list of gates, and worked through
 resets, the divided clock, scan, the SRAM clock leads, revision B's new flops,
 the tree budget and the enable budget. Rows H1 to H5 were found while the
 1 GHz grade was built and in the findings on release 1.1's run record. No
-RTL changed with them, so no unit needed a reviewer of its own.
+RTL changed with them, so no unit needed a reviewer of its own. Rows I1 to
+I7 come from the review of the spare cells (specification section 11.3),
+revision A1's registers (interface datasheet, section 4) and its metal-only
+change (specification section 14), which was given only the requirements
+and those sections and worked through the grid's counts and distances, the
+metal-only rules, the new paths' timing across clocks and corners, scan, the
+clock tree, and the register's corner cases and resets.
 
 2 Findings
 ==========
@@ -181,4 +187,40 @@ H5    low       The ECO compare flags end points whose      The compare decides 
                 values agree as changed where a nearly      SAT proof, and the equivalence checker      run eco-8: 132 changed end
                 constant net makes it compare structure;    proves the netlists equal with the listed   points, none in an unedited
                 72 such end points lie in unedited units.   end points cut.                             unit
+I1    high      M1 is held, but a signal wire on M1 to a    No fault: signals route from M2 in every    run a1-2: mask XOR differs
+                pin that the change must cut could not be   level, so no signal wire lies on M1. The    on V1 to M4 only; held
+                cut.                                        stage stops where a net that it routes      wires of 6 kept nets equal
+                                                            again has wires outside V1 to M4, keeps
+                                                            the wires of the others and compares their
+                                                            held layers before and after.
+I2    medium    Two STATUS writes in consecutive            No fault: the write port takes a write      revision A1 bench, status
+                ``clk_axi`` cycles would lose the second    only after the previous response is taken   runs (clears at every
+                clear when a codeword sets the bit          (``bvalid`` holds the ready outputs low),   distance from a set)
+                between them.                               so two writes are at least three
+                                                            ``clk_axi`` cycles apart and every request
+                                                            is seen.
+I3    medium    The reason given for needing no hold        The specification names the new paths,      sign-off timing of run
+                buffer is wrong: two new paths cross        their two clock crossings and the spare     a1-2 at every corner and
+                between ``clk`` and ``clk_axi``, and some   flops' levelled branch, and rests hold on   mode
+                start at ports.                             sign-off timing, with spare buffers as the
+                                                            only remedy.
+I4    medium    The spare cells and revision A1 go beyond   No change: they are the scope of release    own layout check on each
+                one functional ECO, and the spares raise    1.3 (release notes). The 52% is the         level: utilization
+                the starting utilization above 52%.         outline's sizing at the RTL freeze, which
+                                                            stays; the spares add 0.58% of the core
+                                                            after global placement (specification
+                                                            11.3). Revision B's rule on existing gate
+                                                            leaves is for its own new flops.
+I5    low       The RTL puts the new flops behind the       No fault: the clock enable holds the core   sign-off equivalence and
+                register block's clock gate and the         reset, the event and both request terms,    RTL checks and the routed
+                layout on free-running spare flops, which   so with it low each new flop's next state   netlist proofs of run a1-2
+                are equal only if a low enable keeps each   is its state.
+                next state.
+I6    low       NAND2 and NOR2 do not stand in for each     The sentence is corrected, AOI21 serves as  run a1-2: the stage's
+                other, and AOI21 (B tied 0) and OAI21 (B    a NAND2 and OAI21 as a NOR2, and the        mapping report
+                tied 1) were left out as hosts.             patch's mix is given (specification 11.3,
+                                                            14.2).
+I7    low       STATUS bit 3 could read 1 in the first      No fault: the read masks bit 3 with the     revision A1 bench, status
+                cycle of a core reset, before the flop      core reset itself, as revision A masks the  runs (STATUS reads 0x2
+                clears.                                     core registers.                             during a long core reset)
 ====  ========  ==========================================  ==========================================  ===========================

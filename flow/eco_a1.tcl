@@ -193,8 +193,10 @@ dict for {signal anchor} $patch_inputs {
             dict set input_nets $signal [value_nets $net]
         }
         port {
+            # Behind the port's buffer only: a port meets no logic directly.
             set net [[$block findBTerm $object] getNet]
-            dict set input_nets $signal [value_nets $net]
+            dict set input_nets $signal [lrange [value_nets $net] 1 end]
+            if {![llength [dict get $input_nets $signal]]} { error "eco_a1: port $object has no buffer" }
         }
         pin {
             set net [[[find_inst $object] findITerm $pin] getNet]

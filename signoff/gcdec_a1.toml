@@ -19,12 +19,14 @@ gds   = "$build/a1/flow/final.gds"
 # ---------------------------------------------------------------- frozen
 # Revision A1 is made in the metal layers only, on spare cells of revision
 # A's routed layout: every cell, fill included, keeps its master and place,
-# and M1 with the layers below it and M5 to M7 with V4 to V6 are unchanged.
-# The spare flops that take the new registers are sinks of the tree already.
+# and M5 to M7 with V4 to V6 are unchanged. The check counts a V1 via under
+# M1, where it starts, so M1 is held by the project's mask XOR (make
+# a1-masks) instead, which fails on any layer but V1 to M4. The spare flops
+# that take the new registers are sinks of the tree already.
 [frozen]
 start  = "$reva/final.def"
 keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "a metal-only change on spare cells, in V1, M2, V2, M3, V3 and M4"
 
 # ---------------------------------------------------------------- modes
