@@ -64,14 +64,17 @@ $(A1_FLOW)/eco.done: $(A1_FLOW)/eco.sum $(FLOW_BUILD)/finish.done
 	$(call a1_flow_script,flow/eco_a1.tcl,5_4_eco_a1)
 	grep "^eco_a1:" $(A1_LOGS)/5_4_eco_a1.log
 	python3 scripts/def_wires.py trim $(A1_ECO_DIR)/patched.def $(A1_ECO_DIR)/cut_pins.txt $(A1_ECO_DIR)/patched_trimmed.def
-	$(call a1_flow_script,flow/eco_a1_route.tcl,5_4_eco_a1_route)
-	grep "^eco_a1_route:" $(A1_LOGS)/5_4_eco_a1_route.log
-	python3 scripts/def_splice.py $(A1_ECO_DIR)/patched_trimmed.def $(A1_ECO_DIR)/routed_scratch.def \
-	    $(A1_ECO_DIR)/touched_nets.txt $(A1_ECO_DIR)/spliced.def $(A1_ECO_DIR)/branches.txt
-	python3 scripts/def_wires.py held $(A1_ECO_DIR)/patched.def $(A1_ECO_DIR)/spliced.def \
-	    $(A1_ECO_DIR)/kept_nets.txt M1 V4 M5 V5 M6 V6 M7
-	$(call a1_flow_script,flow/eco_a1_finish.tcl,5_4_eco_a1_finish)
-	grep "^eco_a1:" $(A1_LOGS)/5_4_eco_a1_finish.log
+	for round in 1 2 3 4; do \
+	    $(call a1_flow_run,flow/eco_a1_route.tcl,5_4_eco_a1_route) || exit 1; \
+	    grep "^eco_a1_route:" $(A1_LOGS)/5_4_eco_a1_route.log; \
+	    python3 scripts/def_splice.py $(A1_ECO_DIR)/patched_trimmed.def $(A1_ECO_DIR)/routed_scratch.def \
+	        $(A1_ECO_DIR)/touched_nets.txt $(A1_ECO_DIR)/spliced.def $(A1_ECO_DIR)/branches.txt || exit 1; \
+	    python3 scripts/def_wires.py held $(A1_ECO_DIR)/patched.def $(A1_ECO_DIR)/spliced.def \
+	        $(A1_ECO_DIR)/kept_nets.txt M1 V4 M5 V5 M6 V6 M7 || exit 1; \
+	    $(call a1_flow_run,flow/eco_a1_finish.tcl,5_4_eco_a1_finish) || exit 1; \
+	    grep "^eco_a1:" $(A1_LOGS)/5_4_eco_a1_finish.log; \
+	    test -e $(A1_ECO_DIR)/clean && break; \
+	done; test -e $(A1_ECO_DIR)/clean
 	touch $@
 
 # ---------------------------------------------------------------- finish

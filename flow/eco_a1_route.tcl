@@ -102,6 +102,26 @@ foreach net [$block getNets] {
 }
 puts "eco_a1_route: $held nets held with $shapes shapes, [llength $touched] to route ([expr {[clock seconds] - $started}] s)"
 
+# ---------------------------------------------------------------- places to avoid
+# A rule violation found on the spliced layout in an earlier round gets a
+# blockage of one track around it on its layer.
+set avoided 0
+if {[file exists $eco_dir/avoid.txt]} {
+    set tech [[ord::get_db] getTech]
+    set file [open $eco_dir/avoid.txt]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        set margin [$layer getPitch]
+        odb::dbObstruction_create $block $layer \
+            [expr {round($x1 * 1000) - $margin}] [expr {round($y1 * 1000) - $margin}] \
+            [expr {round($x2 * 1000) + $margin}] [expr {round($y2 * 1000) + $margin}]
+        incr avoided
+    }
+    close $file
+}
+puts "eco_a1_route: $avoided places avoided"
+
 # ---------------------------------------------------------------- routing
 set_routing_layers -signal M2-M4
 global_route -verbose
