@@ -6,12 +6,15 @@ A1_ORFS_MAKE = $(ORFS_MAKE) WORK_HOME=$(abspath $(A1_ORFS_WORK)) SYNTH_NETLIST=$
 
 # $(call a1_flow_script,SCRIPT,LOG_STEM) runs a script of the layout's in the
 # router with the flow's settings, on revision A's routed database.
+# $(call a1_flow_run,...) is the same as one shell command, for loops.
 define a1_flow_script
 	mkdir -p $(A1_RESULTS) $(A1_LOGS) $(A1_REPORTS)
-	$(A1_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
-	    ECO_START_DB=$(abspath $(ORFS_RESULTS))/6_final.odb ECO_DIR=$(abspath $(A1_ECO_DIR)) ECO_LIST=$(abspath $(A1_ECO_LIST)) \
-	    > $(A1_ORFS_WORK)/$(2).log 2>&1 || (tail -30 $(A1_ORFS_WORK)/$(2).log; exit 1)
+	$(call a1_flow_run,$(1),$(2))
 endef
+
+a1_flow_run = $(A1_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
+	ECO_START_DB=$(abspath $(ORFS_RESULTS))/6_final.odb ECO_DIR=$(abspath $(A1_ECO_DIR)) ECO_LIST=$(abspath $(A1_ECO_LIST)) \
+	> $(A1_ORFS_WORK)/$(2).log 2>&1 || { tail -30 $(A1_ORFS_WORK)/$(2).log; false; }
 
 # Revision A1's routed netlist against the patched RTL, in the two proofs of
 # revision A's routed netlist.
