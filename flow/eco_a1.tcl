@@ -162,10 +162,13 @@ dict for {signal pin} $patch_outputs {
 }
 set file [open $::env(ECO_LIST)]
 set found {}
+set synthesis_names {}
 foreach line [split [string trim [read $file]] \n] {
     lassign $line kind end
+    set instance [lindex [split $end /] 0]
     regsub {\$[^/]*/} $end / end
     lappend found "$kind $end"
+    dict set synthesis_names [lindex [split $end /] 0] $instance
 }
 close $file
 foreach item $found {
@@ -518,6 +521,13 @@ foreach {file_name names} [list touched_nets.txt $touched rerouted_nets.txt $rer
     puts $file [join $names \n]
     close $file
 }
+# The spare flop of each new register under the register's name in the
+# synthesized netlist, for the equivalence proof of the routed netlist.
+set file [open $eco_dir/register_map.txt w]
+dict for {register inst} $register_spares {
+    puts $file "[$inst getName] [dict get $synthesis_names $register]"
+}
+close $file
 set file [open $eco_dir/gained_pins.txt w]
 foreach name $kept {
     if {[dict exists $gained_pins $name]} {
