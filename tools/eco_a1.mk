@@ -21,7 +21,7 @@ a1_flow_run = $(A1_ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(
 A1_EQUIV_DIR = $(or $(realpath $(A1_FLOW)),$(abspath $(A1_FLOW)))/equiv
 
 define a1_equiv_run
-	$(call routed_equiv_run,$(A1_EQUIV_DIR),$(A1_DESIGN_FILES),$(A1_SYNTH_DIR),$(A1_ORFS_MAKE),$(A1_RESULTS)/6_final.odb)
+	$(call routed_equiv_run,$(A1_EQUIV_DIR),$(A1_DESIGN_FILES),$(A1_SYNTH_DIR),$(A1_ORFS_MAKE),$(A1_RESULTS)/6_final.odb,$(A1_ECO_DIR)/register_map.txt)
 endef
 
 # $(call a1_map_check,LIST,FOLDER) runs the stage's first step alone with
