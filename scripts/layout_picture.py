@@ -97,6 +97,7 @@ units = [
     ("output",          r"u_output\.",                 "#42d4f4"),
     ("registers (CSR)", r"u_csr\.",                    "#f032e6"),
     ("clocks, resets",  r"(u_clkrst\.|u_gate_|clkbuf_|sram_clock_)", "#000000"),
+    ("spare cells",     r"spare_",                     "#808000"),
     ("buffers, repair", r".",                          "#a9a9a9"),
 ]
 patterns = [(label, re.compile(pattern), colour) for label, pattern, colour in units]
