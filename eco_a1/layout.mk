@@ -117,7 +117,8 @@ a1-test-checks: $(A1_FLOW)/finish.done
 	! $(PYTHON_EXE) scripts/gds_layer_xor.py $(FINAL_GDS) $(A1_FINAL_GDS) M2 > $(A1_FLOW)/test/masks.txt
 	grep "^FAIL" $(A1_FLOW)/test/masks.txt
 	sed 1d $(A1_ECO_LIST) > $(A1_FLOW)/test/short_list.txt
-	! $(call a1_map_check,$(A1_FLOW)/test/short_list.txt,$(A1_FLOW)/test/eco)
+	if $(call a1_map_check,$(A1_FLOW)/test/short_list.txt,$(A1_FLOW)/test/eco); then \
+	    echo "FAIL a1-test-checks: the patch check passed a short compare list"; exit 1; fi
 	grep "eco_a1: the patch" $(A1_FLOW)/test/eco/map.log
 
 # ---------------------------------------------------------------- hand-off views
