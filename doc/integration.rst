@@ -9,15 +9,19 @@ Ashgabat-GCD decoder: integration notes
 1 Deliverables
 ==============
 
-The hand-off is release 1.2. It ships the block in two speed grades from
+The hand-off is release 1.3. It ships the block in two speed grades from
 one RTL, 900 MHz and 1 GHz (section 7), with the same outline, pins and pin
 order, so that one abstract serves both controllers. The 900 MHz grade ships
-in two revisions. Revision A is the routed block of run gate-6. Revision B
-adds the C2V threshold (section 6) by an ECO on revision A's routed
-database, run eco-7, with the same outline, pins, macros and clock tree. The
-1 GHz grade is revision A's function only, in run ghz-3. ``make views``
-writes the hand-off views of all three: revision A's into
-``build/flow/views``, revision B's into ``build/revb/flow/views`` and the
+in three revisions (section 6). Revision A is the routed block. Revision B
+adds the C2V threshold by an ECO on revision A's routed database, with the
+same outline, pins, macros and clock tree. Revision A1 adds STATUS bit 3 and
+a new ID by a change in the metal layers alone, on spare cells of revision
+A's layout. The 1 GHz grade is revision A's function only. Every level of
+release 1.3 carries spare-cell islands in its base layers, so that a later
+fix can be made in the metal layers (specification, section 11.3); they add
+no port and change no view's boundary. ``make views`` writes the hand-off
+views of all four: revision A's into ``build/flow/views``, revision B's into
+``build/revb/flow/views``, revision A1's into ``build/a1/flow/views`` and the
 1 GHz grade's into ``build/1ghz/flow/views``. The table lists the files of
 each. The loop restructuring record is part of the hand-off.
 
@@ -106,35 +110,45 @@ with each chain's order and polarity. In shift mode ``scan_en`` is 1 and
 6 Revisions
 ===========
 
-The two revisions have the same ports, pin order, outline, macros, clock
-tree and scan ports, and the same timing constraints. A parent that is
-built for one takes the other unchanged. They differ only in the CTRL
-register and the messages of the check-node unit.
+The three revisions of the 900 MHz grade have the same ports, pin order,
+outline, macros, clock tree and scan ports, and the same timing constraints.
+A parent that is built for one takes the others unchanged. Each carries one
+change to revision A, and no revision carries both: revision B the C2V
+threshold in CTRL, revision A1 STATUS bit 3 and the new ID. The table lists
+what tells them apart, with the figures of run release-1.3.
 
-============================  ==========================  ==========================
-Item                          Revision A                  Revision B
-============================  ==========================  ==========================
-CTRL bits 31:28               reserved, read 0, writes    threshold, read and
-                              ignored                     written, reset 15
-CTRL reset value              0x0002_6088                 0xF002_6088
-C2V entry above threshold     kept                        written invalid
-``s_axi_wdata[31:28]``        not read                    read (threshold)
-``s_axi_wstrb[3]``            read only to open the CTRL  read (threshold)
-                              write gate
-layout run                    gate-6                      eco-7
-clock insertion, SS, derated  313.0 ps                    314.0 ps
-clock skew, SS                67.8 ps                     68.4 ps
-setup / hold WNS              +53.7 / +8.9 ps             +30.8 / +11.9 ps
-static IR drop                0.65%                       0.65%
-power, sign-off workload      49.5 mW                     49.4 mW
-============================  ==========================  ==========================
+============================  ====================  ====================  ====================
+Item                          Revision A            Revision B            Revision A1
+============================  ====================  ====================  ====================
+ID                            0x4743_0001           0x4743_0001           0x4743_0002
+CTRL reset value              0x0002_6088           0xF002_6088           0x0002_6088
+CTRL bits 31:28               reserved, read 0      threshold, reset 15   reserved, read 0
+STATUS bit 3                  reads 0               reads 0               uncorrectable,
+                                                                          write 1 to clear
+C2V entry above threshold     kept                  written invalid       kept
+``s_axi_wdata[31:28]``        not read              read (threshold)      not read
+made by                       the layout flow       ECO, new cells on     metal-only ECO on
+                                                    revision A's layout   spare cells
+masks that differ from A      none                  all                   V1, M2, V2, M3, V3,
+                                                                          M4
+sign-off level                ``gcdec``             ``gcdec_eco``         ``gcdec_a1``
+views                         ``build/flow/views``  ``build/revb/flow/    ``build/a1/flow/
+                                                    views``               views``
+clock insertion, SS, derated  337.5 ps              337.7 ps              337.5 ps
+setup / hold WNS              +53.4 / +10.8 ps      +52.4 / +14.8 ps      +53.4 / +10.7 ps
+static IR drop                0.65%                 0.65%                 0.65%
+power, sign-off workload      50.1 mW               50.0 mW               50.1 mW
+============================  ====================  ====================  ====================
 
-Software can tell the revisions apart by the reset value of CTRL. With the
-threshold at its reset value, revision B writes every C2V entry whose cost
-lies 16 or more above the list's first entry as invalid, so its decoding
-differs from revision A's for such messages. No threshold value reproduces
-revision A exactly. The interface datasheet gives the field, and the
-specification's revision B section its function.
+Software tells the revisions apart by reading ID and the reset value of CTRL:
+ID 0x4743_0002 is revision A1, and with ID 0x4743_0001 a CTRL reset value of
+0xF002_6088 is revision B and 0x0002_6088 revision A. With the threshold at
+its reset value, revision B writes every C2V entry whose cost lies 16 or
+more above the list's first entry as invalid, so its decoding differs from
+revision A's for such messages. No threshold value reproduces revision A
+exactly. Revision A1 decodes as revision A does. The interface datasheet
+gives the fields, and the specification's sections 13 and 14 the changes.
+Revision A1 is built on revision A in the 900 MHz grade only.
 
 7 Speed grades
 ==============

@@ -19,12 +19,41 @@ Release  Levels                                      Layout runs         Figures
 1.1      900 MHz, revisions A and B                  gate-5, eco-6       42e5fd5
 1.2      900 MHz, revisions A and B, and 1 GHz       gate-6, eco-7,      62bf556
                                                      ghz-3
+1.3      900 MHz, revisions A, B and A1, and 1 GHz,  release-1.3         6c476c7
+         with spare cells
 =======  ==========================================  ==================  ============
 
-2 Release 1.2
+2 Release 1.3
 =============
 
 2.1 Content
+-----------
+
+Release 1.3 puts spare-cell islands into the base layers of every level and
+makes one change with them in the metal layers alone: revision A1 of the
+900 MHz grade, which adds STATUS bit 3 (``uncorrectable``) and reads ID
+0x4743_0002. The islands, 98 on a grid of 18.7 x 18.4 um, hold 15 gates,
+both ties and a ``clk`` scan flop each, and a ``clk_axi`` scan flop where
+AXI registers are near (specification, section 11.3). Revision A1 maps a
+patch of 41 gates and 3 registers onto them, and routes its nets on M2 to
+M4 with every other wire held, so that only the masks of V1, M2, V2, M3, V3
+and M4 change (section 14). Revision B is made again on the new base by the
+ECO compare that decides each changed end point by proof, which copies 132
+cones where the earlier compare copied 311. Revision A1 is built in the 900
+MHz grade on revision A only: it is not built in the 1 GHz grade or on
+revision B in this release.
+
+2.2 Sign-off
+------------
+
+One ``make signoff`` from a clean checkout of commit 6c476c7 (run
+release-1.3) rebuilt all four levels. The run record of release 1.3 gives
+its results, and ``runs/signoff.csv`` holds the figures that it recorded.
+
+3 Release 1.2
+=============
+
+3.1 Content
 -----------
 
 Release 1.2 adds a 1 GHz speed grade for 4,000 MT/s channels, whose core
@@ -44,7 +73,7 @@ The picture shows the 1 GHz layout of run ghz-3.
    :width: 480px
    :alt: layout of run ghz-3
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 One ``make signoff`` from a clean checkout of commit 62bf556 (run
@@ -63,7 +92,7 @@ Release 1.2 changes no RTL, so no unit has anything to prove against release
 release 1.1 against release 1.0. The locked bench passes unchanged in both
 grades.
 
-2.3 Changes
+3.3 Changes
 -----------
 
 The changes of release 1.2 and their reasons are the following.
@@ -99,7 +128,7 @@ The changes of release 1.2 and their reasons are the following.
   three levels, and CI checks the lock, placement and early sign-off of the
   new level.
 
-2.4 Closed
+3.4 Closed
 ----------
 
 Release 1.2 closed the following items.
@@ -114,7 +143,7 @@ Release 1.2 closed the following items.
 - The clock tree check, which now judges the derated limit of the
   specification.
 
-2.5 Against release 1.1
+3.5 Against release 1.1
 -----------------------
 
 The table compares the two releases of the 900 MHz grade.
@@ -140,7 +169,7 @@ By the design's bench alone, which is what a release counts, revision A
 catches 26 mutants of 30 over all modules and 17 of 20 in control logic in
 release 1.2, against 27 and 18 in release 1.0.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is the hand-off of the 900 MHz grade at commit 91ee440, with its
@@ -150,14 +179,14 @@ gates with a 34% cut in clock and register power, and made revision B again
 on the gated layout. It also closed one ``make signoff`` of both revisions
 from a clean checkout and the equivalence proofs of both routed netlists.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 closed the outer iteration goal, the fixed outline, the SRAM
 clock trim on the routed layout, the revision B ECO with its own sign-off
 configuration and the hand-off views.
 
-5 RTL freeze and later changes
+6 RTL freeze and later changes
 ==============================
 
 The RTL was frozen at the commit that set NUM_CNU to 1 and dropped the

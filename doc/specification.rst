@@ -877,8 +877,10 @@ utilization of every netlist with its scan flops, and stops when it exceeds
 the placement density of 62%, since global placement cannot spread such a
 netlist and the taps, the clock tree and repair still add to it.
 
-The table gives the starting utilization of each grade's netlist of release
-1.2 by the same definition, as printed by the floorplan stage.
+The table gives the starting utilization of each grade's netlist by the
+same definition, as printed by the floorplan stage in runs release-1.2 and
+release-1.3 (the same netlists), and with the spare cells of section 11.3,
+which are placed after global placement.
 
 =====================================  ==============  ==============
 Figure                                 900 MHz grade   1 GHz grade
@@ -887,6 +889,7 @@ standard cells, as synthesized         7,912.1 um2     7,957.0 um2
 standard cells, with scan flops        8,870.5 um2     8,915.5 um2
 starting utilization, as synthesized   49.16%          49.29%
 starting utilization, with scan flops  51.99%          52.12%
+the same with spare cells              52.57%          52.70%
 =====================================  ==============  ==============
 
 11.2 Placement
@@ -1257,6 +1260,24 @@ in the same cycle as without it, while the RTL's assertion on a waiting
 record write fired in every run (64 to 362 times). The mutant run leaves
 assertions out, so nothing it judges changes.
 
+13.6 ECO stage
+--------------
+
+Revision B is made on revision A's routed database by a script. It finds
+the changed end points (register, clock gate and macro inputs and output
+ports) by proof: both synthesized netlists are cut at register, clock gate
+and macro outputs, paired by name, and a SAT sweep of one miter with an
+output for each end point marks it equal, different or undecided, where an
+undecided end point counts as changed. A register that synthesis named with
+another suffix is paired by the name before it. The equivalence checker then
+proves both netlists equal with the listed end points cut, so a missed change
+stops the build. For revision B the compare finds 132 changed end points, all
+in the CNU and the read data, and 56 new ones. The stage copies the changed
+end points' cones from revision B's synthesized netlist, places the copies
+at the median of their pins, removes the dead logic, and repairs and routes
+the result. It moves, removes and resizes no spare cell, and takes no spare
+cell for its new logic.
+
 14 Revision A1
 ==============
 
@@ -1287,7 +1308,7 @@ steps.
 
 1. The patch. The changed end points are found by a SAT proof of revision
    A's synthesized netlist against revision A1's (the compare of section
-   13.4): the three new registers, the data inputs of ``s_axi_rdata[0]``,
+   13.6): the three new registers, the data inputs of ``s_axi_rdata[0]``,
    ``[1]`` and ``[3]``, and the enable of the register block's clock gate.
    The patch lists the logic for exactly these over signals of revision A:
    register outputs, the address ports behind their buffers, and the nets
