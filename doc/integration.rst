@@ -58,18 +58,18 @@ pin order file gives the exact order, written by the pin placement script.
 
 Signals route on M2 to M7. The supplies VDD and VSS are the block's M7 straps,
 which the parent grid must join from above. The block's own static drop is
-0.65% of the supply at the sign-off workload in the 900 MHz grade (run
-gate-6) and 0.72% in the 1 GHz grade (run ghz-3), so the parent may use the
-rest of the 3% budget.
+0.65% of the supply at the sign-off workload in the 900 MHz grade and 0.72%
+in the 1 GHz grade (run release-1.3), so the parent may use the rest of the
+3% budget.
 
 3 Clocks and resets
 ===================
 
 ``clk`` must reach the block with the channel data path's tree: at 900 MHz
 in the 900 MHz grade and at 1 GHz in the 1 GHz grade. The block's insertion
-delay at SS with the late derate is 313.0 ps in gate-6 and 341.1 ps in ghz-3
-(at most 350 ps), and its skew over all sinks 67.8 ps and 63.1 ps (at most
-80 ps). When ``axi_phase`` is sampled high at a rising edge of ``clk``,
+delay at SS with the late derate is 337.5 ps in revision A and 345.5 ps in
+the 1 GHz grade (at most 350 ps), and its skew over all sinks 59.9 ps and
+64.9 ps (at most 80 ps), in run release-1.3. When ``axi_phase`` is sampled high at a rising edge of ``clk``,
 ``clk_axi`` rises at the next one, so ``axi_phase`` must be high in every
 cycle that ends one ``clk`` edge before a rising edge of the fabric's
 AXI4-Lite clock (450 MHz in the 900 MHz grade, 500 MHz in the 1 GHz grade).
@@ -154,7 +154,7 @@ Revision A1 is built on revision A in the 900 MHz grade only.
 ==============
 
 The two grades are one block for two controllers. Their LEF abstracts and
-pin order files are identical (run release-1.2), so a parent built for one
+pin order files are identical (runs release-1.2 and release-1.3), so a parent built for one
 grade takes the other unchanged, and only the clocks, the port budgets and
 the timing views differ. The table gives what each grade takes
 and where its views are.
@@ -166,16 +166,19 @@ channel rate                  3,600 MT/s                  4,000 MT/s
 ``clk``                       900 MHz (1.111 ns)          1 GHz (1.000 ns)
 ``clk_axi`` (made inside)     450 MHz                     500 MHz
 port budgets                  section 4                   section 4
-revisions                     A (gate-6), B (eco-7)       A's function (ghz-3)
+revisions                     A, B and A1                 A's function
 views                         ``build/flow/views``,       ``build/1ghz/flow/views``
-                              ``build/revb/flow/views``
-sign-off level                ``gcdec``, ``gcdec_eco``    ``gcdec_1ghz``
-setup / hold WNS              +53.7 / +8.9 ps (A)         +22.8 / +14.3 ps
-power, sign-off workload      49.5 mW (A)                 53.8 mW
+                              ``build/revb/flow/views``,
+                              ``build/a1/flow/views``
+sign-off level                ``gcdec``, ``gcdec_eco``,   ``gcdec_1ghz``
+                              ``gcdec_a1``
+setup / hold WNS              +53.4 / +10.8 ps (A)        +47.4 / +12.4 ps
+power, sign-off workload      50.1 mW (A)                 55.1 mW
 static IR drop                0.65%                       0.72%
 ============================  ==========================  ==========================
 
 The timing views of each grade are written with its own constraints, so a
 parent must use the views of the grade that it builds. The 1 GHz grade keeps
 the C2V write stage's reserve, so the threshold ECO can be made on its
-layout, but revision B is not built at 1 GHz in this release.
+layout, and its spare cells, so a metal-only change can, but neither
+revision B nor revision A1 is built at 1 GHz in this release.

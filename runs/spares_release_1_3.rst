@@ -113,30 +113,34 @@ the three failed checks passed when run alone.
 
 ``make signoff`` from a clean checkout of commit 6c476c7 with an empty build
 folder rebuilt all four levels and gave SIGNOFF PASS for ``gcdec`` (28
-checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29) and ``gcdec_1ghz`` ({GHZ_CHECKS}).
+checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29) and ``gcdec_1ghz`` (29).
 The layouts of revision A and revision A1 are those of spare-3 and a1-2 (the
 same ECO log to the line). The project's own checks passed at every level
-but one: the proof of revision A1's routed netlist against its resynthesized
-netlist (section 5). The table gives the sign-off command's slack by mode
-and corner, and the project's clock and C2V figures.
+but two, both of revision A1: the proof of its routed netlist against its
+resynthesized netlist (section 5), and the stage's bad-input test, which
+failed on a fault of its own recipe (the negation covered only the first
+command of the patch check's run). Commit 190efcc mended the recipe, and the
+test then passed on the same build. The run took 128 minutes. The table
+gives the sign-off command's slack by mode and corner, and the project's
+clock and C2V figures.
 
 ==============================  ============  ============  ============  ============
 Figure                          gcdec         gcdec_eco     gcdec_a1      gcdec_1ghz
 ==============================  ============  ============  ============  ============
-setup, func, SS / TT / FF       +53.4 /       +52.4 /       +53.4 /       {GHZ_SETUP3}
-                                +261.7 /      +242.1 /      +261.6 /
-                                +336.3 ps     +324.3 ps     +336.6 ps
-setup, shift, SS                +3,910 ps     +3,887 ps     +3,861 ps     {GHZ_SHIFT}
-hold, func, SS / TT / FF        +15.1 /       +44.2 /       +17.0 /       {GHZ_HOLDF}
-                                +10.8 /       +29.6 /       +10.9 /
-                                +11.5 ps      +19.5 ps      +11.2 ps
-hold, shift, SS / TT / FF       +15.3 /       +44.2 /       +15.3 /       {GHZ_HOLDS}
-                                +10.8 /       +29.6 /       +10.7 /
-                                +11.4 ps      +14.8 ps      +11.4 ps
-clock insertion, SS, derated    337.5 ps      337.7 ps      337.5 ps      {GHZ_INS}
-C2V write stage slack, SS       464.8 ps      289.9 ps      464.8 ps      {GHZ_C2V}
-power, sign-off workload        50.1 mW       50.0 mW       50.1 mW       {GHZ_POW}
-static IR drop                  0.65%         0.65%         0.65%         {GHZ_IR}
+setup, func, SS / TT / FF       +53.4 /       +52.4 /       +53.4 /       +47.4 /
+                                +261.7 /      +242.1 /      +261.6 /      +239.3 /
+                                +336.3 ps     +324.3 ps     +336.6 ps     +294.5 ps
+setup, shift, SS                +3,910 ps     +3,887 ps     +3,861 ps     +3,960 ps
+hold, func, SS / TT / FF        +15.1 /       +44.2 /       +17.0 /       +26.3 /
+                                +10.8 /       +29.6 /       +10.9 /       +20.0 /
+                                +11.5 ps      +19.5 ps      +11.2 ps      +12.4 ps
+hold, shift, SS / TT / FF       +15.3 /       +44.2 /       +15.3 /       +26.3 /
+                                +10.8 /       +29.6 /       +10.7 /       +20.0 /
+                                +11.4 ps      +14.8 ps      +11.4 ps      +12.4 ps
+clock insertion, SS, derated    337.5 ps      337.7 ps      337.5 ps      345.5 ps
+C2V write stage slack, SS       464.8 ps      289.9 ps      464.8 ps      405.6 ps
+power, sign-off workload        50.1 mW       50.0 mW       50.1 mW       55.1 mW
+static IR drop                  0.65%         0.65%         0.65%         0.72%
 ==============================  ============  ============  ============  ============
 
 Revision A1 used 41 of the 1,470 spare gates and 3 of the 106 spare flops,
