@@ -143,6 +143,21 @@ power, sign-off workload        50.1 mW       50.0 mW       50.1 mW       55.1 m
 static IR drop                  0.65%         0.65%         0.65%         0.72%
 ==============================  ============  ============  ============  ============
 
+The lines below are from the run's log.
+
+::
+
+    SIGNOFF PASS gcdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco_a1: 41 patch gates, 41 gates and 3 registers on spares, 90 nets touched, 84 routed again whole, 6 keep their wires
+    eco_a1: rule check over 103.8 66.2 164.8 131.5 um: 0 violations on the routed nets
+    def_wires: 6 of 6 nets unchanged on M1 V4 M5 V5 M6 V6 M7
+    gds_layer_xor: 6 layers differ: M2(20/0) V1(21/0) V2(25/0) M3(30/0) V3(35/0) M4(40/0)
+    PASS spares_kept: 1772 of 1772 spares of the start layout with their master, place and orientation
+    PASS func slow clk insertion: latest sink 345.5 ps with the late derate, limit 350 ps; 318.9 ps without
+
 Revision A1 used 41 of the 1,470 spare gates and 3 of the 106 spare flops,
 as the spare check counts them: NOR2 11 of 196, NAND2 8 of 196, AOI21 5 of
 98, AOI22 3 of 98, OAI21 3 of 98, OAI22 2 of 98, AO22 3 of 98, INV 6 of 294,
