@@ -1355,4 +1355,7 @@ to the resynthesized RTL and to the RTL, and judges the frozen layers and
 cells against revision A's routed layout. The project proves the routed
 netlist equal to the RTL in its two proofs, simulates the scan shift and the
 four-state bench on revision A1, and lists the masks that differ by a
-per-layer XOR of the two GDS files.
+per-layer XOR of the two GDS files. The sign-off command's mutant draw on
+revision A1 is revision A's, and so are its survivors (8, 12, 15 and 97 of
+section 12): it catches 27 of 30 over all modules and 19 of 20 in control
+logic with the two extra runs, and 26 and 17 by the design's bench alone.
