@@ -47,6 +47,7 @@ eco-8          slack         +49.3 ps   0      +12.2 ps  0         0      n/a   
 spare-1        clock tree    +44.7 ps   0      +15.1 ps  n/a       n/a    n/a           spares_release_1_3.rst
 spare-2        clock tree    +24.8 ps   0      +18.7 ps  n/a       n/a    n/a           spares_release_1_3.rst
 spare-3        clock tree    +33.8 ps   0      +19.8 ps  n/a       n/a    n/a           spares_release_1_3.rst
+ghz-4          own checks    +42.7 ps   0      +11.4 ps  0         0      n/a           spares_release_1_3.rst
 eco-9          ECO stage     +36.8 ps   0      +20.4 ps  0         0      n/a           spares_release_1_3.rst
 a1-1           sign-off      n/a        0      n/a       0         1      n/a           spares_release_1_3.rst
 a1-2           three checks  n/a        n/a    n/a       0         0      n/a           spares_release_1_3.rst
@@ -96,12 +97,13 @@ Run eco-8 is revision B made again on gate-6's database with the ECO compare
 that decides each end point by proof. Its slack and hold are from the
 sign-off command's slack check, and it was not signed off as a whole.
 
-Runs spare-1 to spare-3 are the 900 MHz grade with spare-cell islands, up
-to the clock tree, whose slack and hold are the flow's own figures after
-the tree. spare-3 is the base of release 1.3. eco-9 is revision B made
-again on it, with the flow's figures after the ECO stage's repair. a1-1 is
-the first sign-off of revision A1, which failed three checks (one routing
-violation among them), and a1-2 the same with their fixes, run through
-those three checks alone. Run release-1.3 is ``make signoff`` from a clean
-checkout, which rebuilt all four levels; its row gives revision A's
+Runs spare-1 to spare-3 are the 900 MHz grade with spare-cell islands, up to
+the clock tree, whose slack and hold are the flow's own figures after the
+tree. spare-3 is the base of release 1.3, and ghz-4 the 1 GHz grade on it,
+with the flow's figures on its routed layout and the project's own checks.
+eco-9 is revision B made again on it, with the flow's figures after the ECO
+stage's repair. a1-1 is the first sign-off of revision A1, which failed three
+checks (one routing violation among them), and a1-2 the same with their fixes,
+run through those three checks alone. Run release-1.3 is ``make signoff`` from
+a clean checkout, which rebuilt all four levels; its row gives revision A's
 figures, and the run record gives the others.
