@@ -47,8 +47,15 @@ revision B in this release.
 ------------
 
 One ``make signoff`` from a clean checkout of commit 6c476c7 (run
-release-1.3) rebuilt all four levels. The run record of release 1.3 gives
-its results, and ``runs/signoff.csv`` holds the figures that it recorded.
+release-1.3, 128 minutes) rebuilt all four levels and gave SIGNOFF PASS for
+``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29) and
+``gcdec_1ghz`` (29). ``make release`` on that build then passed the release
+bars of all four (29, 30, 30 and 30 checks). Every own check passed but two
+of revision A1: the project's proof of its routed netlist against its
+resynthesized netlist, which stays open (run record of release 1.3, section
+5), and the stage's bad-input test, whose recipe fault commit 190efcc mended
+and which then passed on the same build. ``runs/signoff.csv`` holds the
+figures that the run recorded.
 
 3 Release 1.2
 =============
