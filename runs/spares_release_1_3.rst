@@ -120,7 +120,9 @@ but two, both of revision A1: the proof of its routed netlist against its
 resynthesized netlist (section 5), and the stage's bad-input test, which
 failed on a fault of its own recipe (the negation covered only the first
 command of the patch check's run). Commit 190efcc mended the recipe, and the
-test then passed on the same build. The run took 128 minutes. The table
+test then passed on the same build. The run took 128 minutes, and ``make
+release`` on the same build then passed the release bars of all four levels
+(29, 30, 30 and 30 checks) in 84 minutes. The table
 gives the sign-off command's slack by mode and corner, and the project's
 clock and C2V figures.
 
