@@ -38,7 +38,14 @@ puts "  - \['$candidate', 'in/ref.v.boxes'\]"
 puts "verilog_design1_top: 'gcdec'"
 puts "verilog_design2_top: 'gcdec'"
 puts "liberty_files: \[[join [lmap lib $libraries { format '%s' $lib }] {, }]\]"
-puts "mode: replace"
+# Registers compared one to one (a netlist against the same netlist with a
+# patch written in) take the strict mode that pairing implies; otherwise
+# each power-up of the candidate has to act as one of the golden.
+if {[setting EQUIV_REGISTERS free] eq "paired"} {
+    puts "registers: paired"
+} else {
+    puts "mode: replace"
+}
 puts "golden_x: $golden_x"
 if {$golden eq "in/ref.v"} {
     puts "coarse_cells: true"
@@ -57,6 +64,12 @@ if {[info exists ::env(EQUIV_RESET)]} {
 # routed netlist holds several copies of one gate of the golden.
 if {[setting EQUIV_CLONED_GATES refuse] eq "allow"} {
     puts "cloned_gates: allow"
+}
+# A library clock gate of one netlist may stand for the enable logic of
+# the other, as where a patch gives a new flop a logic enable on a free
+# clock and synthesis of the patched RTL gives it a gated clock.
+if {[setting EQUIV_CLOCK_GATES as_cells] eq "as_enables"} {
+    puts "clock_gates: as_enables"
 }
 puts "control_rule: off"
 if {$hints ne ""} {

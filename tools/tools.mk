@@ -79,11 +79,9 @@ define equiv_run
 	    tail -5 equiv.log; exit $$status
 endef
 
-# $(call routed_equiv_run,FOLDER,RTL,SYNTH_DIR,FLOW_MAKE,DATABASE[,MAP]) proves
-# a routed netlist against the RTL in two proofs that meet at the synthesized
-# netlist (scan outputs dropped). MAP names instances of the routed netlist
-# by their synthesized names ("ROUTED SYNTHESIZED" a line), as a metal-only
-# ECO's spare flops need. The first proves that netlist against the
+# $(call routed_equiv_run,FOLDER,RTL,SYNTH_DIR,FLOW_MAKE,DATABASE) proves a
+# routed netlist against the RTL in two proofs that meet at the synthesized
+# netlist (scan outputs dropped). The first proves that netlist against the
 # RTL as the placed netlist's proof is run, with the synthesis stages as
 # hints. The second proves the routed netlist against it from the reset on,
 # with copies of clock gates allowed, since the clock tree stage copies group
@@ -102,7 +100,6 @@ define routed_equiv_run
 	    > $(1)/export_synth.log 2>&1 || (tail -20 $(1)/export_synth.log; exit 1)
 	DB=$(5) OUT=$(1)/layout/in/routed $(PNR_TOOL) -exit -no_init tools/export_equiv.tcl \
 	    > $(1)/export_routed.log 2>&1 || (tail -20 $(1)/export_routed.log; exit 1)
-	$(if $(6),python3 scripts/rename_instances.py $(6) $(1)/layout/in/routed.v)
 	test -s $(1)/rtl/in/synth.v || { tail -20 $(1)/export_synth.log; exit 1; }
 	cp $(1)/rtl/in/synth.v $(1)/rtl/in/ref.v.boxes $(1)/layout/in/
 	EQUIV_CANDIDATE=in/synth.v $(EQUIV_JOB) $(1)/rtl $(SYNTH_LIBS) > $(1)/rtl/job.yaml
