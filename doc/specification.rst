@@ -1353,9 +1353,22 @@ datasheet as a patch on the testbench. The sign-off command runs the bench,
 coverage and mutants on revision A1's RTL, proves the routed netlist equal
 to the resynthesized RTL and to the RTL, and judges the frozen layers and
 cells against revision A's routed layout. The project proves the routed
-netlist equal to the RTL in its two proofs, simulates the scan shift and the
-four-state bench on revision A1, and lists the masks that differ by a
-per-layer XOR of the two GDS files. The sign-off command's mutant draw on
+netlist equal to the RTL in three proofs that chain through two netlists:
+the RTL against revision A1's synthesized netlist, with the synthesis stages
+as hints, as for revision A; that netlist against revision A's synthesized
+netlist with the patch written in as plain library cells, register by
+register, a clock gate of the synthesized netlist standing for the enable
+logic that the patch gives its new flops; and the patched netlist against
+the routed netlist from the reset on, as for revision A's routed netlist. A
+direct proof of the routed netlist against revision A1's synthesized netlist
+finds no relation between their registers within its budget, since the one
+is revision A's netlist with a patch and the other is made afresh; the
+patched netlist is written by a script from the same patch file that the
+metal-only stage maps, and any difference between the patch and the RTL
+shows in the second proof, which fails on a patch with one gate of another
+function. The project also simulates the scan shift and the four-state
+bench on revision A1, and lists the masks that differ by a per-layer XOR of
+the two GDS files. The sign-off command's mutant draw on
 revision A1 is revision A's, and so are its survivors (8, 12, 15 and 97 of
 section 12): it catches 27 of 30 over all modules and 19 of 20 in control
 logic with the two extra runs, and 26 and 17 by the design's bench alone.

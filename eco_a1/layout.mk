@@ -102,8 +102,10 @@ a1-masks: $(A1_FLOW)/finish.done $(FLOW_BUILD)/finish.done
 # ---------------------------------------------------------------- bad inputs of the stage's checks
 # The held-wire check must fail on a copy of the spliced layout with one
 # held M5 wire of a kept net moved by one unit, the mask check on the same
-# two GDS files with M2 alone allowed, and the patch check on a compare
-# list without one of its end points.
+# two GDS files with M2 alone allowed, the patch check on a compare list
+# without one of its end points (the stage and the script that writes the
+# patched netlist for the proof), and the equivalence chain's patched proof
+# on a patch with one gate changed.
 .PHONY: a1-test-checks
 a1-test-checks: $(A1_FLOW)/finish.done
 	@mkdir -p $(A1_FLOW)/test
@@ -120,6 +122,11 @@ a1-test-checks: $(A1_FLOW)/finish.done
 	if $(call a1_map_check,$(A1_FLOW)/test/short_list.txt,$(A1_FLOW)/test/eco); then \
 	    echo "FAIL a1-test-checks: the patch check passed a short compare list"; exit 1; fi
 	grep "eco_a1: the patch" $(A1_FLOW)/test/eco/map.log
+	! python3 scripts/patch_netlist.py $(A1_EQUIV_DIR)/patched/in/base.v eco_a1/metal_patch.tcl \
+	    $(A1_FLOW)/test/short_list.txt $(A1_EQUIV_DIR)/rtl/in/synth.v $(A1_FLOW)/test/patched.v \
+	    $(A1_FLOW)/test/rename.txt 2> $(A1_FLOW)/test/patch_netlist.log
+	grep "patch_netlist: .*end point" $(A1_FLOW)/test/patch_netlist.log
+	$(a1_equiv_bad)
 
 # ---------------------------------------------------------------- hand-off views
 .PHONY: a1-views
