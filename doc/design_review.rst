@@ -212,9 +212,9 @@ I4    medium    The spare cells and revision A1 go beyond   No change: they are 
                                                             11.3). Revision B's rule on existing gate
                                                             leaves is for its own new flops.
 I5    low       The RTL puts the new flops behind the       No fault: the clock enable holds the core   sign-off equivalence and
-                register block's clock gate and the         reset, the event and both request terms,    RTL checks and the routed
-                layout on free-running spare flops, which   so with it low each new flop's next state   netlist proofs of run a1-2
-                are equal only if a low enable keeps each   is its state.
+                register block's clock gate and the         reset, the event and both request terms,    RTL checks of run a1-2;
+                layout on free-running spare flops, which   so with it low each new flop's next state   the second step of the
+                are equal only if a low enable keeps each   is its state.                               project's proof, run a1-3
                 next state.
 I6    low       NAND2 and NOR2 do not stand in for each     The sentence is corrected, AOI21 serves as  run a1-2: the stage's
                 other, and AOI21 (B tied 0) and OAI21 (B    a NAND2 and OAI21 as a NOR2, and the        mapping report

@@ -19,7 +19,7 @@ Release  Levels                                      Layout runs         Figures
 1.1      900 MHz, revisions A and B                  gate-5, eco-6       42e5fd5
 1.2      900 MHz, revisions A and B, and 1 GHz       gate-6, eco-7,      62bf556
                                                      ghz-3
-1.3      900 MHz, revisions A, B and A1, and 1 GHz,  release-1.3         6c476c7
+1.3      900 MHz, revisions A, B and A1, and 1 GHz,  release-1.3-2       0b53d5a
          with spare cells
 =======  ==========================================  ==================  ============
 
@@ -52,10 +52,19 @@ release-1.3, 128 minutes) rebuilt all four levels and gave SIGNOFF PASS for
 ``gcdec_1ghz`` (29). ``make release`` on that build then passed the release
 bars of all four (29, 30, 30 and 30 checks). Every own check passed but two
 of revision A1: the project's proof of its routed netlist against its
-resynthesized netlist, which stays open (run record of release 1.3, section
-5), and the stage's bad-input test, whose recipe fault commit 190efcc mended
-and which then passed on the same build. ``runs/signoff.csv`` holds the
-figures that the run recorded.
+resynthesized netlist, which did not decide, and the stage's bad-input test,
+whose recipe fault commit 190efcc mended and which then passed on the same
+build.
+
+The proof of revision A1's routed netlist now runs in three steps that meet
+at revision A's synthesized netlist with the patch written in as plain cells
+(run record of release 1.3, section 5). One ``make signoff`` from a clean
+checkout of commit 0b53d5a (run release-1.3-2, 122 minutes) then gave SIGNOFF
+PASS for all four levels with the same check counts, with every own check of
+all four passing, and made the same four routed DEF files and the same
+sign-off figures as run release-1.3; ``runs/signoff.csv``, which it recorded,
+is unchanged. ``make release`` on that build passed the release bars of all
+four (29, 30, 30 and 30 checks, 62 minutes).
 
 3 Release 1.2
 =============

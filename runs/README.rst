@@ -52,6 +52,8 @@ eco-9          ECO stage     +36.8 ps   0      +20.4 ps  0         0      n/a   
 a1-1           sign-off      n/a        0      n/a       0         1      n/a           spares_release_1_3.rst
 a1-2           three checks  n/a        n/a    n/a       0         0      n/a           spares_release_1_3.rst
 release-1.3    sign-off      +53.4 ps   0      +10.8 ps  0         0      10,218 um2    spares_release_1_3.rst
+a1-3           proof         n/a        n/a    n/a       n/a       n/a    n/a           spares_release_1_3.rst
+release-1.3-2  sign-off      +53.4 ps   0      +10.8 ps  0         0      10,218 um2    spares_release_1_3.rst
 =============  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -106,4 +108,8 @@ stage's repair. a1-1 is the first sign-off of revision A1, which failed three
 checks (one routing violation among them), and a1-2 the same with their fixes,
 run through those three checks alone. Run release-1.3 is ``make signoff`` from
 a clean checkout, which rebuilt all four levels; its row gives revision A's
-figures, and the run record gives the others.
+figures, and the run record gives the others. a1-3 is the project's proof of
+revision A1's routed netlist in three steps, on the development build's
+revision A1 layout (the same DEF file as release-1.3's). Run release-1.3-2 is
+``make signoff`` from a clean checkout with that proof, which made the same
+layouts and figures as release-1.3.

@@ -175,23 +175,85 @@ change costs six masks. Its worst setup path is revision A's
 is revision A's at TT on ``axi_phase``. Revision B's worst setup path is the
 same counter path, +52.4 ps.
 
-5 Open and unchecked
+5 Revision A1's routed-netlist proof
+====================================
+
+In run release-1.3 the project's proof of revision A1's routed netlist
+against its resynthesized netlist did not decide. The equivalence checker
+found no relation between the registers within its budget in run a1-2, in
+seven job variants that ran to their end (651 registers without a partner
+in each): the plain job (1,500 s), clock gates taken as enables, registers
+that the reset leaves unset chosen after the reset, both of these, mode
+settled, the register that synthesis renamed (``s_axi_rdata[0]``) given its
+new name, and that with both options. A run with 3,600 s of budget and one
+with the kept certificate of revision A's proof as a hint were stopped
+after about 15 and 5 minutes, undecided. Revision A's own proof, on the same
+spare-cell base, passes, and the two synthesized netlists name their
+registers alike (13,346 of revision A's 13,347 registers keep their name in
+revision A1; ``s_axi_rdata[0]`` changes its synthesis suffix), so the
+routed netlist, which is revision A's with the patch, and revision A1's
+netlist, made afresh, differ in their logic. The cause inside the checker
+was not isolated.
+
+Run a1-3 proves the same routed netlist in three steps that meet at a
+netlist written for the purpose: revision A's synthesized netlist with the
+patch file of the metal-only stage written in as plain library cells
+(``scripts/patch_netlist.py``: 39 gates, 3 flops, 4 pins patched, and
+``s_axi_rdata[0]`` given revision A1's name). The steps are the RTL against
+revision A1's synthesized netlist (as before), that netlist against the
+patched netlist register by register (mode strict), and the patched netlist
+against the routed netlist from an eight-cycle reset, with copies of clock
+gates allowed (revision A's layout proof). Each exits 0; the first trials
+took under two minutes a step. The second step failed first (exit 1) on the
+clocks of the new flops ``uncorrectable_clear_seen_q`` and
+``uncorrectable_q``: synthesis of revision A1's RTL puts them behind the
+register block's clock gate, and the patch gives them a logic enable on a
+free clock (design review row I5). With ``clock_gates: as_enables``, which
+lets a library clock gate stand for the enable of its flops, it passes.
+Run a1-3 ran on the development build, whose revision A1 layout was made
+again by the stage and is the same DEF file as run release-1.3's.
+
+The proof's bad inputs, in ``make a1-test-checks``: the patch with the NOR2
+that sets the sticky bit made a NAND2 makes the second step fail (exit 1),
+and the patched-netlist writer stops on a compare list without the clock
+pin of a new flop (and, tried by hand, without the data pin of another or
+without a changed read-data pin).
+
+6 Run release-1.3-2
+===================
+
+``make signoff`` from a clean checkout of commit 0b53d5a with an empty build
+folder rebuilt all four levels in 122 minutes and gave SIGNOFF PASS for
+``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29) and
+``gcdec_1ghz`` (29), and every own check of all four levels passed, revision
+A1's three-step proof and its bad inputs included. Its four routed DEF files
+are byte for byte those of run release-1.3, the sign-off figures that this
+record and the README give are the same (the table of section 4 stands for
+both runs), and
+``runs/signoff.csv``, which it recorded, is unchanged. ``make release`` on
+that build then passed the release bars of all four levels (29, 30, 30 and 30
+checks) in 62 minutes. The lines below are from the run's log.
+
+::
+
+    SIGNOFF PASS gcdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gcdec_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    patch_netlist: 39 gates, 3 registers, 4 pins patched, 1 registers renamed
+    rename_instances: u_csr.s_axi_rdata[0]$_SDFF_PP1_ as u_csr.s_axi_rdata[0]$_SDFF_PP0_
+    equivalence: rtl proof exit 0
+    equivalence: patched proof exit 0
+    equivalence: layout proof exit 0
+    equivalence: patched proof on the changed gate exit 1
+
+In this run the three steps of revision A1's proof took 20 s together.
+
+7 Open and unchecked
 ====================
 
-The project's proof of revision A1's routed netlist against its
-resynthesized netlist did not decide. The equivalence checker found no
-relation between the registers within its budget in run a1-2, in seven job
-variants that ran to their end: the plain job (1,500 s), clock gates taken
-as enables, registers that the reset leaves unset chosen after the reset,
-both of these, mode settled, the register that synthesis renamed
-(``s_axi_rdata[0]``) given its new name, and that with both options. A run
-with 3,600 s of budget and one with the kept certificate of revision A's
-proof as a hint were stopped after about 15 and 5 minutes, undecided.
-Revision A's own proof, on the same spare-cell base, passes in about two
-minutes, so the cause lies between revision A1's netlists; it was not
-found. In
-run release-1.3 it was stopped two minutes after it began, with that
-outcome known. The RTL half of the proof, revision A1's RTL against its
-synthesized netlist, passed, and the sign-off command's equiv and rtl checks
-prove the routed netlist equal to the synthesized netlist and to the RTL.
-The miss stands in the pending list.
+No own check of any level is open. What stays open is in the README's list:
+the clock insertion margins, the thinnest hold margin and the surviving
+mutants. The proofs of the routed netlists leave glitches on clocks and
+resets unchecked (``control_rule: off``), and the second step of revision
+A1's proof takes a clock gate for the enable of its flops.
