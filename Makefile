@@ -17,18 +17,37 @@ FLOW_THREADS = 6
 # configuration. Revision B is built in the 900 MHz grade only.
 GCDEC_GRADE ?= 900
 export GCDEC_GRADE
-ifeq ($(GCDEC_GRADE),900)
+
+# ---------------------------------------------------------------- outline
+# GCDEC_OUTLINE names the outline: wide (2:1, the default) or square, the
+# square-outline derivative of revision A in the 900 MHz grade (level
+# gcdec_sq), which builds in $(BUILD)/sq. The floorplan stage reads it.
+GCDEC_OUTLINE ?= wide
+export GCDEC_OUTLINE
+ifeq ($(GCDEC_OUTLINE),square)
+ifneq ($(GCDEC_GRADE),900)
+$(error the square outline is built in the 900 MHz grade only)
+endif
+endif
+
+ifeq ($(GCDEC_GRADE)-$(GCDEC_OUTLINE),900-wide)
 GRADE_BUILD   = $(BUILD)
 GRADE_LEVEL   = gcdec
 TB_PERIOD_NS  = 1.111
-else ifeq ($(GCDEC_GRADE),1ghz)
+else ifeq ($(GCDEC_GRADE)-$(GCDEC_OUTLINE),900-square)
+GRADE_BUILD   = $(BUILD)/sq
+GRADE_LEVEL   = gcdec_sq
+TB_PERIOD_NS  = 1.111
+TB_BUILD      = $(GRADE_BUILD)/tb
+SCAN_SIM_DIR  = $(GRADE_BUILD)/scan_sim
+else ifeq ($(GCDEC_GRADE)-$(GCDEC_OUTLINE),1ghz-wide)
 GRADE_BUILD   = $(BUILD)/1ghz
 GRADE_LEVEL   = gcdec_1ghz
 TB_PERIOD_NS  = 1.0
 TB_BUILD      = $(GRADE_BUILD)/tb
 SCAN_SIM_DIR  = $(GRADE_BUILD)/scan_sim
 else
-$(error GCDEC_GRADE must be 900 or 1ghz, not '$(GCDEC_GRADE)')
+$(error GCDEC_GRADE must be 900 or 1ghz and GCDEC_OUTLINE wide or square, not '$(GCDEC_GRADE)' and '$(GCDEC_OUTLINE)')
 endif
 
 # The RTL sources are the ones that design.json lists.
@@ -160,14 +179,15 @@ $(FLOW_BUILD)/finish.done: $(FLOW_BUILD)/finish.sum $(FLOW_BUILD)/trim.done
 # here and for revision B in its own flow folder (eco/layout.mk).
 VIEW_DIR = $(FLOW_BUILD)/views
 
-# In the 900 MHz grade, make views builds the views of revisions B and A1
-# and the 1 GHz grade's as well; grade-views builds the views of the grade
-# named alone.
+# In the 900 MHz grade's wide outline, make views builds the views of
+# revisions B and A1, the 1 GHz grade's and the square outline's as well;
+# grade-views builds the views of the level named alone.
 .PHONY: views grade-views
 grade-views: $(FLOW_BUILD)/views.done
-ifeq ($(GCDEC_GRADE),900)
+ifeq ($(GRADE_LEVEL),gcdec)
 views: $(FLOW_BUILD)/views.done revb-views a1-views
 	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-views
+	$(MAKE) --no-print-directory GCDEC_OUTLINE=square grade-views
 else
 views: grade-views
 endif
@@ -193,7 +213,7 @@ early: $(FLOW_BUILD)/place.done
 	signoff run signoff/$(GRADE_LEVEL).toml --early $(PLACED_DEF) --out $(FLOW_BUILD)/signoff_early
 
 check-layout: $(FLOW_BUILD)/place.done
-	LAYOUT_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_layout.tcl 2>&1 \
+	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_OUTLINE=$(GCDEC_OUTLINE) FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_layout.tcl 2>&1 \
 	    | tee $(FLOW_BUILD)/check_layout.log | grep -E "^(check_layout|FAIL|PASS)"
 
 check-slvt: $(FLOW_BUILD)/place.done
@@ -254,7 +274,7 @@ check-c2v: $(CHECKED_VIEWS)
 
 check-final-layout: $(CHECKED_LAYOUT)
 	@mkdir -p $(CHECK_DIR)
-	LAYOUT_DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_layout.tcl \
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_OUTLINE=$(GCDEC_OUTLINE) FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_layout.tcl \
 	    > $(CHECK_DIR)/check_layout.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|check_layout)" $(CHECK_DIR)/check_layout.log || status=1; exit $$status
 
@@ -279,8 +299,9 @@ check-spares: $(CHECKED_LAYOUT)
 # for revision B, then for revision A1, whose cells and held layers are
 # judged against revision A's routed layout, then for the 1 GHz grade, whose
 # outline, pins and pin order are judged against the 900 MHz grade's routed
-# layout. Every part runs even
-# when an earlier one fails, and the target fails if any did.
+# layout, and last for the square outline, whose pin order is judged
+# against revision A's. Every part runs even when an earlier one fails, and
+# the target fails if any did.
 SIGNOFF_OUT  = $(BUILD)/signoff/$(GRADE_LEVEL)
 SIGNOFF_JOBS = 8
 
@@ -293,33 +314,35 @@ grade-signoff: $(FLOW_BUILD)/views.done
 	done; \
 	exit $$status
 
-ifeq ($(GCDEC_GRADE),900)
+ifeq ($(GRADE_LEVEL),gcdec)
 signoff: $(FLOW_BUILD)/views.done
 	status=0; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -k revb-signoff || { echo "FAIL revb-signoff"; status=1; }; \
 	$(MAKE) --no-print-directory -k a1-signoff || { echo "FAIL a1-signoff"; status=1; }; \
 	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-signoff || { echo "FAIL 1 GHz grade-signoff"; status=1; }; \
+	$(MAKE) --no-print-directory GCDEC_OUTLINE=square grade-signoff || { echo "FAIL square grade-signoff"; status=1; }; \
 	exit $$status
 else
 signoff: grade-signoff
 endif
 
 # ---------------------------------------------------------------- release
-# The release bars of the sign-off command for revisions A, B and A1 and the
-# 1 GHz grade, one run after the other: every check, and nothing may stand
-# open.
+# The release bars of the sign-off command for revisions A, B and A1, the
+# 1 GHz grade and the square outline, one run after the other: every check,
+# and nothing may stand open.
 .PHONY: release grade-release
 grade-release: $(FLOW_BUILD)/views.done
 	signoff run signoff/$(GRADE_LEVEL).toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(GRADE_LEVEL)_release
 
-ifeq ($(GCDEC_GRADE),900)
+ifeq ($(GRADE_LEVEL),gcdec)
 release: $(FLOW_BUILD)/views.done revb-views a1-views a1-synth
 	status=0; \
 	$(MAKE) --no-print-directory grade-release || status=1; \
 	signoff run signoff/gcdec_eco.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_eco_release || status=1; \
 	signoff run signoff/gcdec_a1.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gcdec_a1_release || status=1; \
 	$(MAKE) --no-print-directory GCDEC_GRADE=1ghz grade-release || status=1; \
+	$(MAKE) --no-print-directory GCDEC_OUTLINE=square grade-release || status=1; \
 	exit $$status
 else
 release: grade-release
@@ -333,10 +356,15 @@ endif
 test-checks:
 	@mkdir -p $(FLOW_BUILD)
 	tclsh scripts/slvt_share.tcl tests/cases/slvt_over_limit.v; test $$? -eq 1
-	LAYOUT_DEF=tests/cases/layout_bad.def FLOW_CONFIG=tests/cases/layout_bad_config.mk \
+	LAYOUT_DEF=tests/cases/layout_bad.def LAYOUT_OUTLINE=wide FLOW_CONFIG=tests/cases/layout_bad_config.mk \
 	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_BUILD)/check_layout_bad.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|check_layout)" $(FLOW_BUILD)/check_layout_bad.log; \
 	    test $$status -eq 1 && grep -q "^check_layout: .* failed" $(FLOW_BUILD)/check_layout_bad.log
+	LAYOUT_DEF=tests/cases/outline_square_bad.def LAYOUT_OUTLINE=square FLOW_CONFIG=tests/cases/layout_bad_config.mk \
+	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_BUILD)/check_layout_square_bad.log 2>&1; \
+	    status=$$?; grep -E "^FAIL (outline|macros)" $(FLOW_BUILD)/check_layout_square_bad.log; \
+	    test $$status -eq 1 && grep -q "^FAIL outline: die 180.00 x 180.00 um, square" $(FLOW_BUILD)/check_layout_square_bad.log \
+	    && grep -q "^FAIL macros: codeword buffer SRAMs in 2 band" $(FLOW_BUILD)/check_layout_square_bad.log
 	CORNER=slow MODE=case SDC=tests/cases/clock_bad.sdc NETLIST=tests/cases/clock_bad.v \
 	    openroad -exit -no_init scripts/clock_tree.tcl > $(FLOW_BUILD)/clock_tree_bad.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|clock_tree)" $(FLOW_BUILD)/clock_tree_bad.log; \

@@ -1372,3 +1372,157 @@ the two GDS files. The sign-off command's mutant draw on
 revision A1 is revision A's, and so are its survivors (8, 12, 15 and 97 of
 section 12): it catches 27 of 30 over all modules and 19 of 20 in control
 logic with the two extra runs, and 26 and 17 by the design's bench alone.
+
+15 Square-outline derivative
+============================
+
+15.1 Outline
+------------
+
+The derivative ``gcdec_sq`` is revision A's RTL in the 900 MHz grade, laid
+out in a square outline for a controller that places each decoder in a
+square slot between the PHYs of its two channels. Revisions B and A1 and the
+1 GHz grade are not built on it. The outline follows the rule of section
+11.1 with a square in place of the 2:1 rectangle: with A the area of the
+900 MHz netlist as synthesized plus the macro area, divided by 0.52, the
+core side is the square root of A, rounded up to whole rows and to whole
+sites, and the die adds the same margin of 2.16 um on every side. The die
+may not be larger than 33,611 um2. The table gives the figures.
+
+=====================================  ===================================
+Figure                                 Value
+=====================================  ===================================
+standard cells, as synthesized         7,912.1 um2
+macros (18 SRAMs)                      8,739.4 um2
+core area needed at 52%                32,022 um2 (side 178.95 um)
+core                                   179.01 x 179.01 um (663 rows of
+                                       3,315 sites)
+die                                    183.33 x 183.33 um
+die area                               33,609.9 um2
+starting utilization, as synthesized   51.96%
+starting utilization, with scan flops  54.95%
+=====================================  ===================================
+
+The rows of 0.27 um and the sites of 0.054 um both divide 179.01 um, so the
+core is exactly square. The floorplan check fails on any outline that is not
+square or not this size.
+
+15.2 Placement
+--------------
+
+The units keep revision A's order along the data flow, from ingest on the
+west to the output on the east, with the register block at the north
+centre. Only what no longer fits the narrower core is placed anew, and every
+macro is still found by a query and placed with its pins on the M4 tracks.
+Coordinates below are in um from the core's southwest corner.
+
+The five bank pairs of the codeword buffer (43.44 um wide each, 43.94 um
+apart) no longer fit one band of the 179 um core with room left for the
+southwest corner. The floorplan puts as many pairs in the south band as the
+core's width takes with 12 um to spare, which is five in revision A and
+three here, and stacks the other two on top of the first two, 0.4 um above
+them. Each bank is read and written by the ingest and output streams in
+turn (section 8.2), so no bank is nearer one of them than the others, and
+the stacked pairs keep the block compact: 131.3 by 84.4 um. The bands' 10 um
+channels line up, so the I/O registers of an upper bank sit in the channel
+above those of the lower one, and the signals of both leave the channel at
+its north end or cross the SRAMs on M5 to M7. With both banks of a column,
+about 540 nets leave each of the two western columns, against about 1,580
+vertical tracks on M5 and M7 over the column's 43.4 um, before the straps;
+the congestion map of global routing judges it. The southwest corner keeps
+60% of the first band's spare width (47.2 um with the trailing gap), 28.3 um,
+which is more than revision A's 25.6 um, and the east end 19.4 um.
+
+=========================  ======================  ============================
+Group                      Place (x, y)            Reason
+=========================  ======================  ============================
+banks 0 to 2               28.3 to 159.6, 0 to 42  south band, pins into the
+                                                   three channels
+banks 3 and 4              28.3 to 115.7, 42.4     second band on banks 0 and
+                           to 84.4                 1, channels above theirs
+record SRAMs               156.9 to 163.0, 46.0    by the output, above bank 2,
+                           to 98.8                 pins turned east (MY)
+candidate pair             14.1 to 57.5, 157.1     north edge, above the row
+                           to 178.7                decoder (centre at 0.20 of
+                                                   the width)
+C2V pair                   60.6 to 104.1, 157.1    north edge, between the VNU
+                           to 178.7                and the CNU (centre at 0.46)
+CNU region                 106.1 to 154.9, from    east of the C2V pair, 16 um
+                           the north edge down     above the bank bands
+=========================  ======================  ============================
+
+The units above the bands follow the data flow as in revision A: ingest in
+the west beside its pins, the row decoder in the northwest under the
+candidate pair, the VNU and outer control under the two list pairs, the CNU
+in the region east of the C2V pair, and the re-decode and the output in the
+east, between the CNU region, bank 2 and the ``out_`` pins. The CNU region
+is 48.8 um wide. Its floor stays 16 um above the highest bank band under it
+(the second band's, at 84.4 um), so that a corridor of placeable rows joins
+the west and the east of the core between the bands and the region, where
+the buses from banks 0, 1, 3 and 4 to the output and from ingest to bank 2
+(about 640 nets) and their buffers pass. That leaves the region 78.6 um
+tall, and its fill rises from 60% to about 67%, within the 80% of section
+11.2. In revision A the rule changes nothing, since its region ends 32 um
+above the band. The farthest CNU cell lies about 150 um (Manhattan) from the
+C2V pair's channel, about as far as in revision A, so the C2V write stage's
+350 ps reserve of section 10.5 is planned as there. The register block sits under the
+``s_axi_`` pins, which the north edge holds at its centre (78.6 to 104.7 um
+on the die), under the C2V pair as in revision A.
+
+The soft blockage over the southwest corner (26.3 by 42 um) keeps logic away
+from the clock entry, the reset synchronizers and the scan port buffers. The
+placement density stays at 62%, above the 55.7% that the netlist takes with
+scan flops and spare cells (section 15.4).
+
+15.3 Pins
+---------
+
+Each edge carries revision A's ports in revision A's order, so the two pin
+order files differ only in positions: ``in_`` on the west edge from 36% of the die height to 2 um below
+its top, ``out_`` on the east edge over the same span, ``s_axi_`` at the
+north centre at 0.24 um pitch, and the clock, resets and scan ports along the
+south edge from 3 um off the southwest corner at 0.864 um pitch. The sign-off
+configuration holds the pin order to revision A's routed layout.
+
+15.4 Spare cells
+----------------
+
+The islands of section 11.3 stand on a grid of 11 by 11 squares of 16.3 um,
+so every point of the core lies within 16.3 um (Manhattan) of its square's
+centre, against 18.6 um in revision A. The squares whose centres fall on an
+SRAM put their islands in the nearest free rows along the row, mostly in the
+bank channels. A grid of 10 by 10 squares (17.9 um) was planned first, but
+its fifth row of centres lies on the upper bank band and the sixth 14 um
+above it, so in the first placement (run sq-1) cells in the corridor above
+the bands lay up to 21.5 um from a complete island, against the bound of
+20 um. With 11 by 11 the sixth row of centres lies 5 um above the band. The
+bounds of section 11.3 are unchanged and are judged on the placed and the
+final layout. The 121 islands hold 1,815 gates, 242 ties, 121 ``clk`` flops
+and 8 ``clk_axi`` flops (241.1 um2, 0.75% of the core), which takes the
+starting utilization with scan flops from 54.95% to 55.71%. Islands are
+fixed cells, so they stand inside the CNU region too.
+
+15.5 Power grid
+---------------
+
+The grid of revision A is kept: M1 and M2 rails, M5 and M6 straps at 5.4 um,
+M7 straps at 10.8 um as the supply pins, and M5 straps at 2.7 um over every
+SRAM, all placed by query over the core and the macros. The M7 straps run
+north to south and are the block's supply pins, which the top level feeds
+along their length, as the sign-off drop check does. The drop then follows
+the pitches and the local current density, not the outline. The density
+rises by 5% with the smaller core, and by more over the stacked banks, where
+an M7 strap crosses two 1.2 mW SRAMs; against revision A's 0.65% of 3%, no
+denser grid is planned, and the drop check judges it.
+
+15.6 Clock entry and root
+-------------------------
+
+The clock pins enter at the southwest corner as in revision A, and the root
+is built by the same rule as revision A's (section 10.4): the root's tree
+from the ``clk`` pin to the unit gates and the root registers, the unit trees
+below the gates, each balanced alone and levelled to the latest register,
+and the SRAM clock pins on taps of their unit trees. The farthest sinks, the
+``out_`` registers near the northeast corner, lie about 355 um (Manhattan)
+from the ``clk`` pin against about 387 um in revision A, so the insertion
+delay of 350 ps is planned as there.

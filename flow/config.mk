@@ -45,6 +45,19 @@ export TAPCELL_TCL        = $(GCDEC_ROOT)/flow/taps.tcl
 export PDN_TCL            = $(GCDEC_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL       = $(GCDEC_ROOT)/flow/check_floorplan.tcl
 
+# The list SRAM pairs' centres along the north edge, as fractions of the
+# core's width, and the spare-cell grid, by outline. GCDEC_OUTLINE comes from
+# the top Makefile (wide or square).
+ifeq ($(GCDEC_OUTLINE),square)
+export FLOOR_CANDIDATE_CENTRE = 0.20
+export FLOOR_C2V_CENTRE       = 0.46
+export SPARE_GRID             = 11 11
+else
+export FLOOR_CANDIDATE_CENTRE = 0.30
+export FLOOR_C2V_CENTRE       = 0.52
+export SPARE_GRID             = 14 7
+endif
+
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1

@@ -46,24 +46,29 @@ proc put_macro {inst x y orientation} {
 # so that its pins, on the left edge of the cell, turn east toward the channel.
 set channel 10.0
 
-# ---------------------------------------------------------------- codeword buffer band
-# Five bank pairs along the south edge. The pairs stand back to back, half a
-# micron apart. Of the width left over, 60% goes to the southwest corner
-# (clock entry, synchronizers and scan ports) and the rest to the east end.
+# ---------------------------------------------------------------- codeword buffer bands
+# Five bank pairs along the south edge, as many to a band as the core's
+# width takes with 12 um to spare, and the rest in a band on top of the
+# first, from its west end. The pairs stand back to back, half a micron
+# apart, and so do the bands. Of the first band's spare width, 60% goes to
+# the southwest corner (clock entry, synchronizers and scan ports) and the
+# rest to the east end.
 set bank_width  16.72
 set bank_height 42.0
 set pair_width  [expr {2 * $bank_width + $channel}]
 set pair_pitch  [expr {$pair_width + 0.5}]
-set spare [expr {$core_width - 5 * $pair_pitch}]
-if {$spare < 12.0} {
-    error "floorplan: the core is [format %.1f $core_width] um wide, too narrow for the codeword buffer band"
+set band_pairs  [expr {min(5, int(($core_width - 12.0) / $pair_pitch))}]
+if {$band_pairs < 3} {
+    error "floorplan: the core is [format %.1f $core_width] um wide, too narrow for the codeword buffer bands"
 }
+set spare [expr {$core_width - $band_pairs * $pair_pitch}]
 set corner_width [expr {0.6 * $spare}]
 for {set bank 0} {$bank < 5} {incr bank} {
-    set x [expr {$core_left + $corner_width + $bank * $pair_pitch}]
-    put_macro [find_macro fakeram_256x64 "u_cwbuf.gen_bank\[$bank\].u_hard_ram"] $x $core_bottom MY
+    set x [expr {$core_left + $corner_width + ($bank % $band_pairs) * $pair_pitch}]
+    set y [expr {$core_bottom + ($bank / $band_pairs) * ($bank_height + 0.5)}]
+    put_macro [find_macro fakeram_256x64 "u_cwbuf.gen_bank\[$bank\].u_hard_ram"] $x $y MY
     put_macro [find_macro fakeram_256x64 "u_cwbuf.gen_bank\[$bank\].u_rel_ram"] \
-        [expr {$x + $bank_width + $channel}] $core_bottom R0
+        [expr {$x + $bank_width + $channel}] $y R0
 }
 set band_top [expr {$core_bottom + $bank_height}]
 
@@ -76,12 +81,14 @@ set list_pair   [expr {2 * $list_width + $channel}]
 # One row below the core's top edge, which leaves the snap to tracks room.
 set list_bottom [expr {$core_top - $list_height - $::row_height}]
 
-set candidate_left [expr {$core_left + 0.30 * $core_width - $list_pair / 2}]
+# The pairs' centres, as fractions of the core's width, are settings of the
+# outline.
+set candidate_left [expr {$core_left + $::env(FLOOR_CANDIDATE_CENTRE) * $core_width - $list_pair / 2}]
 put_macro [find_macro fakeram7_128x64 u_vnu.u_cand_low_ram] $candidate_left $list_bottom MY
 put_macro [find_macro fakeram7_128x64 u_vnu.u_cand_high_ram] \
     [expr {$candidate_left + $list_width + $channel}] $list_bottom R0
 
-set c2v_left [expr {$core_left + 0.52 * $core_width - $list_pair / 2}]
+set c2v_left [expr {$core_left + $::env(FLOOR_C2V_CENTRE) * $core_width - $list_pair / 2}]
 put_macro [find_macro fakeram7_128x64 u_vnu.u_c2v_ram0] $c2v_left $list_bottom MY
 put_macro [find_macro fakeram7_128x64 u_vnu.u_c2v_ram1] \
     [expr {$c2v_left + $list_width + $channel}] $list_bottom R0
@@ -133,13 +140,25 @@ while {[$block findInst "gen_cnu\[$cnu_count\].u_cnu.u_gate_unit.u_icg"] ne "NUL
     incr cnu_count
 }
 
-# The fill is raised above 60% only where the zone down to the band is too
+# The zone reaches down to 16 um above the highest codeword buffer band
+# below it, which leaves a corridor for the buses between the west and the
+# east of the core. The fill is raised above 60% only where the zone is too
 # small for that, and never above 80%.
+set zone_floor $core_bottom
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box xMax]] > $cnu_left && [ord::dbu_to_microns [$box xMin]] < $cnu_right} {
+        set zone_floor [expr {max($zone_floor, [ord::dbu_to_microns [$box yMax]])}]
+    }
+}
+
 set cnu_area 0.0
 for {set unit 0} {$unit < $cnu_count} {incr unit} {
     set cnu_area [expr {$cnu_area + [unit_area "gen_cnu\[$unit\]."]}]
 }
-set zone_area [expr {($cnu_right - $cnu_left) * ($core_top - $band_top - 4.0)}]
+set corridor 16.0
+set zone_area [expr {($cnu_right - $cnu_left) * ($core_top - $zone_floor - $corridor)}]
 set region_fill [expr {max(0.6, $cnu_area / $zone_area)}]
 if {$region_fill > 0.8} {
     error [format "floorplan: the CNUs need %.0f um2, the zone holds %.0f um2" $cnu_area $zone_area]
@@ -148,7 +167,7 @@ for {set unit 0} {$unit < $cnu_count} {incr unit} {
     set prefix "gen_cnu\[$unit\]."
     set height [on_row [expr {[unit_area $prefix] / $region_fill / ($cnu_right - $cnu_left)}]]
     set bottom [expr {$cnu_top - $height}]
-    if {$bottom < $band_top} {
+    if {$bottom < $zone_floor + $corridor - $::row_height} {
         error "floorplan: no room for the region of CNU $unit"
     }
 

@@ -3,15 +3,30 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- outline
-# The outline was sized at the RTL freeze, twice as wide as tall, and is
-# fixed from then on, since it is a target of the block. The core keeps a
-# margin of 2.16 um (eight rows, forty sites) and holds 478 rows of 4,860
-# sites.
-set die_width   266.76
-set die_height  133.38
-set margin      2.16
-set core_width  262.44
-set core_height 129.06
+# The wide outline was sized at the RTL freeze, twice as wide as tall, and
+# is fixed from then on, since it is a target of the block. The square
+# outline of the derivative is sized by the same rule for the 900 MHz
+# netlist. The core keeps a margin of 2.16 um (eight rows, forty sites) and
+# holds 478 rows of 4,860 sites in the wide outline, 663 rows of 3,315 sites
+# in the square one.
+set margin 2.16
+switch $::env(GCDEC_OUTLINE) {
+    wide {
+        set die_width   266.76
+        set die_height  133.38
+        set core_width  262.44
+        set core_height 129.06
+    }
+    square {
+        set die_width   183.33
+        set die_height  183.33
+        set core_width  179.01
+        set core_height 179.01
+    }
+    default {
+        error "outline: unknown outline '$::env(GCDEC_OUTLINE)'"
+    }
+}
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -33,10 +33,11 @@ set tiehi_master TIEHIx1_ASAP7_75t_R
 set tielo_master TIELOx1_ASAP7_75t_R
 
 # ---------------------------------------------------------------- grid
-# 14 by 7 islands over the 262 x 129 um core: a pitch of 18.7 x 18.4 um puts
-# every point of the core within 18.6 um (Manhattan) of its square's centre.
-set columns 14
-set rows    7
+# 14 by 7 islands over the 262 x 129 um core of the wide outline: a pitch of
+# 18.7 x 18.4 um puts every point of the core within 18.6 um (Manhattan) of
+# its square's centre. The square outline's 11 by 11 over 179 um give 16.3,
+# so that a row of islands stands in the corridor above its bank bands.
+lassign $::env(SPARE_GRID) columns rows
 
 set core [$block getCoreArea]
 set pitch_x [expr {double([$core dx]) / $columns}]

@@ -2,11 +2,23 @@
 # check_layout.tcl : placed design against floorplan and scan targets
 # ============================================================================
 
-# Usage: LAYOUT_DEF=DEF FLOW_CONFIG=CONFIG_MK openroad -exit scripts/check_layout.tcl
+# Usage: LAYOUT_DEF=DEF LAYOUT_OUTLINE=wide|square FLOW_CONFIG=CONFIG_MK
+#        openroad -exit scripts/check_layout.tcl
 # Reads the placed DEF with the platform's LEFs, and the flow settings from
 # CONFIG_MK. Prints PASS or FAIL for each target and exits 1 on a failure.
 set def_file    $::env(LAYOUT_DEF)
 set config_file $::env(FLOW_CONFIG)
+set outline     $::env(LAYOUT_OUTLINE)
+
+# Die of each outline, and the bands of the codeword buffer
+set outlines {
+    wide   {266.76 133.38 1}
+    square {183.33 183.33 2}
+}
+if {![dict exists $outlines $outline]} {
+    error "check_layout: unknown outline '$outline'"
+}
+lassign [dict get $outlines $outline] expected_width expected_height expected_bands
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -51,8 +63,15 @@ set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
 
 # ---------------------------------------------------------------- outline and utilization
-verdict outline [expr {abs($die_width - 2 * $die_height) < 0.01}] \
-    [format "die %.2f x %.2f um, twice as wide as tall" $die_width $die_height]
+if {$outline eq "wide"} {
+    set shape_ok [expr {abs($die_width - 2 * $die_height) < 0.01}]
+    set shape "twice as wide as tall"
+} else {
+    set shape_ok [expr {abs($die_width - $die_height) < 0.001}]
+    set shape "square"
+}
+verdict outline [expr {$shape_ok && abs($die_width - $expected_width) < 0.001 && abs($die_height - $expected_height) < 0.001}] \
+    [format "die %.2f x %.2f um, %s, %.2f x %.2f um expected" $die_width $die_height $shape $expected_width $expected_height]
 
 # Filler and decap cells of a routed layout fill the rows and are not
 # counted; taps are.
@@ -96,11 +115,19 @@ foreach {master pattern count orientation} $expected {
     verdict macros [expr {[llength $found] == $count && ![llength $wrong]}] \
         "$count of $pattern in $orientation, found [llength $found][expr {[llength $wrong] ? ", wrong: $wrong" : ""}]"
 }
-set band_bottom [lsort -unique [lmap inst $macros {
+# The first band stands on the south edge of the core, and each further band
+# on the one below it, within a micron.
+set band_bottom [lsort -integer -unique [lmap inst $macros {
     expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? [[$inst getBBox] yMin] : [continue]}
 }]]
-verdict macros [expr {[llength $band_bottom] == 1 && $band_bottom == [$core yMin]}] \
-    "codeword buffer SRAMs in one band on the south edge of the core"
+set bands_ok [expr {[llength $band_bottom] == $expected_bands && [lindex $band_bottom 0] == [$core yMin]}]
+set bank_height [[[ord::get_db] findMaster fakeram_256x64] getHeight]
+for {set band 1} {$band < [llength $band_bottom]} {incr band} {
+    set gap [expr {[lindex $band_bottom $band] - [lindex $band_bottom [expr {$band - 1}]] - $bank_height}]
+    if {$gap < 0 || $gap > [ord::microns_to_dbu 1.0]} { set bands_ok 0 }
+}
+verdict macros $bands_ok \
+    "codeword buffer SRAMs in $expected_bands band(s) from the south edge of the core, found [llength $band_bottom]"
 
 # ---------------------------------------------------------------- keep-outs
 # No standard cell and no row may reach into the halo around a macro.

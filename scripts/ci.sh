@@ -54,5 +54,10 @@ step eco-compare  make revb-test-compare REVA_DONE=build/flow/synth/gcdec_synth.
 step place-1ghz   make place GCDEC_GRADE=1ghz
 step early-1ghz   make early GCDEC_GRADE=1ghz
 
+# ---------------------------------------------------------------- square outline through placement
+step place-sq     make place GCDEC_OUTLINE=square
+step early-sq     make early GCDEC_OUTLINE=square
+step layout-sq    make check-layout check-slvt check-spares-placed GCDEC_OUTLINE=square
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
