@@ -388,6 +388,10 @@ test-checks:
 	LAYOUT_DEF=tests/cases/no_such.def openroad -exit -no_init scripts/check_spares.tcl \
 	    > $(FLOW_BUILD)/check_spares_missing.log 2>&1; \
 	    status=$$?; grep "^FAIL read" $(FLOW_BUILD)/check_spares_missing.log; test $$status -eq 1
+	SDC=tests/cases/hold_buffers_bad.sdc NETLIST=tests/cases/hold_buffers_bad.v \
+	    openroad -exit -no_init scripts/hold_buffers.tcl > $(FLOW_BUILD)/hold_buffers_bad.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|hold_buffers)" $(FLOW_BUILD)/hold_buffers_bad.log; \
+	    test $$status -eq 1 && grep -q "^FAIL hold_buffers: hold2: end point stray_q/D fits no class" $(FLOW_BUILD)/hold_buffers_bad.log
 	sed 's/^\(    - spare_c00r00_nand2 .* ( \)20000 /\120054 /' tests/cases/spares_good.def > $(FLOW_BUILD)/spares_moved.def
 	! cmp -s tests/cases/spares_good.def $(FLOW_BUILD)/spares_moved.def
 	LAYOUT_DEF=tests/cases/spares_good.def START_DEF=$(FLOW_BUILD)/spares_moved.def openroad -exit -no_init \
@@ -461,6 +465,22 @@ report-slack-groups:
 	SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(REPORT_FLOW)/final.def SPEF=$(REPORT_FLOW)/views/gcdec_slow.spef \
 	    SLACK_BELOW=$(SLACK_BELOW) $(OPENROAD) scripts/endpoint_slack.tcl > $(CHECK_DIR)/endpoint_slack.log 2>&1
 	python3 scripts/slack_groups.py $(CHECK_DIR)/endpoint_slack.log
+
+# ---------------------------------------------------------------- hold buffers by end point
+# The buffers of hold repair in a final layout, classed by the end points
+# that they serve, with HOLD_SAMPLE paths of each class timed at FF as they
+# would be without them. The functional constraints are read with scan_en
+# free, as the flow's repair reads them, so that the shift paths are timed
+# too. The count must equal the repair lines of the flow's logs.
+HOLD_SAMPLE ?= 40
+
+.PHONY: report-hold-buffers
+report-hold-buffers:
+	@mkdir -p $(CHECK_DIR)
+	FLOW_SCAN_EN_FREE=1 SDC=constraints/gcdec_func.sdc LAYOUT_DEF=$(REPORT_FLOW)/final.def \
+	    SPEF=$(REPORT_FLOW)/views/gcdec_fast.spef CORNER=fast REPAIR_LOGS=$(REPORT_FLOW)/orfs/logs/asap7/gcdec/base \
+	    SAMPLE=$(HOLD_SAMPLE) $(OPENROAD) scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	    grep -E "^(FAIL|hold_buffers)" $(CHECK_DIR)/hold_buffers.log || status=1; exit $$status
 
 # ---------------------------------------------------------------- clock gate activity
 # The workload run with a probe bound into every clock gate, and the flops
