@@ -95,6 +95,30 @@ foreach parent [$block getInsts] {
 }
 puts "cts_post: $moved_leaves leaf buffers moved to a nearer buffer of their level"
 
+# ---------------------------------------------------------------- leaves of the root
+# The builder can place a leaf buffer of the root's tap farther from the tap
+# than the one gate that it drives (the CNU gate's stood 36 um from it, past
+# the tap's far side). Such a leaf moves beside its gate, which shortens both
+# its wires.
+set tap [$block findInst clock_root_tap]
+set moved_leaves 0
+foreach iterm [[[buffer_pin $tap output] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![tree_buffer [$iterm getInst]]} continue
+    set leaf [$iterm getInst]
+    set loads {}
+    foreach load [[[buffer_pin $leaf output] getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend loads [$load getInst] }
+    }
+    if {[llength $loads] != 1} continue
+    set gate [lindex $loads 0]
+    if {[distance $tap $gate] < [distance $tap $leaf]} {
+        $leaf setLocation {*}[$gate getLocation]
+        incr moved_leaves
+    }
+}
+detailed_placement
+puts "cts_post: $moved_leaves leaf buffers of the root moved beside their gates"
+
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- SRAM clock pins
@@ -573,7 +597,8 @@ proc balance_chain {sink need} {
     set location [$inst getLocation]
     set chain {}
     set gained 0.0
-    while {$gained < $need - $::balance_tolerance && [llength $chain] < 16} {
+    # The root registers' SLVT chains take up to 17 buffers.
+    while {$gained < $need - $::balance_tolerance && [llength $chain] < 24} {
         set buffer [odb::dbInst_create $block $::balance_master "clock_balance_$::balance_count"]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
@@ -605,6 +630,24 @@ proc balance_chain {sink need} {
         }
         $buffer swapMaster [lindex $best 0]
     }
+
+    # One buffer delays by 10 ps or more, so a sink that lacks less than that
+    # would come out later than the target, which raises the insertion delay.
+    # Such a sink keeps no buffer and stays a few picoseconds early.
+    estimate_parasitics -placement
+    set late [expr {[rise_arrival [sta_pin $sink] slow] - $start - $need}]
+    if {[llength $chain] == 1 && $late > $::balance_tolerance} {
+        set feed [[[lindex $chain 0] findITerm A] getNet]
+        $sink disconnect
+        $sink connect $feed
+        foreach buffer $chain {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        estimate_parasitics -placement
+        return [list 0 $need]
+    }
     foreach buffer $chain { set_dont_touch [get_cells [$buffer getName]] }
     return [list [llength $chain] [lindex $best 1]]
 }
@@ -629,6 +672,11 @@ foreach entry $latest_behind {
 # The clock phase register takes the axi_phase input, whose hold check then
 # gains the distance from the mean to the latest arrival; levelled to the
 # latest register, it had 7 ps of hold at TT (release 1.1, run gate-5).
+# Their chains are the longest, about 200 ps from the trunk near the pin, so
+# they take SLVT buffers like the trunk. An RVT chain of ten gains far less
+# at FF than the tree does, and left the clock phase register 38 ps before
+# the mean there.
+set ::balance_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 estimate_parasitics -placement
 set register_mean [mean [dict values [register_arrivals]]]
 foreach entry $latest_behind {
@@ -642,7 +690,10 @@ foreach entry $latest_behind {
         [plain_name $inst] $registers $latest $length $gap $register_mean]
 }
 estimate_parasitics -placement
-puts [format "cts_post: %d balance buffers, latest register %.1f ps at the slow corner" $::balance_count $balance_target]
+set balance_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clock_balance_*]]
+set latest_register [tcl::mathfunc::max {*}[dict values [register_arrivals]]]
+puts [format "cts_post: %d balance buffers, target %.1f ps, latest register %.1f ps at the slow corner" \
+    $balance_buffers $balance_target $latest_register]
 
 # Repair would otherwise resize or remove these buffers, which it takes for
 # ordinary ones.
