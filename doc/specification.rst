@@ -717,9 +717,24 @@ registers on ``in_``, ``out_`` and ``s_axi_`` paths are balanced to within
 check needs. The trunk runs from the southwest corner on M6 and M7. The SRAM
 clock pins hang on the register tree.
 
-The tree is built on the root and on the output of each unit gate, and on no
-other net, so a group gate and its copies drive their flops in place of a
-leaf buffer, with no buffer of their own below them. Each of these eleven trees is balanced on its own, so the units
+The root's tree is laid by the clock tree stage itself: a BUFx12f at the
+``clk`` pin, a BUFx16f repeater every 120 um and a BUFx24 tap at the mean
+place of the root's sinks that lie more than 80 um from the pin (the unit
+gates and any root register placed there), found by query. The sinks near the pin
+(the AXI clock gate, the ``axi_phase`` register and the first reset
+synchronizer stage) hang on a BUFx4f beside the root buffer. The tree builder
+then builds on the tap's output and on the output of each unit gate, and on
+no other net, so the root reaches every unit gate through four levels, and a
+group gate and its copies drive their flops in place of a leaf buffer, with
+no buffer of their own below them. Left to build the root's tree itself, the
+builder put its first branch point at the centre of the 13 sinks, 182 um from
+the pin in release 1.3, with a lone repeater in front of it, and sent the
+gates at the core's centre through a branch that turned back toward the pin:
+five levels, and 337.5 ps of insertion with the late derate against 313.0 ps
+in release 1.2. No setting of the builder moved that branch point, and the
+spare islands were not its cause (the same tree came out with them removed).
+A leaf buffer of the tap that stands farther from the tap than the one gate
+that it drives is moved beside that gate. Each of these eleven trees is balanced on its own, so the units
 come out with different delays below their gates (66 to 137 ps in run
 gate-5). Once the SRAM clock pins hang on their unit trees, a chain of
 buffers goes in front of each early unit gate until the latest register
@@ -727,7 +742,9 @@ behind it arrives with the latest register of the clock. An SRAM moves with
 its unit, so its lead is kept. The registers that the root drives directly
 (the ``axi_phase`` register and the reset synchronizers) are then brought to
 the mean arrival of the clock's registers, from which the port budgets
-count. Brought to the latest arrival, as in release 1.1, the ``axi_phase``
+count, by chains of SLVT buffers (an RVT chain gained too little at FF and
+left the ``axi_phase`` register 38 ps before the mean there). A single
+balance buffer that would bring a sink later than its target is left out. Brought to the latest arrival, as in release 1.1, the ``axi_phase``
 register kept only 7 ps of hold at TT on its input. The CNU region is removed before the tree is built, because
 the legalizer keeps cells that are not members out of a region and would
 put the CNU's tree buffers and gate copies outside it. The tree's leaf
