@@ -139,8 +139,9 @@ proc class_of {pin} {
 }
 
 # ---------------------------------------------------------------- hold buffers
-set buffers [lsort -dictionary [get_cells -quiet hold*]]
-set buffers [lmap cell $buffers { expr {[regexp {^hold\d+$} [get_full_name $cell]] ? $cell : [continue]} }]
+set names [lmap cell [get_cells -quiet hold*] { get_full_name $cell }]
+set names [lsort -dictionary [lmap name $names { expr {[regexp {^hold\d+$} $name] ? $name : [continue]} }]]
+set buffers [lmap name $names { get_cells $name }]
 if {![llength $buffers]} {
     fail "no hold buffer (hold<N>) in $source"
 }
