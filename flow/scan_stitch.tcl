@@ -25,32 +25,6 @@ proc new_net {name} {
 # The flops are cut by height into eight bands of equal count. Each chain
 # runs east along the lower half of its band and back west along the upper
 # half, so that it starts and ends near the scan ports at the west end.
-# Along a half band the flops go by columns 24 um wide, the span of a group
-# gate copy, and within a column by clock net, then by x, so that neighbours
-# in a chain mostly share a gate or leaf. Taken by x alone, two in three
-# neighbours hung on different clock nets, and the skew between them made
-# hold repair buffer about every third scan input.
-set column_um 24.0
-
-proc clock_net_name {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    expr {$net eq "NULL" ? "" : [$net getName]}
-}
-
-proc column_order {entries direction column_um} {
-    set sign [expr {$direction eq "increasing" ? 1 : -1}]
-    set keyed {}
-    foreach entry $entries {
-        lassign $entry inst x y
-        set column [expr {$sign * int(floor($x / $column_um))}]
-        lappend keyed [list $entry $column [clock_net_name $inst] [expr {$sign * $x}]]
-    }
-    set keyed [lsort -real -index 3 $keyed]
-    set keyed [lsort -index 2 $keyed]
-    set keyed [lsort -integer -index 1 $keyed]
-    lmap item $keyed { lindex $item 0 }
-}
-
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -66,8 +40,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set size [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
     set band [lrange $flops $start [expr {$start + $size - 1}]]
     set half [expr {$size / 2}]
-    set lower [column_order [lrange $band 0 [expr {$half - 1}]] increasing $column_um]
-    set upper [column_order [lrange $band $half end] decreasing $column_um]
+    set lower [lsort -real -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -real -decreasing -index 1 [lrange $band $half end]]
     foreach entry [concat $lower $upper] {
         lappend order [lindex $entry 0]
     }
