@@ -182,3 +182,39 @@ parent must use the views of the grade that it builds. The 1 GHz grade keeps
 the C2V write stage's reserve, so the threshold ECO can be made on its
 layout, and its spare cells, so a metal-only change can, but neither
 revision B nor revision A1 is built at 1 GHz in this release.
+
+8 Square outline
+================
+
+``gcdec_sq`` is revision A of the 900 MHz grade in a square outline, for a
+controller that places each decoder in a square slot between the PHYs of
+its two channels. Its function, ports, port budgets, clocks, resets, test
+and supplies are revision A's, and ``make views`` writes its views into
+``build/sq/flow/views`` with the same file names as section 1. Revisions B
+and A1 and the 1 GHz grade are not built in this outline. The table lists
+what differs from revision A.
+
+============================  ==========================  ==========================
+Item                          ``gcdec`` (revision A)      ``gcdec_sq``
+============================  ==========================  ==========================
+die                           266.76 x 133.38 um          183.33 x 183.33 um
+die area                      35,580 um2                  33,610 um2
+core margin                   2.16 um                     2.16 um
+``in_*`` pins, west edge      y = 48.0 to 130.8 um        y = 66.0 to 180.5 um
+``out_*`` pins, east edge     y = 48.0 to 130.4 um        y = 66.0 to 180.0 um
+``s_axi_*`` pins, north edge  x = 120.8 to 146.0 um       x = 79.1 to 104.3 um
+clock, resets, scan, south    x = 3.0 to 20.3 um          x = 3.0 to 20.3 um
+pin order                     revision A's                the same ports in the
+                                                          same order on each edge
+M7 supply straps              10.8 um pitch, north to     the same
+                              south
+views                         ``build/flow/views``        ``build/sq/flow/views``
+============================  ==========================  ==========================
+
+The pin order file of the square outline differs from revision A's only in
+the positions, which the sign-off configuration holds it to. Pins keep
+their layers (M4 on the west and east edges, M5 on the north and south
+edges) and pitches. The parent's clock must reach the square block with the
+same insertion delay budget, 350 ps at SS with the late derate. The block's
+own insertion, skew, drop and power at the sign-off workload are given in
+the README's table by run.
