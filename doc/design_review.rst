@@ -230,26 +230,26 @@ I7    low       STATUS bit 3 could read 1 in the first      No fault: the read m
                 cycle of a core reset, before the flop      core reset itself, as revision A masks the  runs (STATUS reads 0x2
                 clears.                                     core registers.                             during a long core reset)
 Q1    medium    Between the bank bands and the CNU region,  The CNU region's floor stays 16 um above    run sq-2: region floor
-                which placement keeps other cells out of,   the highest bank band under it, and its     102.6 um; run sq-3: global
-                only a gap of about 5.6 by 11.6 um joined   fill rises to 67% (specification 15.2);     route without overflow,
-                the west and east of the core, and the      revision A's region is unchanged.           setup met
+                which placement keeps other cells out of,   the highest bank band under it, and its     102.6 um; run release-1.4:
+                only a gap of about 5.6 by 11.6 um joined   fill rises to 67% (specification 15.2);     global route without
+                the west and east of the core, and the      revision A's region is unchanged.           overflow, setup +40.1 ps
                 floor rule let it shrink to 2 um; about
                 640 nets (banks 0, 1, 3 and 4 to the
                 output, ingest to bank 2) and their
                 buffers must pass there.
-Q2    medium    The stacked channels have one exit: about   Section 15.2 gives the capacity over the    run sq-3: global route,
-                540 nets of two banks leave each western    column (about 1,580 vertical tracks on M5   2.5% of the die above 100%
-                column through the upper channel's 10 um    and M7 against about 540 nets); the         against 5.2% in revision A
+Q2    medium    The stacked channels have one exit: about   Section 15.2 gives the capacity over the    run sq-3 and release-1.4:
+                540 nets of two banks leave each western    column (about 1,580 vertical tracks on M5   2.4% of the die above 100%
+                column through the upper channel's 10 um    and M7 against about 540 nets); the         against 5.0% in revision A
                 mouth or over the SRAMs, and the plan gave  congestion map of global routing judges it
                 no capacity figure.                         before detailed routing.
 Q3    medium    The spare bound of 20 um is not met where   Shown in run sq-1 (21.5 um, 13 cells        own spare check: run sq-2,
-                square centres fall on SRAMs: a cell in     beyond 20 um). The square outline's grid    18.1 um at placement; final
-                the corridor above the bands lies about     is 11 by 11 squares of 16.3 um, which puts  layout
+                square centres fall on SRAMs: a cell in     beyond 20 um). The square outline's grid    18.1 um at placement; run
+                the corridor above the bands lies about     is 11 by 11 squares of 16.3 um, which puts  release-1.4, 18.1 um
                 20.5 um from a complete island.             a row of islands in the corridor
                                                             (specification 15.4).
-Q4    medium    The power grid argument was wrong: M7       Section 15.5 states that the M7 straps are  sign-off drop check of the
-                straps run north to south, 179 um long      the supply pins, fed by the top level       derivative
-                against 129 um in revision A, fewer of      along their length as the drop check feeds
+Q4    medium    The power grid argument was wrong: M7       Section 15.5 states that the M7 straps are  sign-off drop check, run
+                straps run north to south, 179 um long      the supply pins, fed by the top level       release-1.4: 0.86% against
+                against 129 um in revision A, fewer of      along their length as the drop check feeds  0.67% in revision A
                 them per net, and over the stacked banks a  them, so the drop follows the pitches and
                 strap crosses two 1.2 mW SRAMs.             the local current density; the check
                                                             judges it.
@@ -259,9 +259,9 @@ Q5    low       The southwest corner and east end did not   Section 15.2 correct
                 the east end 19.4 um, not 18.9 um.
 Q6    low       The CNU region's width was given as 48.9    Section 15.2 corrected.                     floorplan log of run sq-2
                 um; it is 48.8 um.
-Q7    low       The clock distance named the CNU's gate at  Section 15.6 argues from the farthest       own clock tree check of the
-                about 250 um; the farthest sinks are the    sinks.                                      derivative
-                output registers near the northeast
+Q7    low       The clock distance named the CNU's gate at  Section 15.6 argues from the farthest       own clock tree check, run
+                about 250 um; the farthest sinks are the    sinks.                                      release-1.4: 340.4 ps of
+                output registers near the northeast                                                     350 ps
                 corner, about 355 um from the clock pin,
                 against about 387 um in revision A.
 ====  ========  ==========================================  ==========================================  ===========================

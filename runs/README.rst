@@ -54,6 +54,17 @@ a1-2           three checks  n/a        n/a    n/a       0         0      n/a   
 release-1.3    sign-off      +53.4 ps   0      +10.8 ps  0         0      10,218 um2    spares_release_1_3.rst
 a1-3           proof         n/a        n/a    n/a       n/a       n/a    n/a           spares_release_1_3.rst
 release-1.3-2  sign-off      +53.4 ps   0      +10.8 ps  0         0      10,218 um2    spares_release_1_3.rst
+sq-1           placement     +28.4 ps   0      n/a       n/a       n/a    n/a           square_release_1_4.rst
+sq-2           placement     +28.6 ps   0      n/a       n/a       n/a    n/a           square_release_1_4.rst
+sq-3           timing        +64.2 ps   0      +13.3 ps  0         n/a    n/a           square_release_1_4.rst
+root-1         clock tree    n/a        n/a    n/a       n/a       n/a    n/a           square_release_1_4.rst
+root-2         own checks    n/a        n/a    n/a       0         n/a    n/a           square_release_1_4.rst
+root-3         timing        +31.8 ps   0      +16.2 ps  0         n/a    n/a           square_release_1_4.rst
+hold-1         report        n/a        n/a    n/a       n/a       n/a    n/a           square_release_1_4.rst
+hold-2         timing        +61.6 ps   0      +14.0 ps  0         n/a    n/a           square_release_1_4.rst
+hold-3         SRAM trim     +51.8 ps   0      +13.9 ps  0         n/a    n/a           square_release_1_4.rst
+sq-4           timing        +40.1 ps   0      +7.2 ps   0         n/a    n/a           square_release_1_4.rst
+release-1.4    sign-off      +31.8 ps   0      +15.9 ps  0         0      10,188 um2    square_release_1_4.rst
 =============  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -113,3 +124,18 @@ revision A1's routed netlist in three steps, on the development build's
 revision A1 layout (the same DEF file as release-1.3's). Run release-1.3-2 is
 ``make signoff`` from a clean checkout with that proof, which made the same
 layouts and figures as release-1.3.
+
+Runs sq-1 to sq-4 are the square-outline derivative: sq-1 and sq-2 are
+placements, whose slack is the flow's placement estimate, and sq-3 and sq-4
+routed layouts timed by the sign-off command's timing check alone, sq-3 on
+release 1.3's clock tree and sq-4 on the root's trunk. root-1 to root-3 are
+the three attempts at the clock root on revision A of the 900 MHz grade
+(root-1 changed nothing, root-2 failed the port register check at FF), and
+root-3's figures are from the sign-off timing check. hold-1 is the hold
+buffer report on release-1.3-2's revision A layout, hold-2 revision A with
+the chains stitched by clock net, timed by the sign-off timing check, and
+hold-3 the same stitching on the root's trunk, which stopped at the SRAM
+clock trim (the flow's figures). Run release-1.4 is ``make signoff`` from a
+clean checkout, which rebuilt all five levels; its row gives revision A's
+figures, and the run record gives the others.
+

@@ -2,64 +2,80 @@ name,figure,value
 gcdec,bench_outer_average_cycles,896
 gcdec,bench_outer_iteration_cycles,600
 gcdec,bench_stream_cycles_per_codeword,576
-gcdec,cell_area_um2,10218.4
+gcdec,cell_area_um2,10187.6
 gcdec,core_area_um2,33870.5
 gcdec,die_area_um2,35580.4
 gcdec,excepted_endpoints,8
 gcdec,exceptions,6
-gcdec,hold_slack_ns,0.010827
+gcdec,hold_slack_ns,0.015892
 gcdec,max_delays_ns,11.111
 gcdec,period_ns,1.111
-gcdec,power_mw,50.1313
-gcdec,setup_slack_ns,0.053371
+gcdec,power_mw,50.1653
+gcdec,setup_slack_ns,0.031752
 gcdec,synth_cells,52185
 gcdec,timed_endpoints,56970
-gcdec,wire_length_um,494435
+gcdec,wire_length_um,494041
 gcdec_1ghz,bench_outer_average_cycles,896
 gcdec_1ghz,bench_outer_iteration_cycles,600
 gcdec_1ghz,bench_stream_cycles_per_codeword,576
-gcdec_1ghz,cell_area_um2,10237.4
+gcdec_1ghz,cell_area_um2,10165.8
 gcdec_1ghz,core_area_um2,33870.5
 gcdec_1ghz,die_area_um2,35580.4
 gcdec_1ghz,excepted_endpoints,8
 gcdec_1ghz,exceptions,6
-gcdec_1ghz,hold_slack_ns,0.012447
+gcdec_1ghz,hold_slack_ns,0.011498
 gcdec_1ghz,max_delays_ns,11
 gcdec_1ghz,period_ns,1
-gcdec_1ghz,power_mw,55.1098
-gcdec_1ghz,setup_slack_ns,0.047412
+gcdec_1ghz,power_mw,55.1152
+gcdec_1ghz,setup_slack_ns,0.040378
 gcdec_1ghz,synth_cells,52531
 gcdec_1ghz,timed_endpoints,56996
-gcdec_1ghz,wire_length_um,496560
+gcdec_1ghz,wire_length_um,495729
 gcdec_a1,bench_outer_average_cycles,896
 gcdec_a1,bench_outer_iteration_cycles,600
 gcdec_a1,bench_stream_cycles_per_codeword,576
-gcdec_a1,cell_area_um2,10218.4
+gcdec_a1,cell_area_um2,10187.6
 gcdec_a1,core_area_um2,33870.5
 gcdec_a1,die_area_um2,35580.4
 gcdec_a1,excepted_endpoints,8
 gcdec_a1,exceptions,6
-gcdec_a1,hold_slack_ns,0.010707
+gcdec_a1,hold_slack_ns,0.005203
 gcdec_a1,max_delays_ns,11.111
 gcdec_a1,period_ns,1.111
-gcdec_a1,power_mw,50.1329
-gcdec_a1,setup_slack_ns,0.053355
+gcdec_a1,power_mw,50.1667
+gcdec_a1,setup_slack_ns,0.031752
 gcdec_a1,synth_cells,52362
 gcdec_a1,timed_endpoints,56976
-gcdec_a1,wire_length_um,495519
+gcdec_a1,wire_length_um,495132
 gcdec_eco,bench_outer_average_cycles,896
 gcdec_eco,bench_outer_iteration_cycles,600
 gcdec_eco,bench_stream_cycles_per_codeword,576
-gcdec_eco,cell_area_um2,10389.4
+gcdec_eco,cell_area_um2,10359
 gcdec_eco,core_area_um2,33870.5
 gcdec_eco,die_area_um2,35580.4
 gcdec_eco,excepted_endpoints,8
 gcdec_eco,exceptions,6
-gcdec_eco,hold_slack_ns,0.014804
+gcdec_eco,hold_slack_ns,0.020045
 gcdec_eco,max_delays_ns,11.111
 gcdec_eco,period_ns,1.111
-gcdec_eco,power_mw,50.0152
-gcdec_eco,setup_slack_ns,0.052405
+gcdec_eco,power_mw,50.0513
+gcdec_eco,setup_slack_ns,0.031714
 gcdec_eco,synth_cells,52510
 gcdec_eco,timed_endpoints,57086
-gcdec_eco,wire_length_um,503595
+gcdec_eco,wire_length_um,503206
+gcdec_sq,bench_outer_average_cycles,896
+gcdec_sq,bench_outer_iteration_cycles,600
+gcdec_sq,bench_stream_cycles_per_codeword,576
+gcdec_sq,cell_area_um2,10267.3
+gcdec_sq,core_area_um2,32044.6
+gcdec_sq,die_area_um2,33609.9
+gcdec_sq,excepted_endpoints,8
+gcdec_sq,exceptions,6
+gcdec_sq,hold_slack_ns,0.007228
+gcdec_sq,max_delays_ns,11.111
+gcdec_sq,period_ns,1.111
+gcdec_sq,power_mw,50.5664
+gcdec_sq,setup_slack_ns,0.040142
+gcdec_sq,synth_cells,52185
+gcdec_sq,timed_endpoints,56970
+gcdec_sq,wire_length_um,478182

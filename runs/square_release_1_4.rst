@@ -222,3 +222,109 @@ between the two unit trees), the ingest's skid registers take input ports
 whose minimum delay of 0 ps counts from the mean clock arrival while they
 are clocked about 24 ps after it, and each SRAM is clocked 40 to 60 ps ahead
 of its registers by plan (specification, section 10.3).
+
+4 Run release-1.4
+=================
+
+``make signoff`` from a clean checkout of commit 98a9038 with an empty build
+folder rebuilt all five levels in 130 minutes and gave SIGNOFF PASS for
+``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29),
+``gcdec_1ghz`` (29) and ``gcdec_sq`` (29), which includes the derivative's
+pin order held to revision A's (0 changes). The derivative's layout is that
+of sq-4, line for line in the flow's log. Every own check of the four levels
+of the wide outline passed, and every own check of the derivative but one:
+
+::
+
+    FAIL shift fast clk port registers: 450, the farthest -30.2 ps from the mean 198.9 ps (u_csr.s_axi_rdata[31]$_SDFF_PP0_/CLK), limit 30 ps
+
+In shift mode every clock gate passes ``clk``, so the AXI registers count
+among the port registers of ``clk``. In the square outline the ``clk_axi``
+tree arrives about 28 ps before the ``clk`` registers' mean at FF, against
+13 ps in revision A, because the levelling of the root registers brings the
+AXI clock gate's registers to the mean of their own clock only. In the
+functional mode both clocks pass (2.4 and 18.0 ps from their means at FF),
+and so does the sign-off command's port check. The miss is in the pending
+list; a fix levels the AXI clock gate to the ``clk`` registers' mean, which
+was not built in this release. The table gives the sign-off command's slack
+by mode and corner, power, drop and wire length.
+
+=========================  ==========  ==========  ==========  ==========  ==========
+Figure                     gcdec       gcdec_eco   gcdec_a1    gcdec_1ghz  gcdec_sq
+=========================  ==========  ==========  ==========  ==========  ==========
+setup, func, SS / TT / FF  +31.8 /     +31.7 /     +31.8 /     +40.4 /     +40.1 /
+                           +247.1 /    +230.0 /    +247.3 /    +211.2 /    +297.7 /
+                           +314.9 ps   +304.3 ps   +315.0 ps   +270.7 ps   +351.0 ps
+setup, shift, SS           +3,919 ps   +3,891 ps   +3,846 ps   +3,940 ps   +3,880 ps
+hold, func, SS / TT / FF   +28.7 /     +44.2 /     +29.1 /     +25.0 /     +28.3 /
+                           +20.0 /     +29.9 /     +19.9 /     +20.9 /     +22.7 /
+                           +16.2 ps    +20.0 ps    +5.2 ps     +11.5 ps    +7.2 ps
+hold, shift, SS / TT / FF  +28.2 /     +44.2 /     +29.1 /     +25.0 /     +28.3 /
+                           +20.5 /     +29.9 /     +20.5 /     +20.9 /     +22.7 /
+                           +15.9 ps    +20.0 ps    +5.2 ps     +11.5 ps    +7.6 ps
+power                      50.17 mW    50.05 mW    50.17 mW    55.12 mW    50.57 mW
+IR drop                    0.67%       0.67%       0.67%       0.86%       0.86%
+wire length                494,041 um  503,206 um  495,132 um  495,729 um  478,182 um
+=========================  ==========  ==========  ==========  ==========  ==========
+
+The thinnest hold margins are revision A1's new crossing from the clear
+request on ``clk_axi`` to its copy on ``clk`` (+5.2 ps at FF, spare flops
+``spare_c06r06_flop_axi0`` to ``spare_c06r06_flop_clk0``), whose ``clk``
+spare flop hangs on the spare branch that now starts at a leaf of the tap,
+and the derivative's ``scan_in[3]`` into the first flop of its chain
+(+7.2 ps at FF). Both pass.
+
+5 The derivative beside revision A
+==================================
+
+The table sets the derivative's figures beside revision A's, both from run
+release-1.4. Utilization is the floorplan stage's figure, global routing
+the flow's report before detailed routing, slack and power the sign-off
+command's, the ECS loop slack the project's report at SS
+(``make report-ecs-loop``) and the clock and hold buffer figures the
+project's check and report.
+
+=====================================  ==================  ==================
+Figure                                 gcdec (A)           gcdec_sq
+=====================================  ==================  ==================
+die                                    266.76 x 133.38 um  183.33 x 183.33 um
+starting utilization, as synthesized   49.16%              51.96%
+the same with scan flops               51.99%              54.95%
+the same with spare cells              52.57%              55.71%
+utilization, final (cells and SRAMs)   56.3%               59.8%
+global route overflow                  0                   0
+die above 100% of routable capacity    5.0%                2.4%
+wire length, global route              626,444 um          609,566 um
+wire length, routed                    494,041 um          478,182 um
+power, sign-off workload               50.17 mW            50.57 mW
+clock power                            5.12 mW             5.45 mW
+static IR drop                         0.67%               0.86%
+setup WNS, func, SS                    +31.8 ps            +40.1 ps
+ECS loop slack, forward / backward     +53.8 / +83.1 ps    +83.0 / +84.6 ps
+ECS loop slack, output low / high      +105.1 / +57.7 ps   +118.5 / +49.5 ps
+C2V write stage slack                  442.3 ps            397.0 ps
+insertion, SS, late derate             310.2 ps            340.4 ps
+skew over all sinks, SS                71.4 ps             62.2 ps
+hold buffers                           5,880               6,514
+of them on scan shift paths            4,211 (71.6%)       5,169 (79.4%)
+=====================================  ==================  ==================
+
+The worst setup path of both is the same: the re-decode's read address into
+a codeword buffer bank's address register (``u_redecode.read_address[4]``
+to ``u_cwbuf.gen_bank[4].address_q[7]`` in revision A, to
+``gen_bank[2].address_q[5]`` in the derivative). The derivative's root
+trunk is 205 um long against 214 um, but the mean arrival of its ``clk``
+registers is 30 ps later (302.1 against 272.5 ps at SS), and the root
+registers, its latest sinks, are levelled to that mean. The levelling
+target after the tree was 322.8 ps against 301.8 ps; which unit trees
+set it was not traced. The 1 GHz grade's layout on the new tree has
+5,530 hold buffers (4,282 on scan shift paths).
+
+6 Open
+======
+
+The derivative's port register spread in shift mode at FF (section 4), the
+hold buffers of the scan shift paths (section 3), the setup margin that the
+new trunk took at 900 MHz and the thin hold margins of section 4 are open,
+with the items that the README lists.
+
