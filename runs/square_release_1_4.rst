@@ -215,7 +215,27 @@ record SRAM 2's lead at 37.9 ps, under the window of 40 to 60 ps:
     Error: sram_clock_trim.tcl, 428 sram_clock_trim: 1 limits missed after 3 rounds
 
 Release 1.4 therefore keeps the stitching by x, and the scan shift class
-stays the largest. The other classes have reasons in the design: the row
+stays the largest. The table gives the classes on the layouts of run
+release-1.4, with the root's trunk, at FF.
+
+==========================================  ==============  ==============
+Class                                       gcdec           gcdec_sq
+==========================================  ==============  ==============
+scan shift (scan inputs, lockup latches)    4,211 (71.6%)   5,169 (79.4%)
+functional: row decoder                     944             405
+functional: ingest                          396             463
+functional: register block                  134             145
+functional: VNU                             8               206
+functional: outer controller                55              51
+functional: codeword buffer                 37              17
+SRAM inputs                                 81              7
+others                                      14              51
+total                                       5,880           6,514
+of them mixed, counted by the worst path    994             675
+==========================================  ==============  ==============
+
+Why the derivative's chains need about 960 more buffers than revision A's
+was not traced link by link. The other classes have reasons in the design: the row
 decoder's registers are fed straight from another unit's registers (ingest
 ``beat_flags`` into the row decoder's ``capture_flags`` see 32 ps of skew
 between the two unit trees), the ingest's skid registers take input ports
