@@ -21,12 +21,59 @@ Release  Levels                                      Layout runs         Figures
                                                      ghz-3
 1.3      900 MHz, revisions A, B and A1, and 1 GHz,  release-1.3-2       0b53d5a
          with spare cells
+1.4      900 MHz, revisions A, B and A1, 1 GHz,      release-1.4         98a9038
+         and the square outline at 900 MHz
 =======  ==========================================  ==================  ============
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 Content
+-----------
+
+Release 1.4 adds a derivative of revision A for a controller that places
+each decoder in a square slot between the PHYs of its two channels: revision
+A's RTL, unchanged, in the 900 MHz grade, laid out in a square die of
+183.33 um as level ``gcdec_sq`` (specification, section 15). Its outline
+follows the rule of section 11.1, its five bank pairs stand in two bands,
+its CNU region keeps a corridor above them, its spare islands stand on a
+grid of 11 by 11, and each edge carries revision A's ports in revision A's
+order. Revisions B and A1 and the 1 GHz grade are not built on it.
+
+The clock tree stage now lays the root's trunk itself, from the clock pin
+to a tap among the unit gates, and the tree builder builds below the tap and
+the gates (specification, section 10.4). With the spare islands the
+builder's own root had come out one level deeper than in release 1.2, and
+the insertion delay with the late derate falls from 337.5 to 310.2 ps at
+900 MHz and from 345.5 to 319.1 ps at 1 GHz, below release 1.2's 313.0 and
+341.1 ps. Every level of the wide outline was built again on the new tree,
+revisions B and A1 by their ECO stages. A report of the hold buffers by end
+point class was added (``make report-hold-buffers``). Its largest class,
+the scan shift paths, has its cause in the chain order, but the stitching by
+clock net that took revision A from 6,210 to 3,733 hold buffers on release
+1.3's tree failed the SRAM clock trim on the new tree and is not in this
+release (run record of release 1.4, section 3).
+
+2.2 Sign-off
+------------
+
+One ``make signoff`` from a clean checkout of commit 98a9038 with an empty
+build folder (run release-1.4, 130 minutes) rebuilt all five levels and gave
+SIGNOFF PASS for ``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1``
+(29), ``gcdec_1ghz`` (29) and ``gcdec_sq`` (29); ``runs/signoff.csv`` holds
+its figures for all five. Every own check of the four levels of the wide
+outline passed. Of the derivative's own checks, all passed but the clock
+tree check's port register spread in shift mode at FF (30.2 ps against
+30 ps), so the derivative is not signed off, and the miss stands in the
+pending list with its cause (run record of release 1.4, section 4).
+``make release`` on that build then passed the release bars of all five
+(29, 30, 30, 30 and 30 checks, 89 minutes), which judge the sign-off
+command's checks and not the project's own.
+
+3 Release 1.3
+=============
+
+3.1 Content
 -----------
 
 Release 1.3 puts spare-cell islands into the base layers of every level and
@@ -43,7 +90,7 @@ cones where the earlier compare copied 311. Revision A1 is built in the 900
 MHz grade on revision A only: it is not built in the 1 GHz grade or on
 revision B in this release.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 One ``make signoff`` from a clean checkout of commit 6c476c7 (run
@@ -66,10 +113,10 @@ sign-off figures as run release-1.3; ``runs/signoff.csv``, which it recorded,
 is unchanged. ``make release`` on that build passed the release bars of all
 four (29, 30, 30 and 30 checks, 62 minutes).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.2 adds a 1 GHz speed grade for 4,000 MT/s channels, whose core
@@ -89,7 +136,7 @@ The picture shows the 1 GHz layout of run ghz-3.
    :width: 480px
    :alt: layout of run ghz-3
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 One ``make signoff`` from a clean checkout of commit 62bf556 (run
@@ -108,7 +155,7 @@ Release 1.2 changes no RTL, so no unit has anything to prove against release
 release 1.1 against release 1.0. The locked bench passes unchanged in both
 grades.
 
-3.3 Changes
+4.3 Changes
 -----------
 
 The changes of release 1.2 and their reasons are the following.
@@ -144,7 +191,7 @@ The changes of release 1.2 and their reasons are the following.
   three levels, and CI checks the lock, placement and early sign-off of the
   new level.
 
-3.4 Closed
+4.4 Closed
 ----------
 
 Release 1.2 closed the following items.
@@ -159,7 +206,7 @@ Release 1.2 closed the following items.
 - The clock tree check, which now judges the derated limit of the
   specification.
 
-3.5 Against release 1.1
+4.5 Against release 1.1
 -----------------------
 
 The table compares the two releases of the 900 MHz grade.
@@ -185,7 +232,7 @@ By the design's bench alone, which is what a release counts, revision A
 catches 26 mutants of 30 over all modules and 17 of 20 in control logic in
 release 1.2, against 27 and 18 in release 1.0.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is the hand-off of the 900 MHz grade at commit 91ee440, with its
@@ -195,14 +242,14 @@ gates with a 34% cut in clock and register power, and made revision B again
 on the gated layout. It also closed one ``make signoff`` of both revisions
 from a clean checkout and the equivalence proofs of both routed netlists.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 closed the outer iteration goal, the fixed outline, the SRAM
 clock trim on the routed layout, the revision B ECO with its own sign-off
 configuration and the hand-off views.
 
-6 RTL freeze and later changes
+7 RTL freeze and later changes
 ==============================
 
 The RTL was frozen at the commit that set NUM_CNU to 1 and dropped the
@@ -225,6 +272,8 @@ Release  Change                               Reason
          the power tables of the row          the sign-off RTL check could not read them as
          decoder are packed arrays.           unpacked arrays.
 1.2      None.
+1.3      None.
+1.4      None.
 =======  ===================================  ==============================================
 
 Revision B's RTL, model and testbench changes are patches in ``eco/``, which

@@ -266,8 +266,10 @@ AXI clock gate's registers to the mean of their own clock only. In the
 functional mode both clocks pass (2.4 and 18.0 ps from their means at FF),
 and so does the sign-off command's port check. The miss is in the pending
 list; a fix levels the AXI clock gate to the ``clk`` registers' mean, which
-was not built in this release. The table gives the sign-off command's slack
-by mode and corner, power, drop and wire length.
+was not built in this release. ``make release`` on the same build then passed
+the release bars of all five levels (29, 30, 30, 30 and 30 checks) in 89
+minutes. The table gives the sign-off command's slack by mode and corner,
+power, drop and wire length.
 
 =========================  ==========  ==========  ==========  ==========  ==========
 Figure                     gcdec       gcdec_eco   gcdec_a1    gcdec_1ghz  gcdec_sq
