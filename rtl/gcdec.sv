@@ -117,6 +117,7 @@ module gcdec #(
   logic         codeword_start;
   logic         codeword_start_slot;
   logic [7:0]   codeword_start_id;
+  logic [31:0]  codeword_start_config;
   logic         codeword_end;
   logic         codeword_end_slot;
   logic [9:0]   codeword_end_beats;
@@ -261,6 +262,7 @@ module gcdec #(
     .in_id                      (in_id),
     .in_hard                    (in_hard),
     .in_rel                     (in_rel),
+    .ctrl_value                 (ctrl_value),
     .slot_free                  (slot_free),
     .output_active              (output_active),
     .output_slot                (output_slot),
@@ -284,6 +286,7 @@ module gcdec #(
     .codeword_start             (codeword_start),
     .codeword_start_slot        (codeword_start_slot),
     .codeword_start_id          (codeword_start_id),
+    .codeword_start_config      (codeword_start_config),
     .codeword_end               (codeword_end),
     .codeword_end_slot          (codeword_end_slot),
     .codeword_end_beats         (codeword_end_beats),
@@ -354,12 +357,12 @@ module gcdec #(
     .clk                        (outer_ctrl_clk),
     .reset                      (core_reset),
     .clock_enable               (outer_ctrl_clock_enable),
-    .ctrl_value                 (ctrl_value),
     .config_slot0               (config_slot0),
     .config_slot1               (config_slot1),
     .codeword_start             (codeword_start),
     .codeword_start_slot        (codeword_start_slot),
     .codeword_start_id          (codeword_start_id),
+    .codeword_start_config      (codeword_start_config),
     .codeword_end               (codeword_end),
     .codeword_end_slot          (codeword_end_slot),
     .codeword_end_beats         (codeword_end_beats),

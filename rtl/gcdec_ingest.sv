@@ -18,6 +18,7 @@ module gcdec_ingest
   input  logic [7:0]   in_id,
   input  logic [63:0]  in_hard,
   input  logic [63:0]  in_rel,
+  input  logic [31:0]  ctrl_value,
 
   // ---------------------------------------------------------------- slot ownership
   input  logic [1:0]   slot_free,
@@ -49,6 +50,7 @@ module gcdec_ingest
   output logic         codeword_start,
   output logic         codeword_start_slot,
   output logic [7:0]   codeword_start_id,
+  output logic [31:0]  codeword_start_config,
   output logic         codeword_end,
   output logic         codeword_end_slot,
   output logic [9:0]   codeword_end_beats,
@@ -100,15 +102,19 @@ module gcdec_ingest
   // ---------------------------------------------------------------- input buffer
   // A head register and a skid register behind the registered ready, so that
   // a beat offered while ready is high is taken even when the unit stalls in
-  // that cycle. The head always holds the older beat.
+  // that cycle. The head always holds the older beat. Each beat carries CTRL
+  // as it stood at the beat's transfer, because a first beat can wait here
+  // for its slot row long after software has moved on to the next codeword.
   logic        head_valid;
   logic        head_first;
   logic [7:0]  head_id;
+  logic [31:0] head_config;
   logic [63:0] head_hard;
   logic [63:0] head_rel;
   logic        skid_valid;
   logic        skid_first;
   logic [7:0]  skid_id;
+  logic [31:0] skid_config;
   logic [63:0] skid_hard;
   logic [63:0] skid_rel;
   logic        in_ready_register;
@@ -160,17 +166,19 @@ module gcdec_ingest
   );
 
   always_ff @(posedge head_clk) begin
-    head_first <= skid_valid ? skid_first : in_first;
-    head_id    <= skid_valid ? skid_id : in_id;
-    head_hard  <= skid_valid ? skid_hard : in_hard;
-    head_rel   <= skid_valid ? skid_rel : in_rel;
+    head_first  <= skid_valid ? skid_first : in_first;
+    head_id     <= skid_valid ? skid_id : in_id;
+    head_config <= skid_valid ? skid_config : ctrl_value;
+    head_hard   <= skid_valid ? skid_hard : in_hard;
+    head_rel    <= skid_valid ? skid_rel : in_rel;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_first <= in_first;
-    skid_id    <= in_id;
-    skid_hard  <= in_hard;
-    skid_rel   <= in_rel;
+    skid_first  <= in_first;
+    skid_id     <= in_id;
+    skid_config <= ctrl_value;
+    skid_hard   <= in_hard;
+    skid_rel    <= in_rel;
   end
 
   // ---------------------------------------------------------------- framing
@@ -302,8 +310,9 @@ module gcdec_ingest
   end
 
   always_ff @(posedge codeword_start_clk) begin
-    codeword_start_slot <= next_slot;
-    codeword_start_id   <= head_id;
+    codeword_start_slot   <= next_slot;
+    codeword_start_id     <= head_id;
+    codeword_start_config <= head_config;
   end
 
   always_ff @(posedge codeword_end_clk) begin

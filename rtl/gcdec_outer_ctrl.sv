@@ -11,12 +11,12 @@ module gcdec_outer_ctrl
   input  logic                   scan_en,
   input  logic                   reset,
   output logic                   clock_enable,
-  input  logic [31:0]            ctrl_value,
   output logic [31:0]            config_slot0,
   output logic [31:0]            config_slot1,
   input  logic                   codeword_start,
   input  logic                   codeword_start_slot,
   input  logic [7:0]             codeword_start_id,
+  input  logic [31:0]            codeword_start_config,
   input  logic                   codeword_end,
   input  logic                   codeword_end_slot,
   input  logic [9:0]             codeword_end_beats,
@@ -95,7 +95,7 @@ module gcdec_outer_ctrl
 
     always_ff @(posedge slot_config_clk) begin
       if (reset) config_copy <= CTRL_RESET;
-      else       config_copy <= ctrl_value;
+      else       config_copy <= codeword_start_config;
     end
 
     assign slot_config[slot] = config_copy;

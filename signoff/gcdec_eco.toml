@@ -18,20 +18,35 @@ gds   = "$build/revb/flow/final.gds"
 
 # ---------------------------------------------------------------- frozen
 # The ECO runs on revision A's routed database, whose clock tree, pins, pin
-# order and outline stay as they were. The new registers of revision B join
-# existing clock leaves, so they show as added sinks of the tree, and so do
-# the lockup latches where a new flop of one clock tree enters a chain
-# between flops of the other. Placement is not kept here, because the gates
+# order and outline stay as they were. Revision B's new flops join existing
+# clock leaves, so they show as added sinks of the tree, and so do the lockup
+# latches where a new flop of one clock tree enters a chain between flops of
+# the other. The exception names those flops bit by bit: CTRL bits 31:28 in
+# the register block's write data and threshold registers, in the copies
+# that travel with an ingest beat and in both slot copies, and the CNU's
+# threshold registers. Every bit that revision A already has, and every clock
+# gate, stays under the check. Placement is not kept here, because the gates
 # of the replaced cones go and carry synthesis names that no pattern can
 # single out. The moved cells are bounded by the goal below, and the macros'
 # places by the project's own macro check (make revb-macros).
 [frozen]
 start  = "$reva/final.def"
 keep   = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_csr.threshold_q*", "u_csr.write_data_q*",
-          "u_outer_ctrl.gen_slot_config*", "u_outer_ctrl.cnu_threshold*",
-          "gen_cnu*.u_cnu.threshold*", "gen_cnu*.u_cnu.tail_threshold*", "scan_lockup_eco_*"]
-reason = "revision B's new threshold registers (CTRL bits 31:28, their slot copies and the CNU's copies) on existing clock leaves, and the lockup latches that put them into the scan chains"
+except = ["u_csr.threshold_q*",
+          "u_csr.write_data_q*28*", "u_csr.write_data_q*29*",
+          "u_csr.write_data_q*30*", "u_csr.write_data_q*31*",
+          "u_ingest.head_config*28*", "u_ingest.head_config*29*",
+          "u_ingest.head_config*30*", "u_ingest.head_config*31*",
+          "u_ingest.skid_config*28*", "u_ingest.skid_config*29*",
+          "u_ingest.skid_config*30*", "u_ingest.skid_config*31*",
+          "u_ingest.codeword_start_config*28*", "u_ingest.codeword_start_config*29*",
+          "u_ingest.codeword_start_config*30*", "u_ingest.codeword_start_config*31*",
+          "u_outer_ctrl.gen_slot_config*.config_copy*28*", "u_outer_ctrl.gen_slot_config*.config_copy*29*",
+          "u_outer_ctrl.gen_slot_config*.config_copy*30*", "u_outer_ctrl.gen_slot_config*.config_copy*31*",
+          "u_outer_ctrl.cnu_threshold*",
+          "gen_cnu*.u_cnu.threshold*", "gen_cnu*.u_cnu.tail_threshold*",
+          "scan_lockup_eco_*"]
+reason = "revision B's new flops, CTRL bits 31:28 and their copies, on existing clock leaves, and the lockup latches that put them into the scan chains"
 
 [[goal]]
 figure = "cells_moved"
