@@ -9,21 +9,34 @@ Ashgabat-GCD decoder: integration notes
 1 Deliverables
 ==============
 
-The hand-off is release 1.3. It ships the block in two speed grades from
-one RTL, 900 MHz and 1 GHz (section 7), with the same outline, pins and pin
-order, so that one abstract serves both controllers. The 900 MHz grade ships
-in three revisions (section 6). Revision A is the routed block. Revision B
-adds the C2V threshold by an ECO on revision A's routed database, with the
-same outline, pins, macros and clock tree. Revision A1 adds STATUS bit 3 and
-a new ID by a change in the metal layers alone, on spare cells of revision
-A's layout. The 1 GHz grade is revision A's function only. Every level of
-release 1.3 carries spare-cell islands in its base layers, so that a later
-fix can be made in the metal layers (specification, section 11.3); they add
-no port and change no view's boundary. ``make views`` writes the hand-off
-views of all four: revision A's into ``build/flow/views``, revision B's into
-``build/revb/flow/views``, revision A1's into ``build/a1/flow/views`` and the
-1 GHz grade's into ``build/1ghz/flow/views``. The table lists the files of
-each. The loop restructuring record is part of the hand-off.
+The hand-off holds five levels of the block. It ships in two speed grades
+from one RTL, 900 MHz and 1 GHz (section 7), with the same outline, pins and
+pin order, so that one abstract serves both controllers. The 900 MHz grade
+ships in three revisions (section 6). Revision A is the routed block.
+Revision B adds the C2V threshold by an ECO on revision A's routed database,
+with the same outline, pins, macros and clock tree. Revision A1 adds STATUS
+bit 3 and a new ID by a change in the metal layers alone, on spare cells of
+revision A's layout. The 1 GHz grade is revision A's function only. The
+fifth level is revision A of the 900 MHz grade in a square outline
+(section 8). Every level carries spare-cell islands in its base layers, so
+that a later fix can be made in the metal layers (specification,
+section 11.3). They add no port and change no view's boundary.
+
+``make views`` writes the hand-off views of each level into a directory of
+its own, as the first table shows.
+
+==============  ===================================  ==========================
+Level           Content                              Views
+==============  ===================================  ==========================
+``gcdec``       revision A, 900 MHz                  ``build/flow/views``
+``gcdec_eco``   revision B, 900 MHz                  ``build/revb/flow/views``
+``gcdec_a1``    revision A1, 900 MHz                 ``build/a1/flow/views``
+``gcdec_1ghz``  revision A, 1 GHz                    ``build/1ghz/flow/views``
+``gcdec_sq``    revision A, 900 MHz, square outline  ``build/sq/flow/views``
+==============  ===================================  ==========================
+
+The second table lists the files in each directory. The loop restructuring
+record is part of the hand-off.
 
 ==========================  ===================================================
 File                        Content
@@ -38,14 +51,23 @@ gcdec_fast.spef             parasitics of the fast corner
 gcdec_func.sdc              functional constraints as the block reads them
 gcdec_shift.sdc             shift-mode constraints
 gcdec_pin_order.txt         every pin with its edge, order and position, the
-                            same file for every grade and revision
+                            same file for every level of the wide outline
 ==========================  ===================================================
 
 The timing views are written from constraints without a driving cell on the
 clock, so that no arc carries the clock port's driver. The platform has one
-set of extraction rules, so both SPEF files hold the same values. Every figure
-that involves an SRAM rests on the typical-only fake SRAM views and is an
-estimate.
+set of extraction rules, so both SPEF files hold the same values.
+
+These notes give the limits and budgets of the specification and the rules
+that the parent must follow, but no measured figure of the block. Every
+measured figure (clock insertion delay and skew, static IR drop, setup and
+hold slack, power) is given for each level in the README's table of targets
+and results, which names the run that made it. The slacks and power that the
+sign-off command measured in that run are kept in ``runs/signoff.csv``. The
+figures change with every new layout of the
+block, so a parent must take them from the hand-off that it builds on. Every
+figure that involves an SRAM rests on the typical-only fake SRAM views and
+is an estimate.
 
 2 Outline, pins and supplies
 ============================
@@ -57,25 +79,33 @@ southwest corner, and the scan pins on the south edge at its west end. The
 pin order file gives the exact order, written by the pin placement script.
 
 Signals route on M2 to M7. The supplies VDD and VSS are the block's M7 straps,
-which the parent grid must join from above. The block's own static drop is
-0.65% of the supply at the sign-off workload in the 900 MHz grade and 0.72%
-in the 1 GHz grade (run release-1.3), so the parent may use the rest of the
-3% budget.
+which the parent grid must join from above. The specification allows a
+static drop of at most 3% of the supply per rail, and the drop of the parent
+grid adds to the block's own. The parent grid must therefore keep its drop at
+each decoder's straps within 3% less the block's own static drop at the
+sign-off workload. The block's drop can differ from level to level, so the
+parent takes the figure of the level that it places from the README's table
+of targets and results. A parent that can take more than one level sizes
+its grid for the largest of their drops.
 
 3 Clocks and resets
 ===================
 
 ``clk`` must reach the block with the channel data path's tree: at 900 MHz
-in the 900 MHz grade and at 1 GHz in the 1 GHz grade. The block's insertion
-delay at SS with the late derate is 337.5 ps in revision A and 345.5 ps in
-the 1 GHz grade (at most 350 ps), and its skew over all sinks 59.9 ps and
-64.9 ps (at most 80 ps), in run release-1.3. When ``axi_phase`` is sampled high at a rising edge of ``clk``,
-``clk_axi`` rises at the next one, so ``axi_phase`` must be high in every
-cycle that ends one ``clk`` edge before a rising edge of the fabric's
-AXI4-Lite clock (450 MHz in the 900 MHz grade, 500 MHz in the 1 GHz grade).
-The block makes ``clk_axi`` itself and never resets it, so the phase holds
-through both resets. The parent must time the AXI4-Lite port against its
-own AXI4-Lite clock with the same phase.
+in the 900 MHz grade and at 1 GHz in the 1 GHz grade. The specification
+limits the block's insertion delay at SS with the late derate to 350 ps for
+``clk`` and 420 ps for the divided clock ``clk_axi``, and its skew over all
+sinks to 80 ps. The parent balances the channel data path's tree to the
+block's measured insertion delay of the level that it places, which the
+README's table of targets and results gives with the skew.
+
+When ``axi_phase`` is sampled high at a rising edge of ``clk``, ``clk_axi``
+rises at the next one, so ``axi_phase`` must be high in every cycle that
+ends one ``clk`` edge before a rising edge of the fabric's AXI4-Lite clock
+(450 MHz in the 900 MHz grade, 500 MHz in the 1 GHz grade). The block makes
+``clk_axi`` itself and never resets it, so the phase holds through both
+resets. The parent must time the AXI4-Lite port against its own AXI4-Lite
+clock with the same phase.
 
 The resets are asynchronous at the pins and act two or three edges of their
 clock after they change. Their minimum lengths are in the interface
@@ -86,8 +116,8 @@ datasheet, section 3.3.
 
 Port delays count from the mean clock arrival at the block's registers, as in
 the specification, section 10.2. The budgets are the same share of the
-period in both grades. Inputs were sized for a ``BUFx2_ASAP7_75t_R`` driver
-and outputs for 4 fF.
+period in both grades, as the table gives. Inputs were sized for a
+``BUFx2_ASAP7_75t_R`` driver and outputs for 4 fF.
 
 =================  ==============  ==============
 Ports              900 MHz grade   1 GHz grade
@@ -100,12 +130,13 @@ Ports              900 MHz grade   1 GHz grade
 5 Test
 ======
 
-Scan is full and mux-D in eight chains of 1,643 or 1,644 flops, from
-``scan_in[i]`` to ``scan_out[i]``, with lockup latches where a chain passes
-between the ``clk`` and ``clk_axi`` trees. Chains with an odd number of
-inversions come out inverted; the scan shift simulation writes a chain report
-with each chain's order and polarity. In shift mode ``scan_en`` is 1 and
-``clk`` runs at 100 MHz; ``axi_phase`` may toggle or be held.
+Scan is full and mux-D in eight chains, whose lengths differ by at most one
+flop, from ``scan_in[i]`` to ``scan_out[i]``, with lockup latches where a
+chain passes between the ``clk`` and ``clk_axi`` trees. Chains with an odd
+number of inversions come out inverted. The scan shift simulation writes a
+chain report with each chain's length, order and polarity. In shift mode
+``scan_en`` is 1 and ``clk`` runs at 100 MHz, and ``axi_phase`` may toggle
+or be held.
 
 6 Revisions
 ===========
@@ -113,9 +144,9 @@ with each chain's order and polarity. In shift mode ``scan_en`` is 1 and
 The three revisions of the 900 MHz grade have the same ports, pin order,
 outline, macros, clock tree and scan ports, and the same timing constraints.
 A parent that is built for one takes the others unchanged. Each carries one
-change to revision A, and no revision carries both: revision B the C2V
-threshold in CTRL, revision A1 STATUS bit 3 and the new ID. The table lists
-what tells them apart, with the figures of run release-1.3.
+change to revision A, and no revision carries both. Revision B carries the
+C2V threshold in CTRL, and revision A1 STATUS bit 3 and the new ID. The
+table lists what tells them apart.
 
 ============================  ====================  ====================  ====================
 Item                          Revision A            Revision B            Revision A1
@@ -134,13 +165,13 @@ masks that differ from A      none                  all                   V1, M2
 sign-off level                ``gcdec``             ``gcdec_eco``         ``gcdec_a1``
 views                         ``build/flow/views``  ``build/revb/flow/    ``build/a1/flow/
                                                     views``               views``
-clock insertion, SS, derated  337.5 ps              337.7 ps              337.5 ps
-setup / hold WNS              +53.4 / +10.8 ps      +52.4 / +14.8 ps      +53.4 / +10.7 ps
-static IR drop                0.65%                 0.65%                 0.65%
-power, sign-off workload      50.1 mW               50.0 mW               50.1 mW
 ============================  ====================  ====================  ====================
 
-Software tells the revisions apart by reading ID and the reset value of CTRL:
+The clock insertion delay, slacks, static IR drop and power of each revision
+are given under its sign-off level in the README's table of targets and
+results.
+
+Software tells the revisions apart by reading ID and the reset value of CTRL.
 ID 0x4743_0002 is revision A1, and with ID 0x4743_0001 a CTRL reset value of
 0xF002_6088 is revision B and 0x0002_6088 revision A. With the threshold at
 its reset value, revision B writes every C2V entry whose cost lies 16 or
@@ -153,11 +184,11 @@ Revision A1 is built on revision A in the 900 MHz grade only.
 7 Speed grades
 ==============
 
-The two grades are one block for two controllers. Their LEF abstracts and
-pin order files are identical (runs release-1.2 and release-1.3), so a parent built for one
-grade takes the other unchanged, and only the clocks, the port budgets and
-the timing views differ. The table gives what each grade takes
-and where its views are.
+The two grades are one block for two controllers. The sign-off of the 1 GHz
+grade holds its outline, pins and pin order to those of the 900 MHz grade's
+routed layout, so a parent built for one grade takes the other unchanged,
+and only the clocks, the port budgets and the timing views differ. The
+table gives what each grade takes and where its views are.
 
 ============================  ==========================  ==========================
 Item                          900 MHz grade               1 GHz grade
@@ -172,16 +203,16 @@ views                         ``build/flow/views``,       ``build/1ghz/flow/view
                               ``build/a1/flow/views``
 sign-off level                ``gcdec``, ``gcdec_eco``,   ``gcdec_1ghz``
                               ``gcdec_a1``
-setup / hold WNS              +53.4 / +10.8 ps (A)        +47.4 / +12.4 ps
-power, sign-off workload      50.1 mW (A)                 55.1 mW
-static IR drop                0.65%                       0.72%
 ============================  ==========================  ==========================
+
+The slacks, power and static IR drop of each grade are given under its
+sign-off levels in the README's table of targets and results.
 
 The timing views of each grade are written with its own constraints, so a
 parent must use the views of the grade that it builds. The 1 GHz grade keeps
 the C2V write stage's reserve, so the threshold ECO can be made on its
 layout, and its spare cells, so a metal-only change can, but neither
-revision B nor revision A1 is built at 1 GHz in this release.
+revision B nor revision A1 is built at 1 GHz in the hand-off.
 
 8 Square outline
 ================
@@ -214,7 +245,10 @@ views                         ``build/flow/views``        ``build/sq/flow/views`
 The pin order file of the square outline differs from revision A's only in
 the positions, which the sign-off configuration holds it to. Pins keep
 their layers (M4 on the west and east edges, M5 on the north and south
-edges) and pitches. The parent's clock must reach the square block with the
-same insertion delay budget, 350 ps at SS with the late derate. The block's
-own insertion, skew, drop and power at the sign-off workload are given in
-the README's table by run.
+edges). The north and south pins keep their pitches, and the west and east
+pins are spread at a wider pitch over the taller edges. The parent's clock
+must reach the square block within the same insertion delay limit, 350 ps
+at SS with the late derate. The square block's own insertion delay, skew,
+static IR drop and power are given under ``gcdec_sq`` in the README's table
+of targets and results, and the parent grid is sized to its drop by the
+rule of section 2.

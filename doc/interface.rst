@@ -133,9 +133,10 @@ the buffer slot row that the next beat needs is still held by an earlier
 codeword, and during a core reset. A beat that is offered is taken within
 eight cycles of the latest of its offer, the end of a core reset, and the
 output port taking the last beat of the same row of the codeword two
-earlier. The block never drops or reorders an
-accepted beat. ``out_valid``, once high, stays high with stable data until the
-beat is taken.
+earlier. The source holds ``in_valid`` high and the beat stable until the
+beat is taken. The block never drops or reorders an accepted beat.
+``out_valid``, once high, stays high with stable data until the beat is
+taken.
 
 Framing is given in the specification (section 6.3). Every codeword that
 starts leaves as exactly 576 beats, whatever its framing.
@@ -187,8 +188,9 @@ the other domain running. ``clk_axi`` runs through both resets.
 4 Registers
 ===========
 
-All registers are 32 bits at word addresses. Fields not listed read 0 and
-ignore writes. Counters are 32 bits, wrap, and count in the core domain.
+All registers are 32 bits at word addresses. The low two address bits are
+ignored. Fields not listed read 0 and ignore writes. Counters are 32 bits,
+wrap, and count in the core domain.
 
 =======  ==============  ======  ==============================================
 Offset   Name            Access  Content
@@ -197,7 +199,10 @@ Offset   Name            Access  Content
 0x004    CTRL            RW      decoding configuration (table below)
 0x008    STATUS          mixed   bit 0 framing_error (sticky, write 1 to
                                  clear), bit 1 core_in_reset (RO),
-                                 bit 2 busy (RO: a codeword is in the block)
+                                 bit 2 busy (RO: 1 from the transfer of a
+                                 codeword's first beat until its last
+                                 output beat is taken, each change shown
+                                 within eight ``clk`` cycles)
 0x00C    COUNTER_CLEAR   WO      writing 1 to bit 0 clears every counter;
                                  reads 0
 0x010    CW_COUNT        RO      codewords that have left
@@ -230,12 +235,16 @@ back as written, and CTRL resets to 0xF002_6088, so software can tell the two
 revisions apart by the reset value of CTRL. The threshold is copied and takes
 effect like every other CTRL field.
 
-CTRL is copied into the codeword's buffer slot when its first beat enters
-the slot, two or more ``clk`` cycles after the beat's transfer, and every unit
-works from the copy of the slot it serves. A CTRL write therefore acts from
-the first codeword whose first beat enters its slot after the write takes
-effect; a write that takes effect within four ``clk`` cycles of a first beat's
-transfer may act on that codeword or the next.
+Each ingest beat takes the value of CTRL with it at its transfer, and a
+codeword is decoded with the value taken by its first beat, however long that
+beat then waits for its buffer slot. A CTRL write takes effect at the rising
+edge of ``clk`` at which ``s_axi_bvalid`` rises. It acts on every codeword
+whose first beat is transferred at a later edge, and on no codeword whose
+first beat was transferred at that edge or before. There is no window in
+which a write may act on either of two codewords. The AXI reset returns CTRL
+to its reset value in the same way, from the edge at which the reset takes
+effect.
+
 Counters and LAST_STATUS change when the last beat of a codeword has been
 taken, and show it within eight ``clk`` cycles. A counter clear in the same
 cycle as an increment leaves the counter at 0. The framing_error bit is set

@@ -325,6 +325,14 @@ other slot, and ingest of codeword n + 2 writes row r of its slot once the
 output of codeword n has read row r. Only one codeword is in outer decoding or
 re-decoding at a time, and codewords leave in arrival order.
 
+A first beat waits in the ingest head register until row 0 of its slot is
+free, which can take as long as an outer decode of the codeword two earlier.
+Every beat therefore takes CTRL with it into the head or skid register at its
+transfer, and the codeword's slot copy of CTRL is loaded from its first
+beat's copy when the beat enters the slot. Every unit then works from the
+slot copy, so a codeword is decoded with CTRL as it stood at its first beat's
+transfer (interface datasheet, section 4).
+
 The table gives the cycle budget.
 
 ===========================================  =================================
@@ -1181,12 +1189,14 @@ T = 0 only entries of the same cost as entry 0 are kept. Relative costs reach
 13.3 Taking effect
 ------------------
 
-T is copied with the rest of CTRL into the codeword's buffer slot at its
-first beat (section 7.1). The outer controller takes it from the slot with
-max_iter and kappa_offset when the codeword's outer decoding starts, and the
-CNU holds it for each check with kappa_offset, in the check's register and
-its tail copy (section 7.2). A write therefore acts from the first codeword
-whose first beat enters its slot after the write, as for every CTRL field.
+T travels with the rest of CTRL. It is taken with the codeword's first beat
+at its transfer and copied into the codeword's buffer slot when that beat
+enters the slot (section 7.1). The outer controller takes it from the slot
+with max_iter and kappa_offset when the codeword's outer decoding starts, and
+the CNU holds it for each check with kappa_offset, in the check's register
+and its tail copy (section 7.2). A write therefore acts on exactly the
+codewords whose first beat is transferred after the write takes effect, as
+for every CTRL field.
 
 13.4 Pipeline and cost
 ----------------------
@@ -1218,6 +1228,10 @@ The table lists the registers that revision B adds.
 Register                        Bits   Unit                          Clock
 ==============================  =====  ============================  ===========
 threshold_q                     4      register block                clk_axi
+write_data_q bits 31:28         4      register block                clk_axi
+head_config bits 31:28          4      ingest, head register         clk
+skid_config bits 31:28          4      ingest, skid register         clk
+codeword_start_config 31:28     4      ingest, codeword start        clk
 slot_config bits 31:28          8      outer control, both slots     clk
 cnu_threshold                   4      outer control, engine         clk
 threshold, tail_threshold       8      CNU                           clk
@@ -1289,7 +1303,8 @@ undecided end point counts as changed. A register that synthesis named with
 another suffix is paired by the name before it. The equivalence checker then
 proves both netlists equal with the listed end points cut, so a missed change
 stops the build. For revision B the compare finds 132 changed end points, all
-in the CNU and the read data, and 56 new ones. The stage copies the changed
+in the CNU and the read data, and 80 new ones, the data and clock pins of the
+40 flops of the table in section 13.4. The stage copies the changed
 end points' cones from revision B's synthesized netlist, places the copies
 at the median of their pins, removes the dead logic, and repairs and routes
 the result. It moves, removes and resizes no spare cell, and takes no spare

@@ -18,8 +18,9 @@ revision A's database from them. The table lists what each patch changes.
 Patch           Content
 ==============  ==============================================================
 rtl.patch       CTRL bits 31:28 held in the register block (threshold_q) and
-                read back, reset value 0xF002_6088, the field carried through
-                the slot copies and the outer controller to the CNU like
+                read back, reset value 0xF002_6088, the field carried by
+                revision A's 32-bit CTRL copies in the ingest buffer and the
+                buffer slots and by the outer controller to the CNU like
                 kappa_offset, and the forcing in the CNU's message formatting
                 (format_message), which feeds both the C2V write register and
                 the decision lookup
