@@ -291,17 +291,17 @@ check-spares: $(CHECKED_LAYOUT)
 	    status=$$?; grep -E "^(PASS|FAIL|check_spares)" $(CHECK_DIR)/check_spares.log || status=1; exit $$status
 
 # ---------------------------------------------------------------- sign-off
-# grade-signoff rebuilds every stage of the grade named by GCDEC_GRADE that
-# is out of date (from a clean checkout, all of them), runs the sign-off
-# command whole on that grade's configuration, then the project's own checks,
-# the equivalence proof of the routed netlist, the scan shift simulation and
-# the four-state check. make signoff does that for the 900 MHz grade, then
-# for revision B, then for revision A1, whose cells and held layers are
-# judged against revision A's routed layout, then for the 1 GHz grade, whose
-# outline, pins and pin order are judged against the 900 MHz grade's routed
-# layout, and last for the square outline, whose pin order is judged
-# against revision A's. Every part runs even when an earlier one fails, and
-# the target fails if any did.
+# grade-signoff rebuilds every stage of the grade named by GCDEC_GRADE that is
+# out of date (from a clean checkout, all of them), runs the sign-off command
+# whole on that grade's configuration, then the project's own checks, the
+# equivalence proof of the routed netlist, the scan shift simulation, the
+# four-state check and the CTRL copy point bench. make signoff does that for
+# the 900 MHz grade, then for revision B, then for revision A1, whose cells
+# and held layers are judged against revision A's routed layout, then for the
+# 1 GHz grade, whose outline, pins and pin order are judged against the 900
+# MHz grade's routed layout, and last for the square outline, whose pin order
+# is judged against revision A's. Every part runs even when an earlier one
+# fails, and the target fails if any did.
 SIGNOFF_OUT  = $(BUILD)/signoff/$(GRADE_LEVEL)
 SIGNOFF_JOBS = 8
 
@@ -309,7 +309,7 @@ SIGNOFF_JOBS = 8
 grade-signoff: $(FLOW_BUILD)/views.done
 	status=0; \
 	signoff run signoff/$(GRADE_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
-	for target in final-checks equiv-routed scan-sim bench-fourstate; do \
+	for target in final-checks equiv-routed scan-sim bench-fourstate bench-ctrl; do \
 	    $(MAKE) --no-print-directory -k $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -1027,6 +1027,17 @@ resets             each reset alone, together, in mid-traffic and at its
                    minimum length, with an access in the first cycle after
 =================  ============================================================
 
+A directed testbench of its own (``make bench-ctrl``, and the same run on
+revisions B and A1) checks the CTRL copy point of section 7.1 from the ports.
+Three codewords that do not converge are sent at full rate while CTRL's
+max_iter goes from 15 to 4 during the second and to 7 when the third's first
+beat has waited 200 cycles for its slot row, and the third must leave with
+four iterations. A CTRL write is then placed from six cycles before to six
+after a first beat's transfer, with the beat entering its slot at once,
+waiting in the head register and waiting in the skid register, and each
+codeword's iteration count must show the value of CTRL at its first beat's
+transfer (interface datasheet, section 4).
+
 ``outer_iteration_cycles`` is the least-squares slope of a codeword's latency
 (its first output beat less its last input beat) over its number of
 iterations, taken over the outer run's converged codewords, which span four
@@ -1263,6 +1274,9 @@ CTRL bits 31:28 read back, alone and with          registers run
 other bytes, and reset to 15
 reset value 15 in outer decoding                   every other run, with
                                                    CTRL not written
+CTRL bits 31:28 travel with the first beat, and    CTRL copy point run
+the copy point of section 7.1 holds, judged by     (section 12); T stays 15
+max_iter
 a codeword that needs 6 iterations where           redecode case, tag 0x49
 revision A needs 5
 a codeword whose result changes when entries at    redecode case, tag 0x4A

@@ -174,7 +174,7 @@ REVB_CHECK_VARIABLES = FINAL_DEF=$(REVB_FINAL_DEF) FINAL_NETLIST=$(REVB_FLOW)/fi
 .PHONY: revb-checks revb-macros revb-test-checks
 revb-checks: $(REVB_FLOW)/views.done
 	status=0; \
-	for target in final-checks revb-macros revb-scan-sim revb-bench-fourstate revb-equiv; do \
+	for target in final-checks revb-macros revb-scan-sim revb-bench-fourstate revb-bench-ctrl revb-equiv; do \
 	    $(MAKE) --no-print-directory -k $$target $(REVB_CHECK_VARIABLES) || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -25,12 +25,18 @@ REVB_CASES     = $(REVB_RELATIVE)/tests/cases
 # inputs changes. The copy's own files are summed after it is made, so a
 # change that leaves them alike stops there.
 REVB_SRC_INPUTS = $(REVB_PATCHES) $(REVB_ORIGINALS) design.json eco/source.mk
-REVB_TB_INPUTS  = $(REVB_SRC)/design.json $(sort $(shell find $(REVB_SRC)/rtl $(REVB_SRC)/tb $(REVB_SRC)/models -type f)) tb/bench.mk
+REVB_TB_INPUTS  = $(REVB_SRC)/design.json tb/bench.mk \
+                  $(filter-out $(REVB_SRC)/tb/gcdec_ctrl_tb.sv,$(sort $(shell find $(REVB_SRC)/rtl $(REVB_SRC)/tb $(REVB_SRC)/models -type f)))
 
 $(REVB_BUILD)/src.sum: FORCE
 	$(call content_sum,$(REVB_SRC_INPUTS))
 $(REVB_BUILD)/tb.sum: $(REVB_SRC)/design.json FORCE
 	$(call content_sum,$(REVB_TB_INPUTS))
+
+# The CTRL bench has a sum of its own, so that a change to it alone does not
+# build the other benches again.
+$(REVB_BUILD)/tb_ctrl.sum: $(REVB_SRC)/design.json FORCE
+	$(call content_sum,$(REVB_CTRL_FILES) tb/bench.mk eco/source.mk)
 
 # ---------------------------------------------------------------- patched copy
 # A patch that does not apply exactly, with no fuzz, stops the build.
@@ -61,6 +67,7 @@ REVB_RTL_FILES   = $(addprefix $(REVB_SRC)/,$(DESIGN_FILES))
 REVB_MODEL_FILES = $(addprefix $(REVB_SRC)/,$(TB_MODEL_FILES))
 REVB_TOP_FILES   = $(REVB_RTL_FILES) $(REVB_MODEL_FILES) $(REVB_SRC)/tb/gcdec_tb.sv
 REVB_CNU_FILES   = $(REVB_RTL_FILES) $(REVB_MODEL_FILES) $(REVB_SRC)/tb/gcdec_cnu_tb.sv
+REVB_CTRL_FILES  = $(REVB_RTL_FILES) $(REVB_MODEL_FILES) $(REVB_SRC)/tb/gcdec_ctrl_tb.sv
 
 # ---------------------------------------------------------------- builds
 $(REVB_TB_BUILD)/top/gcdec_tb: $(REVB_BUILD)/tb.sum
@@ -75,13 +82,19 @@ $(REVB_TB_BUILD)/cnu/gcdec_cnu_tb: $(REVB_BUILD)/tb.sum
 	  -o ../gcdec_cnu_tb $(REVB_CNU_FILES) > $(REVB_TB_BUILD)/cnu/build.log 2>&1 \
 	  || (tail -30 $(REVB_TB_BUILD)/cnu/build.log; exit 1)
 
+$(REVB_TB_BUILD)/ctrl/gcdec_ctrl_tb: $(REVB_BUILD)/tb_ctrl.sum
+	@mkdir -p $(REVB_TB_BUILD)/ctrl
+	verilator $(TB_VERILATOR_FLAGS) --top-module gcdec_ctrl_tb -Mdir $(REVB_TB_BUILD)/ctrl/obj \
+	  -o ../gcdec_ctrl_tb $(REVB_CTRL_FILES) > $(REVB_TB_BUILD)/ctrl/build.log 2>&1 \
+	  || (tail -30 $(REVB_TB_BUILD)/ctrl/build.log; exit 1)
+
 $(REVB_TB_BUILD)/top.f: $(REVB_BUILD)/tb.sum
 	@mkdir -p $(REVB_TB_BUILD)
 	@printf '%s\n' $(REVB_TOP_FILES) > $@
 
 # ---------------------------------------------------------------- bench runs
 # The runs of revision A, each reading revision B's cases.
-.PHONY: revb-bench revb-bench-cnu revb-bench-fourstate revb-bench-xcheck
+.PHONY: revb-bench revb-bench-cnu revb-bench-fourstate revb-bench-xcheck revb-bench-ctrl
 
 revb-bench: $(REVB_TB_BUILD)/top/gcdec_tb
 	@mkdir -p $(REVB_TB_BUILD)/logs
@@ -134,6 +147,9 @@ revb-bench-xcheck: $(REVB_TB_BUILD)/top.f
 	$(call tb_judge,$$log,xcheck); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+revb-bench-ctrl: $(REVB_TB_BUILD)/ctrl/gcdec_ctrl_tb
+	$(call tb_ctrl_run,$<,$(REVB_TB_BUILD)/logs/ctrl.log,+revision=B +cases=$(REVB_CASES))
 
 # ---------------------------------------------------------------- scan shift
 # Revision B's final netlist, traced and shifted like revision A's.

@@ -157,7 +157,7 @@ a1-equiv: $(A1_FLOW)/finish.done $(A1_SYNTH_NETLIST)
 
 a1-checks: $(A1_FLOW)/views.done
 	status=0; \
-	for target in final-checks a1-scan-sim a1-bench-fourstate a1-equiv a1-masks a1-test-checks; do \
+	for target in final-checks a1-scan-sim a1-bench-fourstate a1-bench-ctrl a1-equiv a1-masks a1-test-checks; do \
 	    $(MAKE) --no-print-directory -k $$target $(A1_CHECK_VARIABLES) || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status

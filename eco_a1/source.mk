@@ -27,6 +27,7 @@ A1_CASES      = $(A1_RELATIVE)/tests/cases
 A1_SOURCE_SUM = $(A1_BUILD)/src.sum
 A1_TOP_SUM    = $(A1_TB_BUILD)/top.sum
 A1_CNU_SUM    = $(A1_TB_BUILD)/cnu.sum
+A1_CTRL_SUM   = $(A1_TB_BUILD)/ctrl.sum
 
 $(A1_SOURCE_SUM): FORCE
 	$(call content_sum,$(A1_PATCHES) $(A1_ORIGINALS) design.json eco_a1/source.mk <(printf '%s\n' $(A1_PATCHES) $(A1_ORIGINALS)))
@@ -66,6 +67,7 @@ A1_RTL_FILES   = $(addprefix $(A1_SRC)/,$(DESIGN_FILES))
 A1_MODEL_FILES = $(addprefix $(A1_SRC)/,$(TB_MODEL_FILES))
 A1_TOP_FILES   = $(A1_RTL_FILES) $(A1_MODEL_FILES) $(A1_SRC)/tb/gcdec_tb.sv
 A1_CNU_FILES   = $(A1_RTL_FILES) $(A1_MODEL_FILES) $(A1_SRC)/tb/gcdec_cnu_tb.sv
+A1_CTRL_FILES  = $(A1_RTL_FILES) $(A1_MODEL_FILES) $(A1_SRC)/tb/gcdec_ctrl_tb.sv
 
 # ---------------------------------------------------------------- builds
 # Each bench is compiled again only when its sources or the bench's make
@@ -75,6 +77,9 @@ $(A1_TOP_SUM): $(A1_SRC)/design.json FORCE
 
 $(A1_CNU_SUM): $(A1_SRC)/design.json FORCE
 	$(call content_sum,$(A1_CNU_FILES) tb/bench.mk eco_a1/source.mk)
+
+$(A1_CTRL_SUM): $(A1_SRC)/design.json FORCE
+	$(call content_sum,$(A1_CTRL_FILES) tb/bench.mk eco_a1/source.mk)
 
 $(A1_TB_BUILD)/top/gcdec_tb: $(A1_TOP_SUM)
 	@mkdir -p $(A1_TB_BUILD)/top
@@ -88,13 +93,19 @@ $(A1_TB_BUILD)/cnu/gcdec_cnu_tb: $(A1_CNU_SUM)
 	  -o ../gcdec_cnu_tb $(A1_CNU_FILES) > $(A1_TB_BUILD)/cnu/build.log 2>&1 \
 	  || (tail -30 $(A1_TB_BUILD)/cnu/build.log; exit 1)
 
+$(A1_TB_BUILD)/ctrl/gcdec_ctrl_tb: $(A1_CTRL_SUM)
+	@mkdir -p $(A1_TB_BUILD)/ctrl
+	verilator $(TB_VERILATOR_FLAGS) --top-module gcdec_ctrl_tb -Mdir $(A1_TB_BUILD)/ctrl/obj \
+	  -o ../gcdec_ctrl_tb $(A1_CTRL_FILES) > $(A1_TB_BUILD)/ctrl/build.log 2>&1 \
+	  || (tail -30 $(A1_TB_BUILD)/ctrl/build.log; exit 1)
+
 $(A1_TB_BUILD)/top.f: $(A1_TOP_SUM)
 	@mkdir -p $(A1_TB_BUILD)
 	@printf '%s\n' $(A1_TOP_FILES) > $@
 
 # ---------------------------------------------------------------- bench runs
 # The runs of revision A, each reading revision A1's cases.
-.PHONY: a1-bench a1-bench-cnu a1-bench-fourstate a1-bench-xcheck
+.PHONY: a1-bench a1-bench-cnu a1-bench-fourstate a1-bench-xcheck a1-bench-ctrl
 
 a1-bench: $(A1_TB_BUILD)/top/gcdec_tb
 	@mkdir -p $(A1_TB_BUILD)/logs
@@ -147,6 +158,9 @@ a1-bench-xcheck: $(A1_TB_BUILD)/top.f
 	$(call tb_judge,$$log,xcheck); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+a1-bench-ctrl: $(A1_TB_BUILD)/ctrl/gcdec_ctrl_tb
+	$(call tb_ctrl_run,$<,$(A1_TB_BUILD)/logs/ctrl.log,+revision=A1 +cases=$(A1_CASES))
 
 # ---------------------------------------------------------------- scan shift
 # Revision A1's final netlist, traced and shifted like revision A's.

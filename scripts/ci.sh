@@ -32,13 +32,16 @@ step grade-design   python3 scripts/grade_design.py --check
 step signoff-function signoff run signoff/gcdec.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 step signoff-1ghz     signoff run signoff/gcdec_1ghz.toml --only lock,design --out build/signoff/ci_1ghz
 step bench-cnu make bench-cnu
+step bench-ctrl make bench-ctrl
 
 # ---------------------------------------------------------------- revision B function
-step revision-b make revb-src revb-model revb-bench revb-bench-cnu
+step revision-b      make revb-src revb-model revb-bench revb-bench-cnu
+step revision-b-ctrl make revb-bench-ctrl
 
 # ---------------------------------------------------------------- revision A1 function
-step revision-a1 make a1-src a1-model a1-bench a1-bench-cnu
-step signoff-a1  signoff run signoff/gcdec_a1.toml --only lock,design --out build/signoff/ci_a1
+step revision-a1      make a1-src a1-model a1-bench a1-bench-cnu
+step revision-a1-ctrl make a1-bench-ctrl
+step signoff-a1       signoff run signoff/gcdec_a1.toml --only lock,design --out build/signoff/ci_a1
 
 # ---------------------------------------------------------------- flow through placement
 step place        make place

@@ -9,10 +9,11 @@
 
 comma := ,
 
-TB_BUILD     ?= build/tb
-TB_THREADS   ?= 3
-TB_PERIOD_NS ?= 1.111
-TB_TIMEOUT_S ?= 120
+TB_BUILD      ?= build/tb
+TB_CTRL_BUILD ?= build/tb_ctrl
+TB_THREADS    ?= 3
+TB_PERIOD_NS  ?= 1.111
+TB_TIMEOUT_S  ?= 120
 
 # ---------------------------------------------------------------- sources
 # The design's list comes from design.json where the including make file read
@@ -22,6 +23,7 @@ RTL_FILES      ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(RTL_PACKAGES) $(filter-
 TB_MODEL_FILES ?= $(wildcard models/*.sv)
 TB_TOP_FILES    = $(RTL_FILES) $(TB_MODEL_FILES) tb/gcdec_tb.sv
 TB_CNU_FILES    = $(RTL_FILES) $(TB_MODEL_FILES) tb/gcdec_cnu_tb.sv
+TB_CTRL_FILES   = $(RTL_FILES) $(TB_MODEL_FILES) tb/gcdec_ctrl_tb.sv
 
 # One entry a run; commas separate plusargs, as in the run names.
 BENCH_RUNS ?= \
@@ -54,6 +56,12 @@ $(TB_BUILD)/cnu/gcdec_cnu_tb: $(TB_CNU_FILES) tb/bench.mk
 	  -o ../gcdec_cnu_tb $(TB_CNU_FILES) > $(TB_BUILD)/cnu/build.log 2>&1 \
 	  || (tail -30 $(TB_BUILD)/cnu/build.log; exit 1)
 
+$(TB_CTRL_BUILD)/gcdec_ctrl_tb: $(TB_CTRL_FILES) tb/bench.mk
+	@mkdir -p $(TB_CTRL_BUILD)
+	verilator $(TB_VERILATOR_FLAGS) --top-module gcdec_ctrl_tb -Mdir $(TB_CTRL_BUILD)/obj \
+	  -o ../gcdec_ctrl_tb $(TB_CTRL_FILES) > $(TB_CTRL_BUILD)/build.log 2>&1 \
+	  || (tail -30 $(TB_CTRL_BUILD)/build.log; exit 1)
+
 $(TB_BUILD)/top.f: $(TB_TOP_FILES) tb/bench.mk
 	@mkdir -p $(TB_BUILD)
 	@printf '%s\n' $(TB_TOP_FILES) > $@
@@ -73,8 +81,22 @@ define tb_judge
   fi
 endef
 
+# The CTRL copy point run of a revision's build,
+# $(call tb_ctrl_run,BINARY,LOG,PLUSARGS).
+define tb_ctrl_run
+	@mkdir -p $(dir $(2))
+	@passed=0; failed=0; log=$(2); \
+	$(tb_start); \
+	timeout $(TB_TIMEOUT_S) $(1) $(3) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	$(tb_elapsed); \
+	$(call tb_judge,$$log,ctrl); \
+	grep -E '^(revision|waiting: codeword|boundary [a-z]+: new)' $$log || true; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
 # ---------------------------------------------------------------- targets
-.PHONY: bench bench-cnu bench-fourstate bench-xcheck
+.PHONY: bench bench-cnu bench-fourstate bench-xcheck bench-ctrl
 
 bench: $(TB_BUILD)/top/gcdec_tb
 	@mkdir -p $(TB_BUILD)/logs
@@ -127,3 +149,6 @@ bench-xcheck: $(TB_BUILD)/top.f
 	$(call tb_judge,$$log,xcheck); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+bench-ctrl: $(TB_CTRL_BUILD)/gcdec_ctrl_tb
+	$(call tb_ctrl_run,$(TB_CTRL_BUILD)/gcdec_ctrl_tb,$(TB_CTRL_BUILD)/logs/ctrl.log,+revision=A)
