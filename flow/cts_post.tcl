@@ -137,6 +137,7 @@ set sram_lead  44.0
 set accept_min 42.0
 set accept_max 50.0
 set ::sram_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
+set sram_far_um 60.0
 
 # The taps placed here are a first choice only. The routed clock wires climb
 # to M6, which the placement estimate leaves out, so the estimate is lowered
@@ -280,6 +281,7 @@ proc center {inst} {
 
 set sram_rows {}
 set index 0
+set far_taps 0
 dict for {sram_name root_name} $::sram_clock_nets {
     set sram [$block findInst $sram_name]
     set sram_sta [get_cells [$sram getName]]
@@ -373,9 +375,24 @@ dict for {sram_name root_name} $::sram_clock_nets {
     }
     lassign $best net_name lead
     $buffer_input connect [$block findNet $net_name]
+
+    # Delay buffers in front of the SRAM's buffer stand beside the tap's
+    # driver when that is far away, so that the tree net carries a short
+    # stub and the first delay buffer drives the wire to the SRAM. At the
+    # SRAM they hung up to 110 um of wire on the codeword buffer's gate.
+    set chain_x $x
+    set chain_y $y
+    lassign [center [[driver_pin [$block findNet $net_name]] getInst]] driver_x driver_y
+    if {$lead > $accept_max
+        && [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $sram_far_um} {
+        set chain_x $driver_x
+        set chain_y $driver_y
+        incr far_taps
+    }
+
     set chain {}
     while {$lead > $accept_max && [llength $chain] < 4} {
-        set delay [add_delay "sram_clock_buffer_${index}_[llength $chain]" $net_name $buffer_input $x $y]
+        set delay [add_delay "sram_clock_buffer_${index}_[llength $chain]" $net_name $buffer_input $chain_x $chain_y]
         set chain [linsert $chain 0 $delay]
         set buffer_input [$delay findITerm A]
         set lead [routed_lead [lead_now $clock_pins $sram_pin] [llength $chain]]
@@ -384,6 +401,7 @@ dict for {sram_name root_name} $::sram_clock_nets {
     incr index
 }
 global_connect
+puts "cts_post: $far_taps SRAM delay chains beside a tap driver over $sram_far_um um away"
 
 # Each tap moves the registers of its net a little, so the leads are read
 # again once every SRAM hangs on the tree, and a delay buffer is taken out
@@ -568,24 +586,52 @@ proc register_arrivals {} {
     return $arrivals
 }
 
-estimate_parasitics -placement
-set arrivals [register_arrivals]
-set latest_behind {}
-foreach sink [root_sinks [[$block findBTerm clk] getNet]] {
-    set inst [$sink getInst]
-    if {[unit_root $inst]} {
-        set names [registers_behind [[output_iterm $inst] getNet]]
-    } else {
-        set names [list [plain_name $inst]]
+# Each sink of the root's own tree with the latest register behind it.
+proc latest_behind_root {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set found {}
+    foreach sink [root_sinks [[$block findBTerm clk] getNet]] {
+        set inst [$sink getInst]
+        if {[unit_root $inst]} {
+            set names [registers_behind [[output_iterm $inst] getNet]]
+        } else {
+            set names [list [plain_name $inst]]
+        }
+        set latest {}
+        foreach name $names {
+            if {[dict exists $arrivals $name]} { lappend latest [dict get $arrivals $name] }
+        }
+        if {![llength $latest]} {
+            error "cts_post: no register behind [plain_name $inst] on the root's tree"
+        }
+        lappend found [list $sink [tcl::mathfunc::max {*}$latest] [llength $latest]]
     }
-    set latest {}
-    foreach name $names {
-        if {[dict exists $arrivals $name]} { lappend latest [dict get $arrivals $name] }
+    return $found
+}
+
+# Every other unit is levelled to the latest, so a unit that stands well
+# behind the rest sets the insertion delay of the whole clock. Such a gate
+# skips the tree buffer that feeds it and takes its clock one level up, from
+# that buffer's input net.
+set leader_margin 15.0
+set latest_behind [lsort -real -decreasing -index 1 [latest_behind_root]]
+lassign [lindex $latest_behind 0] sink first_latest
+set second_latest [lindex $latest_behind 1 1]
+set leaf [[driver_pin [$sink getNet]] getInst]
+if {$first_latest - $second_latest > $leader_margin && [unit_root [$sink getInst]] && [tree_buffer $leaf]} {
+    set leaf_input [[buffer_pin $leaf input] getNet]
+    $sink disconnect
+    $sink connect $leaf_input
+    if {[llength [[[buffer_pin $leaf output] getNet] getITerms]] == 1} {
+        set leaf_net [[buffer_pin $leaf output] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
     }
-    if {![llength $latest]} {
-        error "cts_post: no register behind [plain_name $inst] on the root's tree"
-    }
-    lappend latest_behind [list $sink [tcl::mathfunc::max {*}$latest] [llength $latest]]
+    set latest_behind [latest_behind_root]
+    puts [format "cts_post: %s takes its clock from %s, %.1f ps behind the next unit before" \
+        [plain_name [$sink getInst]] [$leaf_input getName] [expr {$first_latest - $second_latest}]]
 }
 set balance_target [tcl::mathfunc::max {*}[lmap entry $latest_behind { lindex $entry 1 }]]
 
