@@ -744,9 +744,12 @@ spare islands were not its cause (the same tree came out with them removed).
 A leaf buffer of the tap that stands farther from the tap than the one gate
 that it drives is moved beside that gate. Each of these eleven trees is balanced on its own, so the units
 come out with different delays below their gates (66 to 137 ps in run
-gate-5). Once the SRAM clock pins hang on their unit trees, a chain of
-buffers goes in front of each early unit gate until the latest register
-behind it arrives with the latest register of the clock. An SRAM moves with
+gate-5). Once the SRAM clock pins hang on their unit trees, a unit whose
+latest register stands more than 15 ps behind the next unit's skips the tree
+buffer that feeds its gate and takes that buffer's input net, one level up,
+because every other unit is levelled to it. Then a chain of buffers goes in
+front of each early unit gate until the latest register behind it arrives
+with the latest register of the clock. An SRAM moves with
 its unit, so its lead is kept. The registers that the root drives directly
 (the ``axi_phase`` register and the reset synchronizers) are then brought to
 the mean arrival of the clock's registers, from which the port budgets
@@ -763,7 +766,9 @@ register 384 ps with the late derate (run ghz-1).
 
 Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from
 a tap on the register tree, with delay buffers in front of it where the tap
-is early. The clock tree stage chooses the taps on the placement estimate,
+is early. Where the tap's driver lies more than 60 um from the pin, the delay
+buffers stand beside the driver, so that the tree net carries a short stub
+and not the wire to the SRAM. The clock tree stage chooses the taps on the placement estimate,
 which leaves out the routed wires and their vias, so its leads are only a
 first choice. After the last timing repair the routed layout is extracted and
 the lead of every SRAM (section 10.3) is measured at SS. Where a lead lies
