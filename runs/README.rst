@@ -65,6 +65,8 @@ hold-2         timing        +61.6 ps   0      +14.0 ps  0         n/a    n/a   
 hold-3         SRAM trim     +51.8 ps   0      +13.9 ps  0         n/a    n/a           square_release_1_4.rst
 sq-4           timing        +40.1 ps   0      +7.2 ps   0         n/a    n/a           square_release_1_4.rst
 release-1.4    sign-off      +31.8 ps   0      +15.9 ps  0         0      10,188 um2    square_release_1_4.rst
+ctrl-1         sign-off      +36.9 ps   0      +16.5 ps  0         0      10,372 um2    ctrl_release_1_4_1.rst
+release-1.4.1  sign-off      +19.3 ps   0      +10.4 ps  0         0      10,238 um2    ctrl_release_1_4_1.rst
 =============  ============  =========  =====  ========  ========  =====  ============  ==================
 
 place-cnu2 is the first placement of the full RTL with two check-node units,
@@ -138,4 +140,12 @@ hold-3 the same stitching on the root's trunk, which stopped at the SRAM
 clock trim (the flow's figures). Run release-1.4 is ``make signoff`` from a
 clean checkout, which rebuilt all five levels; its row gives revision A's
 figures, and the run record gives the others.
+
+Run ctrl-1 is ``make signoff`` from a clean checkout of the RTL that takes
+CTRL at a first beat's transfer, stopped during revision B, after revision A
+had passed the sign-off command and failed the project's clock tree check;
+its row gives revision A's figures. Run release-1.4.1 is ``make signoff`` on
+a checkout of the clock stage's fix, with the stages up to placement carried
+over from ctrl-1's build; its row gives revision A's figures, and the run
+record gives the others.
 
