@@ -23,12 +23,52 @@ Release  Levels                                      Layout runs         Figures
          with spare cells
 1.4      900 MHz, revisions A, B and A1, 1 GHz,      release-1.4         98a9038
          and the square outline at 900 MHz
+1.4.1    the levels of release 1.4                   release-1.4.1       9f2432e
 =======  ==========================================  ==================  ============
 
-2 Release 1.4
-=============
+2 Release 1.4.1
+===============
 
 2.1 Content
+-----------
+
+Release 1.4.1 mends the point at which a codeword takes its CTRL value. A
+first beat can wait in the ingest buffer for its slot row behind an outer
+decode, and the slot copy of CTRL was loaded when the beat entered its slot,
+so a write made long after the beat's transfer acted on that codeword. Every
+ingest beat now carries CTRL from its transfer, and a write acts on exactly
+the codewords whose first beat is transferred after the edge at which
+``s_axi_bvalid`` rises (interface datasheet, section 4). A directed testbench
+of its own checks this on revisions A, A1 and B (``make bench-ctrl``). In
+revision B the new copies carry CTRL bits 31:28 too, and the sign-off
+configuration's frozen clock tree exception names only the flops and lockup
+latches that revision B adds, so every sink and gate of revision A stays
+under the check.
+
+Every level was laid out again with the new RTL. On the first layout the
+codeword buffer's registers came 37.5 ps after every other unit's, the unit
+balance lifted the whole tree to them, and revision A's clock insertion
+reached 376.8 ps with the late derate against 350 ps. The clock stage now
+takes such a unit one level up the tree and stands SRAM delay chains beside
+a far tap driver (specification, section 10.4, and the run record of
+release 1.4.1).
+
+2.2 Sign-off
+------------
+
+One ``make signoff`` on a checkout of commit 9f2432e (run release-1.4.1),
+whose build held the stages up to placement from a build of the same inputs,
+laid out every level again from its clock tree on and gave SIGNOFF PASS for
+``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29) and
+``gcdec_1ghz`` (29), with every own check of those four passing. The square
+outline's part of the run had not ended at the hand-off, so ``gcdec_sq`` is
+not signed off on its new layout, and ``runs/signoff.csv`` still holds its
+release 1.4 figures. ``make release`` was not run on this build.
+
+3 Release 1.4
+=============
+
+3.1 Content
 -----------
 
 Release 1.4 adds a derivative of revision A for a controller that places
@@ -54,7 +94,7 @@ clock net that took revision A from 6,210 to 3,733 hold buffers on release
 1.3's tree failed the SRAM clock trim on the new tree and is not in this
 release (run record of release 1.4, section 3).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 One ``make signoff`` from a clean checkout of commit 98a9038 with an empty
@@ -70,10 +110,10 @@ pending list with its cause (run record of release 1.4, section 4).
 (29, 30, 30, 30 and 30 checks, 89 minutes), which judge the sign-off
 command's checks and not the project's own.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.3 puts spare-cell islands into the base layers of every level and
@@ -90,7 +130,7 @@ cones where the earlier compare copied 311. Revision A1 is built in the 900
 MHz grade on revision A only: it is not built in the 1 GHz grade or on
 revision B in this release.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 One ``make signoff`` from a clean checkout of commit 6c476c7 (run
@@ -113,10 +153,10 @@ sign-off figures as run release-1.3; ``runs/signoff.csv``, which it recorded,
 is unchanged. ``make release`` on that build passed the release bars of all
 four (29, 30, 30 and 30 checks, 62 minutes).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.2 adds a 1 GHz speed grade for 4,000 MT/s channels, whose core
@@ -136,7 +176,7 @@ The picture shows the 1 GHz layout of run ghz-3.
    :width: 480px
    :alt: layout of run ghz-3
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 One ``make signoff`` from a clean checkout of commit 62bf556 (run
@@ -155,7 +195,7 @@ Release 1.2 changes no RTL, so no unit has anything to prove against release
 release 1.1 against release 1.0. The locked bench passes unchanged in both
 grades.
 
-4.3 Changes
+5.3 Changes
 -----------
 
 The changes of release 1.2 and their reasons are the following.
@@ -191,7 +231,7 @@ The changes of release 1.2 and their reasons are the following.
   three levels, and CI checks the lock, placement and early sign-off of the
   new level.
 
-4.4 Closed
+5.4 Closed
 ----------
 
 Release 1.2 closed the following items.
@@ -201,12 +241,12 @@ Release 1.2 closed the following items.
   routed layout), its clock tree within the 350 ps insertion limit with the
   late derate, and its C2V write stage above the 350 ps reserve.
 - Revision B's worst path, named, and its cause in the ECO stage fixed.
-- The ``axi_phase`` hold at TT (table in section 2.5). The worst hold of
+- The ``axi_phase`` hold at TT (table in section 5.5). The worst hold of
   revision A over all corners is now at FF on ``scan_in[3]``.
 - The clock tree check, which now judges the derated limit of the
   specification.
 
-4.5 Against release 1.1
+5.5 Against release 1.1
 -----------------------
 
 The table compares the two releases of the 900 MHz grade.
@@ -232,7 +272,7 @@ By the design's bench alone, which is what a release counts, revision A
 catches 26 mutants of 30 over all modules and 17 of 20 in control logic in
 release 1.2, against 27 and 18 in release 1.0.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is the hand-off of the 900 MHz grade at commit 91ee440, with its
@@ -242,14 +282,14 @@ gates with a 34% cut in clock and register power, and made revision B again
 on the gated layout. It also closed one ``make signoff`` of both revisions
 from a clean checkout and the equivalence proofs of both routed netlists.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 closed the outer iteration goal, the fixed outline, the SRAM
 clock trim on the routed layout, the revision B ECO with its own sign-off
 configuration and the hand-off views.
 
-7 RTL freeze and later changes
+8 RTL freeze and later changes
 ==============================
 
 The RTL was frozen at the commit that set NUM_CNU to 1 and dropped the
@@ -274,6 +314,11 @@ Release  Change                               Reason
 1.2      None.
 1.3      None.
 1.4      None.
+1.4.1    CTRL travels with every ingest       A first beat can wait in the ingest buffer for
+         beat, and a codeword's slot copy     its slot row behind an outer decode, and took
+         is loaded from its first beat's.     the CTRL value of the moment it entered its
+                                              slot, not of its transfer (interface
+                                              datasheet, section 4).
 =======  ===================================  ==============================================
 
 Revision B's RTL, model and testbench changes are patches in ``eco/``, which
