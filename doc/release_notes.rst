@@ -59,11 +59,11 @@ release 1.4.1).
 One ``make signoff`` on a checkout of commit 9f2432e (run release-1.4.1),
 whose build held the stages up to placement from a build of the same inputs,
 laid out every level again from its clock tree on and gave SIGNOFF PASS for
-``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29) and
-``gcdec_1ghz`` (29), with every own check of those four passing. The square
-outline's part of the run had not ended at the hand-off, so ``gcdec_sq`` is
-not signed off on its new layout, and ``runs/signoff.csv`` still holds its
-release 1.4 figures. ``make release`` was not run on this build.
+``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1`` (29),
+``gcdec_1ghz`` (29) and ``gcdec_sq`` (29). Every own check of all five
+passed, the square outline's port register spread in shift mode at FF among
+them (19.4 ps, the item that release 1.4 left open). ``runs/signoff.csv``
+holds the run's figures. ``make release`` was not run on this build.
 
 3 Release 1.4
 =============

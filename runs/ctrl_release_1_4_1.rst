@@ -136,3 +136,55 @@ A first attempt placed every SRAM buffer whose tap driver stood over 40 um
 away beside that driver. It moved 16 buffers, left six leads below the
 40 ps floor, and the clock stage stopped on a gate copy with no register
 behind it, so it was dropped for the delay chains alone.
+
+4 Run release-1.4.1
+===================
+
+Run release-1.4.1 is ``make signoff`` on a checkout of commit 9f2432e, whose
+build held the stages up to placement from run ctrl-1 (their inputs are the
+same), so every level was laid out again from its clock tree on. It gave
+SIGNOFF PASS for ``gcdec`` (28 checks), ``gcdec_eco`` (29), ``gcdec_a1``
+(29), ``gcdec_1ghz`` (29) and ``gcdec_sq`` (29), and every own
+check of all five passed: the clock tree, C2V, layout, SLVT and spare cell
+checks, both equivalence proofs of each routed netlist, the scan shift
+simulation, the four-state runs, the CTRL copy point bench and, in revisions
+B and A1, their macro, mask and bad-input checks. ``make release`` was not
+run on this build.
+
+The table sets revision A's figures beside release 1.4's and run ctrl-1's.
+
+=====================================  ============  ============  =============
+Figure                                 release-1.4   ctrl-1        release-1.4.1
+=====================================  ============  ============  =============
+setup WNS, SS                          +31.8 ps      +36.9 ps      +19.3 ps
+hold WNS, all corners                  +15.9 ps      +16.5 ps      +10.4 ps
+clock insertion, late derate           310.2 ps      376.8 ps      321.5 ps
+clock skew                             71.4 ps       75.3 ps       64.4 ps
+port registers, shift, FF              25.3 ps       27.7 ps       29.0 ps
+power, sign-off workload               50.2 mW       50.9 mW       50.8 mW
+static IR drop                         0.67%         0.84%         0.84%
+hold buffers                           5,880         6,842         5,655
+cells, synthesized / placed            52,185 /      52,272 /      52,272 /
+                                       65,317        66,843        65,567
+=====================================  ============  ============  =============
+
+The worst setup path of revision A runs from the output unit's read address
+register to a codeword buffer bank's address register
+(``u_output.read_address_q[0]`` to ``u_cwbuf.gen_bank[1].address_q[5]``).
+At SS its launch clock arrives at 295.7 ps and its capture clock at 253.1 ps
+with the derates, because the bank address registers are among the
+earliest sinks of the codeword buffer's tree, whose gate now takes the tap's
+net. The same class of path was the worst in release 1.4.
+
+The other levels' figures are in the README's table and in
+``runs/signoff.csv``. The square outline's port registers in shift mode at
+FF are 19.4 ps from the mean, so the item that release 1.4 left open
+is closed by this layout.
+
+5 Not run
+=========
+
+``make release`` was not run on this build, so the release bars, which
+count the design's bench alone, rest on release 1.4's run. The reason why
+the clock stage built the codeword buffer's tree later on ctrl-1's
+placement than in release 1.4 was not traced further (section 3).

@@ -66,16 +66,16 @@ gcdec_eco,wire_length_um,512344
 gcdec_sq,bench_outer_average_cycles,896
 gcdec_sq,bench_outer_iteration_cycles,600
 gcdec_sq,bench_stream_cycles_per_codeword,576
-gcdec_sq,cell_area_um2,10267.3
+gcdec_sq,cell_area_um2,10284.3
 gcdec_sq,core_area_um2,32044.6
 gcdec_sq,die_area_um2,33609.9
 gcdec_sq,excepted_endpoints,8
 gcdec_sq,exceptions,6
-gcdec_sq,hold_slack_ns,0.007228
+gcdec_sq,hold_slack_ns,0.016203
 gcdec_sq,max_delays_ns,11.111
 gcdec_sq,period_ns,1.111
-gcdec_sq,power_mw,50.5664
-gcdec_sq,setup_slack_ns,0.040142
-gcdec_sq,synth_cells,52185
-gcdec_sq,timed_endpoints,56970
-gcdec_sq,wire_length_um,478182
+gcdec_sq,power_mw,50.5674
+gcdec_sq,setup_slack_ns,0.049389
+gcdec_sq,synth_cells,52272
+gcdec_sq,timed_endpoints,57336
+gcdec_sq,wire_length_um,483514
